@@ -27,7 +27,7 @@ export REPORT_DIR = $(REPORTS)
 export TIGHTEN_DIR = $(TIGHTEN)
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place check-floorplan early ci-flow ci own-checks signoff layout-picture pin-order clean-flow FORCE
+.PHONY: all synth floorplan place check-floorplan early ci-flow ci own-checks signoff layout-picture pin-order power-sources clean-flow FORCE
 all: place
 
 synth: $(FLOW)/1_synth.v
@@ -120,17 +120,25 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# own checks on the routed design, beside the sign-off command
+# own checks on the routed design, beside the sign-off command; each is run, then the count is printed
+OWN_CHECKS = "bash scripts/xcheck.sh" \
+  "bash scripts/scan_shift.sh $(FLOW)/6_final.v $(REPORTS)/scan_chains.json build/own_checks/scan_shift_final" \
+  "DATABASE=$(FLOW)/6_final.odb openroad -no_init -no_splash -exit scripts/check_transitions.tcl" \
+  "$(OPENROAD_PYTHON) scripts/check_clock_trunks.py $(FLOW)/6_final.odb --design design.json" \
+  "$(OPENROAD_PYTHON) scripts/check_targets.py"
+
 own-checks: $(FLOW)/6_final.odb
-	bash scripts/xcheck.sh
-	bash scripts/scan_shift.sh
-	DATABASE=$(FLOW)/6_final.odb openroad -no_init -no_splash -exit scripts/check_transitions.tcl
-	$(OPENROAD_PYTHON) scripts/check_clock_trunks.py $(FLOW)/6_final.odb --design design.json
-	$(OPENROAD_PYTHON) scripts/check_targets.py
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; \
+	  if bash -c "$$check"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check failed: $$check"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # every stage from the checkout to the stream, then the whole sign-off and the own checks
 signoff: $(FLOW)/6_final.gds
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
 	-$(MAKE) --no-print-directory own-checks
 
 layout-picture: $(FLOW)/6_final.gds
@@ -139,6 +147,11 @@ layout-picture: $(FLOW)/6_final.gds
 # pin order for the neighbours, regenerated from the floorplan and committed
 pin-order: $(FLOW)/2_floorplan.odb
 	$(OPENROAD_PYTHON) flow/pin_order.py $(FLOW)/2_floorplan.odb flow/pin_order.csv
+
+# IR feed points where the chip's TopMetal2 straps cross the supply pins, regenerated from the floorplan and committed
+IR_FEED_PITCH_UM = 75
+power-sources: $(FLOW)/2_floorplan.odb
+	$(OPENROAD_PYTHON) flow/power_sources.py $(FLOW)/2_floorplan.odb signoff/$(DESIGN).power.toml $(IR_FEED_PITCH_UM)
 
 clean-flow:
 	rm -rf $(FLOW)

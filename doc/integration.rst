@@ -89,8 +89,11 @@ TopMetal2 carries no shape of the block and belongs to the chip grid. The
 chip's horizontal TopMetal2 straps cross the block's TopMetal1 straps and join
 them by vias at each crossing.
 
-The block's IR analysis assumes chip TopMetal2 straps at a 75 um pitch, with a
-feed point at every crossing. The static IR limit is 2% per rail, and since the
+The block's IR analysis assumes chip TopMetal2 straps at a 75 um pitch for each
+net, with a feed point at every crossing. The ``VDD`` straps are taken at
+18.75 um plus a multiple of 75 um from the block's south edge and the ``VSS``
+straps 37.5 um above them, which gives 405 feed points on each net. The points
+are generated from the floorplan (``make power-sources``). The static IR limit is 2% per rail, and since the
 drops of the two levels add, the limit is shared out between them. The block's
 share is its limit of 2%, from the crossings down to its cells. The chip's
 drop up to the crossings is the chip's share and adds to it. With a sparser

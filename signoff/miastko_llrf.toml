@@ -1,4 +1,4 @@
-include = "signoff/miastko_llrf.limits.toml"
+include = ["signoff/miastko_llrf.limits.toml", "signoff/miastko_llrf.power.toml"]
 design = "design.json"
 
 [files]
@@ -44,3 +44,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "muxed scan flip-flops replace the plain ones at the floorplan and are stitched into eight chains after global placement"
+
+# crossings, as the specification gives them under Clocks and Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.capture", "u_core_reset_sync.release_n"]
+modes = ["func", "func_fresh"]
+reason = "the pin reset is asserted at once and released through two core_clk flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+to = ["u_link_reset_sync.capture", "u_link_reset_sync.release_n"]
+modes = ["func", "func_fresh"]
+reason = "the pin reset is asserted at once and released through two link_clk flip-flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.release_n", "u_link_reset_sync.release_n"]
+reason = "each domain's reset is brought into the other by two flip-flops, on assertion and release, to stop and clear its FIFO side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_inbound_fifo.read_gray", "u_inbound_fifo.write_gray", "u_outbound_fifo.read_gray", "u_outbound_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a push or pop, each through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_inbound_fifo.gen_row[*].row_word", "u_outbound_fifo.gen_row[*].row_word"]
+reason = "FIFO words are written a cycle before the write pointer moves and read only where the synchronized write pointer shows them"
