@@ -8,6 +8,7 @@ BACK_END_FILES = flow/common.tcl flow/back_end.tcl flow/config.mk flow/back_end.
 # clock trunk and local trees
 CTS_TRUNK_FANOUT = 8
 CTS_TAP_SINKS = 160
+CTS_GATE_SPAN_UM = 400
 CTS_TRUNK_BUFFER = sg13g2_buf_16
 CTS_TAP_BUFFER = sg13g2_buf_8
 CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
@@ -15,6 +16,9 @@ CTS_ROOT_BUFFER = sg13g2_buf_8
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
+CTS_BALANCE_BUFFER = sg13g2_buf_8
+CTS_BALANCE_STEP_NS = 0.15
+CTS_BALANCE_ROUNDS = 16
 
 # timing repair
 SETUP_MARGIN_NS = 0.0
@@ -30,6 +34,7 @@ SIGNAL_TOP_LAYER = TopMetal1
 ANTENNA_CELL = sg13g2_antennanp
 ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN_PCT = 30
+ANTENNA_ROUTE_ROUNDS = 3
 DRT_END_ITERATION = 64
 
 # finish
@@ -38,14 +43,15 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
 KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
 GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-export BACK_END_THREADS CTS_TRUNK_FANOUT CTS_TAP_SINKS CTS_TRUNK_BUFFER CTS_TAP_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE SETUP_MARGIN_NS HOLD_MARGIN_NS REPAIR_TNS_PCT REPAIR_MAX_PASSES \
+export BACK_END_THREADS CTS_TRUNK_FANOUT CTS_TAP_SINKS CTS_GATE_SPAN_UM CTS_TRUNK_BUFFER CTS_TAP_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BALANCE_BUFFER CTS_BALANCE_STEP_NS CTS_BALANCE_ROUNDS SETUP_MARGIN_NS HOLD_MARGIN_NS REPAIR_TNS_PCT REPAIR_MAX_PASSES \
   ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER SIGNAL_TOP_LAYER ANTENNA_CELL ANTENNA_ITERATIONS \
-  ANTENNA_MARGIN_PCT DRT_END_ITERATION FILL_CELLS KLAYOUT_TECH KLAYOUT_MAP GDS_FILES
+  ANTENNA_MARGIN_PCT ANTENNA_ROUTE_ROUNDS DRT_END_ITERATION FILL_CELLS KLAYOUT_TECH KLAYOUT_MAP GDS_FILES
 
-.PHONY: cts route finish gds
+.PHONY: cts route eco finish gds
 cts: $(FLOW)/4_cts.odb
 route: $(FLOW)/5_route.odb
+eco: $(FLOW)/5_3_eco.odb
 finish: $(FLOW)/6_final.odb
 gds: $(FLOW)/6_final.gds
 
@@ -85,8 +91,18 @@ $(FLOW)/5_route.odb: $(FLOW)/.drt.stamp
 	$(OPENROAD_BACK_END) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail -30 $(LOGS)/5_2_route.log; exit 1; }
 	@grep -E "^5_route" $(LOGS)/5_2_route.log
 
-$(FLOW)/.finish.stamp: $(FLOW)/5_route.odb FORCE
-	@$(STAMP) $@ --files flow/finish.tcl $(FLOW)/5_route.odb $(BACK_END_FILES)
+# the last misses mended on the extracted routing
+$(FLOW)/.eco.stamp: $(FLOW)/5_route.odb FORCE
+	@$(STAMP) $@ --files flow/extract.tcl flow/eco.tcl $(FLOW)/5_route.odb $(BACK_END_FILES)
+
+$(FLOW)/5_3_eco.odb: $(FLOW)/.eco.stamp
+	EXTRACT_DATABASE=$(FLOW)/5_route.odb EXTRACT_SPEF=$(FLOW)/5_route.spef $(OPENROAD_BACK_END) flow/extract.tcl \
+	  > $(LOGS)/5_3_extract.log 2>&1 || { tail -30 $(LOGS)/5_3_extract.log; exit 1; }
+	$(OPENROAD_BACK_END) flow/eco.tcl > $(LOGS)/5_3_eco.log 2>&1 || { tail -30 $(LOGS)/5_3_eco.log; exit 1; }
+	@grep -E "^(eco|5_3_eco)" $(LOGS)/5_3_eco.log
+
+$(FLOW)/.finish.stamp: $(FLOW)/5_3_eco.odb FORCE
+	@$(STAMP) $@ --files flow/finish.tcl $(FLOW)/5_3_eco.odb $(BACK_END_FILES)
 
 $(FLOW)/6_final.odb: $(FLOW)/.finish.stamp
 	$(OPENROAD_BACK_END) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -30 $(LOGS)/6_finish.log; exit 1; }

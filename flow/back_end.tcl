@@ -45,8 +45,9 @@ proc report_stage {stage {extra {}}} {
   close $out
 }
 
-# New cells below a fence's top join that fence, so that legalizing keeps trunk, tree, repair and diode cells where
-# they were put. A fence fills its slice from the south edge up to its table's halo.
+# New cells within a fence's slice join that fence, so that legalizing keeps trunk, tree, repair and diode cells
+# near where they were put. A fence fills its slice from the south edge up to its table's halo, so a cell that the
+# tree builder puts in the halo, above the fence, must join it too: no legal row outside is near.
 proc join_fences {} {
   set block [ord::get_db_block]
   set fences {}
@@ -54,15 +55,15 @@ proc join_fences {} {
     set region [$group getRegion]
     if {$region eq "NULL"} continue
     set box [lindex [$region getBoundaries] 0]
-    lappend fences [list $group [$box xMin] [$box xMax] [$box yMax]]
+    lappend fences [list $group [$box xMin] [$box xMax]]
   }
   set joined 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
     foreach fence $fences {
-      lassign $fence group x0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y < $y1} {
+      lassign $fence group x0 x1
+      if {$x >= $x0 && $x < $x1} {
         $group addInst $inst
         incr joined
         break

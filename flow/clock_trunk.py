@@ -13,6 +13,7 @@ flow = Path(setting("FLOW_DIR"))
 reports = Path(setting("REPORT_DIR"))
 fanout = setting("CTS_TRUNK_FANOUT", int)
 tap_sinks = setting("CTS_TAP_SINKS", int)
+gate_span = setting("CTS_GATE_SPAN_UM", float)
 halo = setting("MACRO_HALO_UM", float)
 
 tech, design = load(database=str(flow / "3_place.odb"), liberty=False)
@@ -52,11 +53,11 @@ created = {"buffers": 0, "nets": 0}
 
 
 def buffer(name, master, x, y, loads):
-    """A buffer at x, y whose new output net drives the given input pins."""
+    """A buffer at x, y whose new output net drives the given input pins. Net and cell names differ, as Verilog needs."""
     inst = odb.dbInst_create(block, master, name)
     inst.setLocation(dbu(block, x) - master.getWidth() // 2, dbu(block, y))
     inst.setPlacementStatus("PLACED")
-    net = odb.dbNet_create(block, name)
+    net = odb.dbNet_create(block, f"{name}_out")
     net.setSigType("CLOCK")
     for mterm in master.getMTerms():
         if mterm.getSigType() == "SIGNAL" and mterm.getIoType() == "OUTPUT":
@@ -90,6 +91,56 @@ def chunks(items, limit):
     count = math.ceil(len(items) / limit)
     size = len(items) / count
     return [items[int(k * size):int((k + 1) * size)] for k in range(count)]
+
+
+def clone_gates(clock):
+    """A clock gate whose registers spread over several slices, or further than the span within one, gets a copy for
+    each group of them, so that no gated tree crosses the die."""
+    net = block.findNet(clock)
+    clones = 0
+    for iterm in list(net.getITerms()):
+        gate = iterm.getInst()
+        if gate.getMaster().findMTerm("GCLK") is None:
+            continue
+        gated = gate.findITerm("GCLK").getNet()
+        if gated is None:
+            continue
+        by_slice = {}
+        for load in gated.getITerms():
+            if load.getInst() != gate:
+                x, y = point(load)
+                by_slice.setdefault(slice_of(x), []).append((load, x, y))
+        groups = []
+        for items in by_slice.values():
+            xs, ys = [item[1] for item in items], [item[2] for item in items]
+            span = max(xs) - min(xs) + max(ys) - min(ys)
+            if span > gate_span and len(items) > 1:
+                groups += clusters(items, min(len(items), math.ceil(span / gate_span)))[0]
+            else:
+                groups.append(items)
+        if len(groups) < 2:
+            continue
+        inputs = [(term.getMTerm().getName(), term.getNet()) for term in gate.getITerms()
+                  if term.isInputSignal() and term.getNet() is not None]
+        for k, group in enumerate(groups):
+            x = sum(item[1] for item in group) / len(group)
+            y = sum(item[2] for item in group) / len(group)
+            if k == 0:
+                copy = gate
+            else:
+                copy = odb.dbInst_create(block, gate.getMaster(), f"{gate.getName()}_clone_{k}")
+                for name, input_net in inputs:
+                    copy.findITerm(name).connect(input_net)
+                output = odb.dbNet_create(block, f"{gated.getName()}_clone_{k}")
+                output.setSigType("CLOCK")
+                copy.findITerm("GCLK").connect(output)
+                for item in group:
+                    item[0].disconnect()
+                    item[0].connect(output)
+                clones += 1
+            copy.setLocation(dbu(block, x), dbu(block, y))
+            copy.setPlacementStatus("PLACED")
+    print(f"trunk: {clock} clock gates copied {clones} times for their spread registers")
 
 
 def build(clock, root_at):
@@ -166,6 +217,8 @@ def port_point(name):
 
 # The core clock's root sits in the first rows above the channel between the frequency-program banks, and the link
 # clock's root in the first column inside the west edge.
+clone_gates("core_clk")
+clone_gates("link_clk")
 x, y = port_point("core_clk")
 build("core_clk", (x, band[0] + halo + 2 if y < spine_y else band[1] - halo - 6))
 x, y = port_point("link_clk")

@@ -26,6 +26,10 @@ proc read_constraints {mode aging {scan_free 0}} {
   read_sdc sdc/$mode.sdc
   if {$scan_free} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+
+    # With test mode free, the reset bypass joins the pin resets to the link outputs through gates alone. No
+    # sign-off mode has that path: function holds test mode low and shift holds the resets inactive.
+    set_false_path -from [get_ports {core_rst_n link_rst_n}] -to [all_outputs]
   }
 }
 

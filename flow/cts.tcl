@@ -45,6 +45,102 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# The trunk reaches its taps and gates at different depths, and the local trees below them differ too, so every
+# tree's latency to its registers is measured and the early trees get buffers at their root, one a round, until each
+# lies within the step of its clock's latest. A gate's buffers go ahead of its clock pin, which gives its enable the
+# same time as a register's data. SRAM taps stay early, for their read margin.
+proc tree_registers {net} {
+  set sinks {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} continue
+      if {[$inst findITerm Q] ne "NULL"} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        continue
+      }
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+    }
+  }
+  return $sinks
+}
+
+proc clock_port_of {net} {
+  while {![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set roots {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clock_tap_* $name] || [string match clock_split_* $name]} {
+    set output [$inst findITerm X]
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    set output [$inst findITerm GCLK]
+  } else {
+    continue
+  }
+  if {[$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set registers [tree_registers $net]
+  if {[llength $registers]} { lappend roots [list $inst $output [clock_port_of $net] $registers] }
+}
+
+proc tree_latency {registers} {
+  set latest 0.0
+  foreach name $registers {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival > $latest} { set latest $arrival }
+  }
+  return $latest
+}
+
+set balance_master [[ord::get_db] findMaster $::env(CTS_BALANCE_BUFFER)]
+set added 0
+for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set latencies {}
+  set latest {}
+  foreach root $roots {
+    lassign $root inst output clock registers
+    set latency [tree_latency $registers]
+    lappend latencies $latency
+    if {![dict exists $latest $clock] || $latency > [dict get $latest $clock]} { dict set latest $clock $latency }
+  }
+  set inserted 0
+  foreach root $roots latency $latencies {
+    lassign $root inst output clock registers
+    if {[dict get $latest $clock] - $latency < $::env(CTS_BALANCE_STEP_NS)} continue
+    set loads {}
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend loads [get_pins "[$inst getName]/CLK"]
+    } else {
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+      }
+    }
+    lassign [$inst getLocation] x y
+    set name clock_balance_$added
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $loads -buffer_name $name \
+      -net_name ${name}_out -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr added
+    incr inserted
+  }
+  puts "cts: balance round $round, [llength $roots] trees, latest [dict values $latest] ns, $inserted buffers"
+  if {!$inserted} break
+}
+
 # A clock net that drives buffers or gates is a trunk net and routes on the trunk layers, where the router counts
 # only nets that clock no register. Registers on such a net go behind a buffer of their own.
 proc clock_nets {block} {
@@ -80,7 +176,7 @@ dict for {net loads} [clock_nets $block] {
   if {![llength $registers] || ![llength $branches]} continue
   set name clock_split_$split
   set buffer [odb::dbInst_create $block $master $name]
-  set leaf [odb::dbNet_create $block $name]
+  set leaf [odb::dbNet_create $block ${name}_out]
   $leaf setSigType CLOCK
   set x 0
   set y 0

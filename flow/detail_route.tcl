@@ -14,6 +14,22 @@ detailed_route -output_drc $::env(REPORT_DIR)/drt_violations.rpt -droute_end_ite
   -verbose 1
 set violations [detailed_route_num_drvs]
 
+# Long detailed routes can break the antenna ratio where the global routes did not: diodes, then the router again.
+set antenna_rounds 0
+while {$antenna_rounds < $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {
+  incr antenna_rounds
+  remove_fillers
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::env(REPORT_DIR)/drt_violations.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+    -verbose 1
+  set violations [detailed_route_num_drvs]
+}
+set antenna_nets [check_antennas]
+puts "route: $antenna_rounds antenna rounds after detailed routing, $antenna_nets nets left"
+
 estimate_parasitics -placement
-report_stage 5_route [list router_violations $violations]
+report_stage 5_route [list router_violations $violations antenna_rounds $antenna_rounds antenna_nets $antenna_nets]
 write_stage $::env(FLOW_DIR)/5_route.odb

@@ -1,5 +1,5 @@
 source flow/back_end.tcl
-load_corners $::env(FLOW_DIR)/5_route.odb
+load_corners $::env(FLOW_DIR)/5_3_eco.odb
 set ::clock_tree_built 1
 read_constraints func 1 1
 set block [ord::get_db_block]

@@ -66,6 +66,24 @@ if {[file exists $congestion]} {
 }
 puts "route: $overflow congested cells"
 
+# slew, load and timing on the global routes; cells that move get their routes again
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \
+  -max_passes $::env(REPAIR_MAX_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
+set overflow 0
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  set overflow [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "route: $overflow congested cells after repair"
+
 # antennas by the global routes, then timing on them
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
 global_connect

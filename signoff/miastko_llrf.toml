@@ -1,5 +1,7 @@
 include = ["signoff/miastko_llrf.limits.toml", "signoff/miastko_llrf.power.toml"]
 design = "design.json"
+# some 60,000 cells and seven SRAMs: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
