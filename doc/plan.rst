@@ -30,8 +30,7 @@ Q over each 128-cycle frame.
 At a frame boundary the frame strobe, which travels with its sample, dumps the
 I/Q pairs of all channels into holding registers a few cycles into the next
 frame. The vectoring unit turns the loop channel's pair into a beam phase first,
-in about 18 cycles, and the other channels after it, about 90 cycles in all at 5
-channels. The loop controller starts as soon as the loop channel's phase is out.
+in about 21 cycles, and the other channels after it at the same rate. The loop controller starts as soon as the loop channel's phase is out.
 It runs the phase, synchro and radial loops on one shared multiply-accumulate,
 with the radial error from the radial detector's frame sums, and the correction
 takes effect one frame after the frame it was measured in, so the loops update

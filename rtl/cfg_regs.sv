@@ -159,25 +159,74 @@ module cfg_regs #(
     EVENT_ARGUMENT
   } parse_state_t;
 
-  parse_state_t state;
-  logic [15:0]  write_address;
-  logic [7:0]   event_code;
-  logic         program_pending;
-  logic         phase_pending;
-  logic [2:0]   read_used;
+  // register and event selects, decoded from the header
+  // The selects follow every header in the word stage, held or not, since
+  // they are used only after their header has advanced.
+  typedef struct packed {
+    logic status;
+    logic commit;
+    logic channel_stop;
+    logic loop_enable;
+    logic loop_channel;
+    logic phase_setpoint;
+    logic radial_setpoint;
+    logic phase_kp;
+    logic phase_ki;
+    logic synchro_kp;
+    logic synchro_ki;
+    logic radial_kp;
+    logic radial_ki;
+  } write_select_t;
 
-  logic         header;
-  logic [3:0]   kind;
-  logic [3:0]   code;
-  logic         refused;
-  logic         load_hold;
-  logic         read_hold;
-  logic         swap_hold;
-  logic         register_write;
-  logic         load_word;
-  logic         event_word;
-  logic         unknown_type;
-  logic         unknown_event;
+  typedef struct packed {
+    logic cycle_start;
+    logic reference_load;
+    logic reference_steer;
+  } event_select_t;
+
+  function automatic write_select_t write_decode(logic [15:0] address);
+    write_decode = '0;
+    write_decode.status = address == ADDRESS_STATUS;
+    write_decode.commit = address == ADDRESS_COMMIT;
+    write_decode.channel_stop = address == ADDRESS_CHANNEL_STOP;
+    write_decode.loop_enable = address == ADDRESS_LOOP_ENABLE;
+    write_decode.loop_channel = address == ADDRESS_LOOP_CHANNEL;
+    write_decode.phase_setpoint = address == ADDRESS_PHASE_SETPOINT;
+    write_decode.radial_setpoint = address == ADDRESS_RADIAL_SETPOINT;
+    write_decode.phase_kp = address == ADDRESS_PHASE_KP;
+    write_decode.phase_ki = address == ADDRESS_PHASE_KI;
+    write_decode.synchro_kp = address == ADDRESS_SYNCHRO_KP;
+    write_decode.synchro_ki = address == ADDRESS_SYNCHRO_KI;
+    write_decode.radial_kp = address == ADDRESS_RADIAL_KP;
+    write_decode.radial_ki = address == ADDRESS_RADIAL_KI;
+  endfunction
+
+  function automatic event_select_t event_decode(logic [7:0] code);
+    event_decode.cycle_start = code == EVENT_CYCLE_START;
+    event_decode.reference_load = code == EVENT_REFERENCE_LOAD;
+    event_decode.reference_steer = code == EVENT_REFERENCE_STEER;
+  endfunction
+
+  parse_state_t  state;
+  write_select_t write_select;
+  event_select_t event_select;
+  logic          program_pending;
+  logic          phase_pending;
+  logic [2:0]    read_used;
+
+  logic          header;
+  logic [3:0]    kind;
+  logic [3:0]    code;
+  logic          refused;
+  logic          load_hold;
+  logic          read_hold;
+  logic          swap_hold;
+  logic          register_write;
+  logic          value_write;
+  logic          load_word;
+  logic          event_word;
+  logic          unknown_type;
+  logic          unknown_event;
 
   assign header = word[32];
   assign kind = word[31:28];
@@ -204,15 +253,15 @@ module cfg_regs #(
   // a packet behind a machine-cycle-start event that depends on the swap
   // waits until both table pairs have answered the event
   assign load_hold = kind == TYPE_LOAD && ((code == TABLE_PROGRAM && program_pending) || (code == TABLE_PHASE && phase_pending));
-  assign read_hold = kind == TYPE_READ && read_used >= 3'd4;
-  assign swap_hold = (program_pending || phase_pending) && ((state == WRITE_VALUE && write_address == ADDRESS_COMMIT) || (state == EVENT_ARGUMENT && event_code == EVENT_CYCLE_START));
+  assign read_hold = kind == TYPE_READ && read_used[2];
+  assign swap_hold = (program_pending || phase_pending) && ((state == WRITE_VALUE && write_select.commit) || (state == EVENT_ARGUMENT && event_select.cycle_start));
   assign hold = header ? (load_hold || read_hold) : swap_hold;
 
   assign register_write = advance && !header && state == WRITE_VALUE;
   assign load_word = advance && !header && state == LOAD_DATA;
   assign event_word = advance && !header && state == EVENT_ARGUMENT;
   assign unknown_type = advance && header && !(kind inside {TYPE_WRITE, TYPE_READ, TYPE_LOAD, TYPE_BTRAIN, TYPE_EVENT});
-  assign unknown_event = event_word && !(event_code inside {EVENT_CYCLE_START, EVENT_REFERENCE_LOAD, EVENT_REFERENCE_STEER});
+  assign unknown_event = event_word && !(|event_select);
 
   logic       load_accepted;
   logic       load_wide;
@@ -240,11 +289,11 @@ module cfg_regs #(
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      write_address <= 16'd0;
-      event_code <= 8'd0;
-    end else if (advance && header) begin
-      write_address <= word[15:0];
-      event_code <= word[7:0];
+      write_select <= '0;
+      event_select <= '0;
+    end else if (word_valid && header) begin
+      write_select <= write_decode(word[15:0]);
+      event_select <= event_decode(word[7:0]);
     end
   end
 
@@ -308,12 +357,12 @@ module cfg_regs #(
       ref_load_phase <= 32'd0;
       ref_steer <= 32'd0;
     end else begin
-      cycle_start <= event_word && event_code == EVENT_CYCLE_START;
-      ref_load <= event_word && event_code == EVENT_REFERENCE_LOAD;
-      if (event_word && event_code == EVENT_REFERENCE_LOAD) begin
+      cycle_start <= event_word && event_select.cycle_start;
+      ref_load <= event_word && event_select.reference_load;
+      if (event_word && event_select.reference_load) begin
         ref_load_phase <= word[31:0];
       end
-      if (event_word && event_code == EVENT_REFERENCE_STEER) begin
+      if (event_word && event_select.reference_steer) begin
         ref_steer <= word[31:0];
       end
     end
@@ -324,12 +373,14 @@ module cfg_regs #(
       program_pending <= 1'b0;
       phase_pending <= 1'b0;
     end else begin
-      program_pending <= (event_word && event_code == EVENT_CYCLE_START) || (program_pending && !program_swapped && !program_kept);
-      phase_pending <= (event_word && event_code == EVENT_CYCLE_START) || (phase_pending && !phase_swapped && !phase_kept);
+      program_pending <= (event_word && event_select.cycle_start) || (program_pending && !program_swapped && !program_kept);
+      phase_pending <= (event_word && event_select.cycle_start) || (phase_pending && !phase_swapped && !phase_kept);
     end
   end
 
   // register map
+  // Only a COMMIT write can be held, so the other registers take their value
+  // without waiting for the hold decision.
 
   logic [15:0] value;
   logic        load_refused;
@@ -339,6 +390,7 @@ module cfg_regs #(
   logic [31:0] status;
 
   assign value = word[15:0];
+  assign value_write = word_valid && !header && state == WRITE_VALUE;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -353,21 +405,40 @@ module cfg_regs #(
       synchro_ki <= 16'd0;
       radial_kp <= 16'd0;
       radial_ki <= 16'd0;
-    end else if (register_write) begin
-      case (write_address)
-        ADDRESS_CHANNEL_STOP: channel_stop <= value[NUM_CHANNELS-1:0];
-        ADDRESS_LOOP_ENABLE: loop_enable <= value[2:0];
-        ADDRESS_LOOP_CHANNEL: loop_channel <= value[2:0];
-        ADDRESS_PHASE_SETPOINT: phase_setpoint <= value[15:0];
-        ADDRESS_RADIAL_SETPOINT: radial_setpoint <= value[15:0];
-        ADDRESS_PHASE_KP: phase_kp <= value[15:0];
-        ADDRESS_PHASE_KI: phase_ki <= value[15:0];
-        ADDRESS_SYNCHRO_KP: synchro_kp <= value[15:0];
-        ADDRESS_SYNCHRO_KI: synchro_ki <= value[15:0];
-        ADDRESS_RADIAL_KP: radial_kp <= value[15:0];
-        ADDRESS_RADIAL_KI: radial_ki <= value[15:0];
-        default: ;
-      endcase
+    end else if (value_write) begin
+      if (write_select.channel_stop) begin
+        channel_stop <= value[NUM_CHANNELS-1:0];
+      end
+      if (write_select.loop_enable) begin
+        loop_enable <= value[2:0];
+      end
+      if (write_select.loop_channel) begin
+        loop_channel <= value[2:0];
+      end
+      if (write_select.phase_setpoint) begin
+        phase_setpoint <= value[15:0];
+      end
+      if (write_select.radial_setpoint) begin
+        radial_setpoint <= value[15:0];
+      end
+      if (write_select.phase_kp) begin
+        phase_kp <= value[15:0];
+      end
+      if (write_select.phase_ki) begin
+        phase_ki <= value[15:0];
+      end
+      if (write_select.synchro_kp) begin
+        synchro_kp <= value[15:0];
+      end
+      if (write_select.synchro_ki) begin
+        synchro_ki <= value[15:0];
+      end
+      if (write_select.radial_kp) begin
+        radial_kp <= value[15:0];
+      end
+      if (write_select.radial_ki) begin
+        radial_ki <= value[15:0];
+      end
     end
   end
 
@@ -376,8 +447,8 @@ module cfg_regs #(
   logic status_clear;
   logic commit_write;
 
-  assign status_clear = register_write && write_address == ADDRESS_STATUS;
-  assign commit_write = register_write && write_address == ADDRESS_COMMIT;
+  assign status_clear = value_write && write_select.status;
+  assign commit_write = register_write && write_select.commit;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -407,63 +478,148 @@ module cfg_regs #(
                    phase_kept_seen, program_kept_seen, bad_packet, load_refused};
 
   // register read
-  // the value is taken one cycle after the header, before any later write
-  // can take effect, and waits with its address in the read queue
+  // The select is decoded from the header and the value is taken one cycle
+  // later, before any later packet can act. The value then waits a cycle in
+  // its own registers before the queue, so the wires from the far units end
+  // there.
 
-  logic        read_request;
-  logic [15:0] read_address;
-  logic [31:0] read_value;
+  typedef struct packed {
+    logic                    id;
+    logic                    channels;
+    logic                    status;
+    logic                    channel_stop;
+    logic                    loop_enable;
+    logic                    loop_channel;
+    logic                    phase_setpoint;
+    logic                    radial_setpoint;
+    logic                    phase_kp;
+    logic                    phase_ki;
+    logic                    synchro_kp;
+    logic                    synchro_ki;
+    logic                    radial_kp;
+    logic                    radial_ki;
+    logic                    frequency;
+    logic                    correction;
+    logic                    master_phase;
+    logic                    reference_phase;
+    logic                    radial_error;
+    logic [NUM_CHANNELS-1:0] beam_phase;
+    logic [NUM_CHANNELS-1:0] channel_state;
+  } read_select_t;
+
+  function automatic read_select_t read_decode(logic [15:0] address);
+    read_decode = '0;
+    read_decode.id = address == ADDRESS_ID;
+    read_decode.channels = address == ADDRESS_CHANNELS;
+    read_decode.status = address == ADDRESS_STATUS;
+    read_decode.channel_stop = address == ADDRESS_CHANNEL_STOP;
+    read_decode.loop_enable = address == ADDRESS_LOOP_ENABLE;
+    read_decode.loop_channel = address == ADDRESS_LOOP_CHANNEL;
+    read_decode.phase_setpoint = address == ADDRESS_PHASE_SETPOINT;
+    read_decode.radial_setpoint = address == ADDRESS_RADIAL_SETPOINT;
+    read_decode.phase_kp = address == ADDRESS_PHASE_KP;
+    read_decode.phase_ki = address == ADDRESS_PHASE_KI;
+    read_decode.synchro_kp = address == ADDRESS_SYNCHRO_KP;
+    read_decode.synchro_ki = address == ADDRESS_SYNCHRO_KI;
+    read_decode.radial_kp = address == ADDRESS_RADIAL_KP;
+    read_decode.radial_ki = address == ADDRESS_RADIAL_KI;
+    read_decode.frequency = address == ADDRESS_FREQUENCY;
+    read_decode.correction = address == ADDRESS_CORRECTION;
+    read_decode.master_phase = address == ADDRESS_MASTER_PHASE;
+    read_decode.reference_phase = address == ADDRESS_REFERENCE_PHASE;
+    read_decode.radial_error = address == ADDRESS_RADIAL_ERROR;
+    for (int k = 0; k < NUM_CHANNELS; k++) begin
+      read_decode.beam_phase[k] = address == {BLOCK_BEAM_PHASE, 3'(k)};
+      read_decode.channel_state[k] = address == {BLOCK_CHANNEL_STATE, 3'(k)};
+    end
+  endfunction
+
+  logic         read_accept;
+  logic         read_request;
+  logic [15:0]  read_address;
+  read_select_t read_select;
+  logic [31:0]  local_value;
+  logic [31:0]  centre_value;
+  logic [31:0]  channel_value;
+  logic         read_taken;
+  logic [15:0]  taken_address;
+  logic [31:0]  taken_local;
+  logic [31:0]  taken_centre;
+  logic [31:0]  taken_channel;
+
+  assign read_accept = advance && header && kind == TYPE_READ;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       read_request <= 1'b0;
       read_address <= 16'd0;
+      read_select <= '0;
+      read_taken <= 1'b0;
     end else if (peer_reset) begin
       read_request <= 1'b0;
+      read_taken <= 1'b0;
     end else begin
-      read_request <= advance && header && kind == TYPE_READ;
-      if (advance && header && kind == TYPE_READ) begin
+      read_request <= read_accept;
+      read_taken <= read_request;
+      if (word_valid && header && kind == TYPE_READ) begin
         read_address <= word[15:0];
+        read_select <= read_decode(word[15:0]);
       end
     end
   end
 
+  // read value in three parts by where the sources sit (this unit, the
+  // centre slice, the channels), so that each part's select chain ends in
+  // its own register
   always_comb begin
-    read_value = 32'd0;
-    case (read_address)
-      ADDRESS_ID: read_value = IDENTIFIER;
-      ADDRESS_CHANNELS: read_value = NUM_CHANNELS;
-      ADDRESS_STATUS: read_value = status;
-      ADDRESS_CHANNEL_STOP: read_value[NUM_CHANNELS-1:0] = channel_stop;
-      ADDRESS_LOOP_ENABLE: read_value[2:0] = loop_enable;
-      ADDRESS_LOOP_CHANNEL: read_value[2:0] = loop_channel;
-      ADDRESS_PHASE_SETPOINT: read_value[15:0] = phase_setpoint;
-      ADDRESS_RADIAL_SETPOINT: read_value[15:0] = radial_setpoint;
-      ADDRESS_PHASE_KP: read_value[15:0] = phase_kp;
-      ADDRESS_PHASE_KI: read_value[15:0] = phase_ki;
-      ADDRESS_SYNCHRO_KP: read_value[15:0] = synchro_kp;
-      ADDRESS_SYNCHRO_KI: read_value[15:0] = synchro_ki;
-      ADDRESS_RADIAL_KP: read_value[15:0] = radial_kp;
-      ADDRESS_RADIAL_KI: read_value[15:0] = radial_ki;
-      ADDRESS_FREQUENCY: read_value = frequency;
-      ADDRESS_CORRECTION: read_value = correction;
-      ADDRESS_MASTER_PHASE: read_value = master_phase;
-      ADDRESS_REFERENCE_PHASE: read_value = reference_phase;
-      ADDRESS_RADIAL_ERROR: read_value[15:0] = radial_error;
-      default: begin
-        for (int k = 0; k < NUM_CHANNELS; k++) begin
-          if (read_address == {BLOCK_BEAM_PHASE, 3'(k)}) begin
-            read_value = {beam_magnitude[16*k +: 16], beam_phase[16*k +: 16]};
-          end
-          if (read_address == {BLOCK_CHANNEL_STATE, 3'(k)}) begin
-            read_value = {offset_now[16*k +: 16], 8'd0, harmonic_now[8*k +: 8]};
-          end
-        end
-      end
-    endcase
+    local_value = 32'd0;
+    local_value |= {32{read_select.id}} & IDENTIFIER;
+    local_value |= {32{read_select.channels}} & 32'(NUM_CHANNELS);
+    local_value |= {32{read_select.status}} & status;
+    local_value |= {32{read_select.channel_stop}} & 32'(channel_stop);
+    local_value |= {32{read_select.loop_enable}} & 32'(loop_enable);
+    local_value |= {32{read_select.loop_channel}} & 32'(loop_channel);
+    local_value |= {32{read_select.phase_setpoint}} & 32'(phase_setpoint);
+    local_value |= {32{read_select.radial_setpoint}} & 32'(radial_setpoint);
+    local_value |= {32{read_select.phase_kp}} & 32'(phase_kp);
+    local_value |= {32{read_select.phase_ki}} & 32'(phase_ki);
+    local_value |= {32{read_select.synchro_kp}} & 32'(synchro_kp);
+    local_value |= {32{read_select.synchro_ki}} & 32'(synchro_ki);
+    local_value |= {32{read_select.radial_kp}} & 32'(radial_kp);
+    local_value |= {32{read_select.radial_ki}} & 32'(radial_ki);
+  end
+
+  always_comb begin
+    centre_value = 32'd0;
+    centre_value |= {32{read_select.frequency}} & frequency;
+    centre_value |= {32{read_select.correction}} & correction;
+    centre_value |= {32{read_select.master_phase}} & master_phase;
+    centre_value |= {32{read_select.reference_phase}} & reference_phase;
+    centre_value |= {32{read_select.radial_error}} & 32'(radial_error);
+    for (int k = 0; k < NUM_CHANNELS; k++) begin
+      centre_value |= {32{read_select.beam_phase[k]}} & {beam_magnitude[16*k +: 16], beam_phase[16*k +: 16]};
+    end
+  end
+
+  always_comb begin
+    channel_value = 32'd0;
+    for (int k = 0; k < NUM_CHANNELS; k++) begin
+      channel_value |= {32{read_select.channel_state[k]}} & {offset_now[16*k +: 16], 8'd0, harmonic_now[8*k +: 8]};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_request) begin
+      taken_address <= read_address;
+      taken_local <= local_value;
+      taken_centre <= centre_value;
+      taken_channel <= channel_value;
+    end
   end
 
   // read queue
+  // read_used counts every read from its header to its status packet, the
+  // two value stages included
 
   logic [15:0] queue_address [4];
   logic [31:0] queue_value [4];
@@ -472,12 +628,10 @@ module cfg_regs #(
   logic [2:0]  queue_count;
   logic        queue_take;
 
-  assign read_used = queue_count + {2'd0, read_request};
-
   always_ff @(posedge core_clk) begin
-    if (read_request) begin
-      queue_address[queue_tail] <= read_address;
-      queue_value[queue_tail] <= read_value;
+    if (read_taken) begin
+      queue_address[queue_tail] <= taken_address;
+      queue_value[queue_tail] <= taken_local | taken_centre | taken_channel;
     end
   end
 
@@ -486,18 +640,21 @@ module cfg_regs #(
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
       queue_count <= 3'd0;
+      read_used <= 3'd0;
     end else if (peer_reset) begin
       queue_head <= 2'd0;
       queue_tail <= 2'd0;
       queue_count <= 3'd0;
+      read_used <= 3'd0;
     end else begin
-      if (read_request) begin
+      if (read_taken) begin
         queue_tail <= queue_tail + 2'd1;
       end
       if (queue_take) begin
         queue_head <= queue_head + 2'd1;
       end
-      queue_count <= queue_count + {2'd0, read_request} - {2'd0, queue_take};
+      queue_count <= queue_count + {2'd0, read_taken} - {2'd0, queue_take};
+      read_used <= read_used + {2'd0, read_accept} - {2'd0, queue_take};
     end
   end
 

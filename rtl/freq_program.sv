@@ -23,11 +23,13 @@ module freq_program (
   logic               data_second;
   logic               step_high;
   logic               step_low;
+  logic               step_resolve;
 
   logic [8:0]         read_address;
   logic               read_bank;
   logic [14:0]        read_fraction;
-  logic               data_bank;
+  logic               data_bank0;
+  logic               data_bank1;
   logic [14:0]        data_fraction;
 
   logic               write_shadow;
@@ -53,6 +55,8 @@ module freq_program (
   logic [46:0]        step_carry;
   logic [46:0]        accumulator_sum;
   logic [46:0]        accumulator_carry;
+  logic [46:0]        resolve_sum;
+  logic [46:0]        resolve_carry;
   logic [46:0]        half_frequency;
 
   // bank swap on a machine-cycle start
@@ -81,6 +85,7 @@ module freq_program (
       data_second <= 1'b0;
       step_high <= 1'b0;
       step_low <= 1'b0;
+      step_resolve <= 1'b0;
     end else begin
       read_first <= btrain_valid;
       read_second <= read_first;
@@ -88,6 +93,7 @@ module freq_program (
       data_second <= data_first;
       step_high <= data_second;
       step_low <= step_high;
+      step_resolve <= step_low;
     end
   end
 
@@ -97,7 +103,8 @@ module freq_program (
       read_address <= '0;
       read_bank <= 1'b0;
       read_fraction <= '0;
-      data_bank <= 1'b0;
+      data_bank0 <= 1'b1;
+      data_bank1 <= 1'b0;
       data_fraction <= '0;
     end else begin
       if (btrain_valid) begin
@@ -108,7 +115,8 @@ module freq_program (
         read_address <= read_address + 9'd1;
       end
       if (read_second) begin
-        data_bank <= read_bank;
+        data_bank0 <= !read_bank;
+        data_bank1 <= read_bank;
         data_fraction <= read_fraction;
       end
     end
@@ -152,7 +160,8 @@ module freq_program (
     end
   end
 
-  assign data_word = data_bank ? bank1_word : bank0_word;
+  // one select per bank, each driving half the word mux
+  assign data_word = ({32{data_bank0}} & bank0_word) | ({32{data_bank1}} & bank1_word);
 
   // breakpoint pair
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -173,8 +182,8 @@ module freq_program (
 
   // interpolation in two steps on one set of booth rows
   // The high step adds d * f[14:8] to P[i] * 2^7 and shifts the carry-save
-  // pair by 8, and the low step adds d * f[7:0] and resolves the pair into
-  // F / 2 modulo 2^47.
+  // pair by 8, the low step adds d * f[7:0], and the resolve step adds the
+  // pair into F / 2 modulo 2^47.
   booth_encoder #(.WIDTH(9)) high_encoder (
     .multiplier ({2'b00, data_fraction[14:8]}),
     .digits     (high_digits)
@@ -199,13 +208,15 @@ module freq_program (
     .carry (step_carry)
   );
 
-  assign half_frequency = step_sum + step_carry;
+  assign half_frequency = resolve_sum + resolve_carry;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       step_digits <= '0;
       accumulator_sum <= '0;
       accumulator_carry <= '0;
+      resolve_sum <= '0;
+      resolve_carry <= '0;
       frequency <= '0;
     end else begin
       if (data_second) begin
@@ -218,6 +229,10 @@ module freq_program (
         accumulator_carry <= {step_carry[38:0], 8'd0};
       end
       if (step_low) begin
+        resolve_sum <= step_sum;
+        resolve_carry <= step_carry;
+      end
+      if (step_resolve) begin
         frequency <= {half_frequency, 1'b0};
       end
     end

@@ -32,8 +32,11 @@ module harmonic_channel #(
   logic [11:2]               frame_stage;
   logic [5:2]                switch_stage;
   logic [14*BEAM_STAGES-1:0] beam_delay;
-  logic [20:0]               beam_digits_next;
-  logic [20:0]               beam_digits;
+  logic [20:0]               early_digits_next;
+  logic [20:0]               late_digits_next;
+  logic [20:0]               early_digits;
+  logic [20:0]               in_phase_digits;
+  logic [20:0]               quadrature_digits;
   logic                      stopped;
 
   // rebase registers
@@ -69,9 +72,10 @@ module harmonic_channel #(
   logic [1:0]  quadrant_sram;
   logic [9:0]  fraction;
   logic [17:0] fraction_scaled;
-  logic [29:0] fraction_digits_next;
   logic [29:0] fraction_digits;
   logic [29:0] fraction_digits_negated;
+  logic [29:0] sine_digits;
+  logic [29:0] cosine_digits;
   logic [1:0]  quadrant_data;
   logic [31:0] table_word;
   logic        read_lost_sram;
@@ -119,12 +123,18 @@ module harmonic_channel #(
   logic [30:0]  quadrature_product_next;
   logic [30:0]  in_phase_product;
   logic [30:0]  quadrature_product;
-  logic [36:0]  in_phase_base;
-  logic [36:0]  quadrature_base;
-  logic [36:0]  in_phase_sum_next;
-  logic [36:0]  quadrature_sum_next;
-  logic [36:0]  in_phase_sum;
-  logic [36:0]  quadrature_sum;
+  logic [36:0]  in_phase_extended;
+  logic [36:0]  quadrature_extended;
+  logic [19:0]  in_phase_low_total;
+  logic [19:0]  quadrature_low_total;
+  logic [17:0]  in_phase_high_total;
+  logic [17:0]  quadrature_high_total;
+  logic [18:0]  in_phase_low;
+  logic [18:0]  quadrature_low;
+  logic [17:0]  in_phase_high;
+  logic [17:0]  quadrature_high;
+  logic         in_phase_carry;
+  logic         quadrature_carry;
   logic         holding_clk;
 
   // channel input registers
@@ -135,7 +145,9 @@ module harmonic_channel #(
       frame_stage <= '0;
       switch_stage <= '0;
       beam_delay <= '0;
-      beam_digits <= '0;
+      early_digits <= '0;
+      in_phase_digits <= '0;
+      quadrature_digits <= '0;
       stopped <= 1'b0;
     end else begin
       input_phase <= bus_master_phase;
@@ -143,15 +155,25 @@ module harmonic_channel #(
       frame_stage <= {frame_stage[10:2], bus_frame_strobe};
       switch_stage <= {switch_stage[4:2], bus_switch_strobe};
       beam_delay <= {beam_delay[14*(BEAM_STAGES-1)-1:0], bus_beam_sum};
-      beam_digits <= beam_digits_next;
+      early_digits <= early_digits_next;
+      in_phase_digits <= early_digits;
+      quadrature_digits <= late_digits_next;
       stopped <= stop;
     end
   end
 
-  // the last stage of the beam sum delay holds its booth digits
-  booth_encoder #(.WIDTH(14)) beam_encoder (
+  // booth digits of the beam sum, one register set for each product
+  // The in-phase digits are encoded a stage earlier in the delay and held one
+  // cycle more, so synthesis keeps the two sets apart and each drives the
+  // rows of one product only.
+  booth_encoder #(.WIDTH(14)) early_encoder (
+    .multiplier (beam_delay[14*(BEAM_STAGES-1)-1 -: 14]),
+    .digits     (early_digits_next)
+  );
+
+  booth_encoder #(.WIDTH(14)) late_encoder (
     .multiplier (beam_delay[14*BEAM_STAGES-1 -: 14]),
-    .digits     (beam_digits_next)
+    .digits     (late_digits_next)
   );
 
   // rebase, base master phase and new parameters
@@ -282,20 +304,30 @@ module harmonic_channel #(
   );
 
   // fraction scaling and its booth digits while the table reads
-  // f * 804 >> 27 is taken as f * 201 >> 25, which is the same value.
+  // f * 804 >> 27 is taken as f * 201 >> 25, which is the same value. The
+  // cosine takes the negated product, so its digit signs are inverted here,
+  // ahead of their register, and not in interpolation 1.
   assign fraction_scaled = {8'd0, fraction} * 18'd201;
 
   booth_encoder #(.WIDTH(19)) fraction_encoder (
     .multiplier ({1'b0, fraction_scaled}),
-    .digits     (fraction_digits_next)
+    .digits     (fraction_digits)
   );
+
+  always_comb begin
+    fraction_digits_negated = fraction_digits;
+    for (int digit = 0; digit < 10; digit++) begin
+      fraction_digits_negated[3*digit+2] = !fraction_digits[3*digit+2];
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       quadrant_sram <= '0;
       fraction <= '0;
       quadrant_data <= '0;
-      fraction_digits <= '0;
+      sine_digits <= '0;
+      cosine_digits <= '0;
       table_word <= '0;
       read_lost_sram <= 1'b0;
       read_lost_data <= 1'b0;
@@ -303,7 +335,8 @@ module harmonic_channel #(
       quadrant_sram <= channel_phase[31:30];
       fraction <= channel_phase[21:12];
       quadrant_data <= quadrant_sram;
-      fraction_digits <= fraction_digits_next;
+      sine_digits <= fraction_digits;
+      cosine_digits <= fraction_digits_negated;
       table_word <= table_read_data;
       read_lost_sram <= table_write;
       read_lost_data <= read_lost_sram;
@@ -314,22 +347,15 @@ module harmonic_channel #(
   // The table value enters the product sum at bit 25, so bits 41:25 of the
   // total are s + ds and c - dc directly. The cosine takes the negated product
   // and 2^25 - 1, which turns the floor of a subtracted product into a sum.
-  always_comb begin
-    fraction_digits_negated = fraction_digits;
-    for (int digit = 0; digit < 10; digit++) begin
-      fraction_digits_negated[3*digit+2] = !fraction_digits[3*digit+2];
-    end
-  end
-
   booth_rows #(.MULTIPLICAND_WIDTH(17), .DIGITS(10), .WIDTH(42)) sine_step_row_set (
     .multiplicand ({1'b0, table_word[15:0]}),
-    .digits       (fraction_digits),
+    .digits       (sine_digits),
     .rows         (sine_step_rows)
   );
 
   booth_rows #(.MULTIPLICAND_WIDTH(17), .DIGITS(10), .WIDTH(42)) cosine_step_row_set (
     .multiplicand ({1'b0, table_word[31:16]}),
-    .digits       (fraction_digits_negated),
+    .digits       (cosine_digits),
     .rows         (cosine_step_rows)
   );
 
@@ -419,13 +445,13 @@ module harmonic_channel #(
   // drive and demodulation products
   booth_rows #(.MULTIPLICAND_WIDTH(17), .DIGITS(7), .WIDTH(31)) in_phase_row_set (
     .multiplicand (cosine_wave),
-    .digits       (beam_digits),
+    .digits       (in_phase_digits),
     .rows         (in_phase_rows)
   );
 
   booth_rows #(.MULTIPLICAND_WIDTH(17), .DIGITS(7), .WIDTH(31)) quadrature_row_set (
     .multiplicand (sine_wave),
-    .digits       (beam_digits),
+    .digits       (quadrature_digits),
     .rows         (quadrature_rows)
   );
 
@@ -459,20 +485,43 @@ module harmonic_channel #(
   assign drive_valid = valid_stage[11];
 
   // frame integration, restarted by the sample that opens a frame
-  assign in_phase_base = frame_stage[11] ? 37'd0 : in_phase_sum;
-  assign quadrature_base = frame_stage[11] ? 37'd0 : quadrature_sum;
+  // Each sum is kept as bits 18:0 and 36:19 with the carry between them held
+  // for a cycle, so the adds in the loop are 19 bits wide. The restart
+  // selects after the adds, and the holding registers take the high half
+  // with its pending carry.
+  assign in_phase_extended = {{6{in_phase_product[30]}}, in_phase_product};
+  assign quadrature_extended = {{6{quadrature_product[30]}}, quadrature_product};
 
-  assign in_phase_sum_next = in_phase_base + {{6{in_phase_product[30]}}, in_phase_product};
-  assign quadrature_sum_next = quadrature_base + {{6{quadrature_product[30]}}, quadrature_product};
+  assign in_phase_low_total = {1'b0, in_phase_low} + {1'b0, in_phase_extended[18:0]};
+  assign quadrature_low_total = {1'b0, quadrature_low} + {1'b0, quadrature_extended[18:0]};
+  assign in_phase_high_total = in_phase_high + in_phase_extended[36:19] + {17'd0, in_phase_carry};
+  assign quadrature_high_total = quadrature_high + quadrature_extended[36:19] + {17'd0, quadrature_carry};
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      in_phase_sum <= '0;
-      quadrature_sum <= '0;
+      in_phase_low <= '0;
+      in_phase_high <= '0;
+      in_phase_carry <= 1'b0;
+      quadrature_low <= '0;
+      quadrature_high <= '0;
+      quadrature_carry <= 1'b0;
       iq_strobe <= 1'b0;
     end else begin
-      in_phase_sum <= in_phase_sum_next;
-      quadrature_sum <= quadrature_sum_next;
+      if (frame_stage[11]) begin
+        in_phase_low <= in_phase_extended[18:0];
+        in_phase_high <= in_phase_extended[36:19];
+        in_phase_carry <= 1'b0;
+        quadrature_low <= quadrature_extended[18:0];
+        quadrature_high <= quadrature_extended[36:19];
+        quadrature_carry <= 1'b0;
+      end else begin
+        in_phase_low <= in_phase_low_total[18:0];
+        in_phase_high <= in_phase_high_total;
+        in_phase_carry <= in_phase_low_total[19];
+        quadrature_low <= quadrature_low_total[18:0];
+        quadrature_high <= quadrature_high_total;
+        quadrature_carry <= quadrature_low_total[19];
+      end
       iq_strobe <= frame_stage[11];
     end
   end
@@ -490,8 +539,8 @@ module harmonic_channel #(
       i_frame <= '0;
       q_frame <= '0;
     end else begin
-      i_frame <= in_phase_sum;
-      q_frame <= quadrature_sum;
+      i_frame <= {in_phase_high + {17'd0, in_phase_carry}, in_phase_low};
+      q_frame <= {quadrature_high + {17'd0, quadrature_carry}, quadrature_low};
     end
   end
 

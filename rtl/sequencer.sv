@@ -32,6 +32,7 @@ module sequencer #(
   logic        boundary_counted;
   logic        switch_due;
   logic [23:0] frames_left;
+  logic        frames_done;
   logic        last_record;
 
   logic        read_issue;
@@ -75,7 +76,7 @@ module sequencer #(
   assign armed = running && (load_step == LOAD_SETTLED);
   assign frame_boundary = (frame_count == 7'd127);
   assign boundary_counted = armed && frame_boundary && !cycle_start;
-  assign switch_due = boundary_counted && (frames_left == 24'd0);
+  assign switch_due = boundary_counted && frames_done;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
@@ -105,16 +106,22 @@ module sequencer #(
     end
   end
 
+  // frame countdown
+  // The zero flag is set beside the count from the value it is loaded with or
+  // from the count before it steps, so no compare follows the decrement.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       frames_left <= '0;
+      frames_done <= 1'b1;
       last_record <= 1'b0;
     end else begin
       if (data_pending && (data_word == 3'd0)) begin
         frames_left <= record_word[23:0];
+        frames_done <= (record_word[23:0] == 24'd0);
         last_record <= record_word[31];
-      end else if (boundary_counted && (frames_left != 24'd0)) begin
+      end else if (boundary_counted && !frames_done) begin
         frames_left <= frames_left - 24'd1;
+        frames_done <= (frames_left == 24'd1);
       end
     end
   end
