@@ -49,7 +49,7 @@ set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -max_passes $::env(REPAIR_MAX_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
 set locked {}
@@ -82,6 +82,23 @@ global_connect
 check_placement -verbose
 detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 -output_drc $::env(REPORT_DIR)/eco_drt_violations.rpt
 set violations [detailed_route_num_drvs]
+
+# rerouted nets can break the antenna ratio again
+set antenna_rounds 0
+while {$antenna_rounds < $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {
+  incr antenna_rounds
+  remove_fillers
+  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1 \
+    -output_drc $::env(REPORT_DIR)/eco_drt_violations.rpt
+  set violations [detailed_route_num_drvs]
+}
+set antenna_nets [check_antennas]
+puts "eco: $antenna_rounds antenna rounds, $antenna_nets nets left"
 estimate_parasitics -global_routing
-report_stage 5_3_eco [list router_violations $violations nets_rerouted $touched]
+report_stage 5_3_eco [list router_violations $violations nets_rerouted $touched antenna_rounds $antenna_rounds \
+  antenna_nets $antenna_nets]
 write_stage $::env(FLOW_DIR)/5_3_eco.odb

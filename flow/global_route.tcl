@@ -69,7 +69,7 @@ puts "route: $overflow congested cells"
 # slew, load and timing on the global routes; cells that move get their routes again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \
   -max_passes $::env(REPAIR_MAX_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)

@@ -5,7 +5,7 @@ read_constraints func 1 1
 estimate_parasitics -placement
 
 # data nets within the slew, capacitance and fanout limits; the tree stays as built
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 
 # setup at the slow corner, then hold at the fast one without giving setup back
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \
