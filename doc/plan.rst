@@ -783,3 +783,12 @@ four-state simulation in which no control output is unknown after reset, the
 report of trunk nets by layer and width on the routed design, transitions
 against the 0.6 ns and 0.3 ns limits, and a check that holds the placed design
 to the floorplan and scan targets above.
+
+RTL freeze
+----------
+
+The RTL is frozen as of git commit f3a5af3, in which the last paths that
+placement and global routing showed were shortened. From then on, a change to
+the RTL needs a reason from a timing or sign-off report, a review finding or a
+failing test, and is made with the report that called for it. Changes to the
+constraints, the flow and the layout are not affected.

@@ -15,6 +15,10 @@ The design is **not signed off**. The first routed layout (run 2) misses setup,
 transition and antenna targets, and several sign-off checks have not been run
 on it. The open items are listed in `signoff/pending`.
 
+The RTL is frozen as of git commit f3a5af3 (see the specification, section
+RTL freeze). Later RTL changes need a reason from a report, a review finding
+or a failing test.
+
 ## Targets and results
 
 | target | specification | measured | run |
@@ -98,4 +102,3 @@ Build results go to `build/`, which is not part of the repository.
   specification.
 - The locked planned size (66,000 cells) is twice the statement of work's
   33,000, and the design at 3 channels measures 51,361 logic cells.
-- RTL freeze is not declared.
