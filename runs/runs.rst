@@ -45,8 +45,28 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - not run
      - 52.0% start, 56% placed, die 3,441.1 x 684.2 um
 
-Records: *Run 1, first placement*, *Run 2, first routed layout* and *Run 3,
-placement of the pipelined radial detector* below.
+   * - 4
+     - 3
+     - GDS, full sign-off run
+     - -3.03 (sign-off); -2.49 flow extraction
+     - -138.5 (sign-off); -77.7 flow extraction
+     - +0.082 fast corner (flow report)
+     - 0 at global route
+     - 0 router markers; KLayout DRC passes (main and extra rules)
+     - 59% routed, 1,350,691 um2 of cells
+   * - 5
+     - 3
+     - GDS (flow trial, no sign-off)
+     - -0.937 flow extraction
+     - -8.39 flow extraction
+     - +0.089 fast corner (flow report)
+     - 0 at global route
+     - 0 router markers
+     - 59% routed, 1,348,917 um2 of cells
+
+Records: *Run 1, first placement*, *Run 2, first routed layout*, *Run 3,
+placement of the pipelined radial detector*, *Run 4, back end of run 3* and
+*Run 5, cloned clock gates and the ECO stage* below.
 
 Run 1, first placement
 ----------------------
@@ -144,3 +164,101 @@ queue's value registers, both small control paths::
    * - placed TNS (ns)
      - -44.8
      - -6.92
+
+Run 4, back end of run 3
+------------------------
+
+The placed database of run 3 went through the clock tree, repair, global and
+detailed routing and the GDS, and the whole sign-off was run on it. The first
+attempt stopped in the tree stage::
+
+   [INFO DPL-0035]  u_vector_unit/result\[1\].result_gate/gate_cell
+   [ERROR DPL-0036] Detailed placement failed.
+
+The tree builder had moved the vector unit's result gates and their first
+buffers to about (640, 561) um, in the halo of channel 0's SRAM above the
+channel's fence, where no legal row lies within the legalizer's reach. New cells
+anywhere in a fence's column now join that fence.
+
+After the tree, register clock latency ran from 0.93 to 2.90 ns. The phase-bus
+switch gate clocks 72 registers spread over 2.7 mm, and its branch was a chain
+of nine buffers (2.81 ns at the register). Repair after the tree also chased a
+path that no sign-off mode has, from ``core_rst_n`` through the reset bypass to
+``link_out_valid`` (-2.44 ns), because the flow leaves ``test_mode`` free::
+
+   core_rst_n (in) -> ... -> u_link_port/_429_/Y -> link_out_valid (out)   -2.442 slack (VIOLATED)
+
+Global routing with repair ended with no overflow, and detailed routing with no
+marker; one antenna round after detailed routing left no antenna net. The full
+sign-off run then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, placement, coverage, grid, corners, routing, macros, constrained, exceptions, sdc, lvs, mutants, goals, antenna
+     - pass (antenna: the pending row had nothing left under it)
+   * - rtl, structure, crossings, equiv, power, ir, gatesim
+     - could not run: Yosys stopped on ``clock_rib_core_0``, a cell and a net of the same name
+   * - record
+     - failed: ``runs/signoff.csv`` had no row yet
+   * - parasitics
+     - 47 nets without full parasitics, all trunk and tap nets named like their buffer
+   * - slack
+     - setup -3.03 ns (``func``), -2.40 ns (``func_fresh``), channel 1 ``table_word`` to ``sine_carry_low``; hold passes
+   * - electrical
+     - 726 pins over 0.6 ns, 5 SRAM ``A_DOUT`` pins over 64 fF (73.4 fF)
+   * - clocks
+     - port skew 0.77 ns against 0.5 (phase-bus registers at 2.007 ns, mean 1.238); clock slew 180 ps at typical on 6 pins
+   * - drc
+     - pass, main and extra rules, in 76 minutes; density not checked
+
+The name clash explains the parasitics finding of run 2 as well: the trunk
+script named each new net after its buffer. Nets are now named apart, and the
+run 5 and run 6 flows carry the other fixes (cloned and balanced gates, the
+bypass path left out of the flow's repair, repair with margins and an ECO stage).
+
+Run 5, cloned clock gates and the ECO stage
+-------------------------------------------
+
+The same RTL as run 4 with clock gates copied for each group of their
+registers (53 copies on ``core_clk``, 8 on ``link_clk``), repair with incremental
+global routing, and the new ECO stage on the extracted routed design. The tree
+balancing came after this run and is not in it. Latency after the tree ran from
+0.42 ns (SRAMs) to 2.40 ns; the widest gated branch now spans about 520 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ns)
+     - TNS (ns)
+     - slew misses
+   * - after tree and repair
+     - -1.518
+     - -50.8
+     - 103
+   * - global route, repaired
+     - -1.184
+     - -15.4
+     - 35
+   * - detailed route (placement estimate)
+     - -0.986
+     - -19.1
+     -
+   * - extracted, before the ECO
+     - -1.609
+     - -26.8
+     - 287
+   * - extracted, after the ECO (finish stage)
+     - -0.937
+     - -8.39
+     - 80
+
+The ECO stage repaired 65 slew and 85 setup endpoints, rerouted 395 nets and
+ended with no router marker, but 8 nets broke the antenna ratio on their new
+routes. repair_design works on estimated wires, which is why it saw 65 of the
+287 extracted slew misses, and sign-off reads RC 12% above the flow's nominal
+extraction. The flow now repairs slew 20% and load 15% below the limits, aims
+0.1 ns above zero setup slack, and runs antenna rounds after the ECO's routing.
