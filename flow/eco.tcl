@@ -38,32 +38,25 @@ proc net_pins {block} {
 set before [misses]
 report_stage 5_3_eco_before
 puts "eco: $before misses on the extracted routing"
-if {!$before} {
+# Detailed routing on a routed database read from file leaves single-point segments, which are opens, on about 70
+# trunk nets of the clock rule (74 in run 6, 71 in a one-net trial); routing in the session that made the wires does
+# not. Until that is mended, the stage only reports and passes the routed database on.
+if {!$before || !$::env(ECO_ROUTE)} {
   file copy -force $::env(FLOW_DIR)/5_route.odb $::env(FLOW_DIR)/5_3_eco.odb
+  puts "eco: routed database passed on unchanged (ECO_ROUTE $::env(ECO_ROUTE))"
   exit
 }
 set pins [net_pins $block]
 
-# repairs on the extracted routing; only new and resized cells move
-set masters {}
-foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+# Repairs on the extracted routing. Legalizing then shifts neighbours by a few sites rather than sending a resized
+# cell away from a full row: locked neighbours moved resized cells up to 90 um in run 6.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns 100 -max_passes $::env(REPAIR_MAX_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 join_fences
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # new wires for every net whose pins changed or moved
 set touched 0
