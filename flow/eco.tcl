@@ -43,6 +43,7 @@ puts "eco: $before misses on the extracted routing"
 # not. Until that is mended, the stage only reports and passes the routed database on.
 if {!$before || !$::env(ECO_ROUTE)} {
   file copy -force $::env(FLOW_DIR)/5_route.odb $::env(FLOW_DIR)/5_3_eco.odb
+  file mtime $::env(FLOW_DIR)/5_3_eco.odb [clock seconds]
   puts "eco: routed database passed on unchanged (ECO_ROUTE $::env(ECO_ROUTE))"
   exit
 }
