@@ -120,10 +120,11 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# own checks on the routed design, beside the sign-off command; each is run, then the count is printed
+# own checks on the routed design, beside the sign-off command, with its extracted corners; each is run, then the
+# count is printed
 OWN_CHECKS = "bash scripts/xcheck.sh" \
   "bash scripts/scan_shift.sh $(FLOW)/6_final.v $(REPORTS)/scan_chains.json build/own_checks/scan_shift_final" \
-  "DATABASE=$(FLOW)/6_final.odb openroad -no_init -no_splash -exit scripts/check_transitions.tcl" \
+  "SPEF_DIR=build/signoff/full/parasitics DATABASE=$(FLOW)/6_final.odb openroad -no_init -no_splash -exit scripts/check_transitions.tcl" \
   "$(OPENROAD_PYTHON) scripts/check_clock_trunks.py $(FLOW)/6_final.odb --design design.json" \
   "$(OPENROAD_PYTHON) scripts/check_targets.py"
 

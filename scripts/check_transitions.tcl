@@ -1,7 +1,7 @@
 # Transitions against the specification's limits at the slow, typical and fast corners.
 # Usage: openroad -no_init -no_splash -exit scripts/check_transitions.tcl
 # Environment: DATABASE (build/flow/3_place.odb), SDC (sdc/func.sdc), AGING (1), REPORT
-# (build/own_checks/transitions/NAME.rpt), and SPEF_DIR with CORNER.spef for extracted parasitics.
+# (build/own_checks/transitions/NAME.rpt), and SPEF_DIR with CORNER.spef or the sign-off command's corner files.
 # Each corner is timed in an openroad session of its own.
 
 set data_limit 0.6
@@ -56,8 +56,12 @@ if {[info exists ::env(TRANSITION_CORNER)]} {
     }
   }
   if {[info exists ::env(SPEF_DIR)]} {
-    read_spef $::env(SPEF_DIR)/$corner.spef
-    set parasitics "read from $::env(SPEF_DIR), one file a corner"
+    # the flow's corner names, or the sign-off command's (slow_1p08V_125C.spef and so on)
+    set spef [glob -nocomplain $::env(SPEF_DIR)/$corner.spef \
+      $::env(SPEF_DIR)/[dict get {slow slow typical typ fast fast} $corner]_*.spef]
+    if {[llength $spef] != 1} { fail "no single $corner parasitics file in $::env(SPEF_DIR)" }
+    read_spef [lindex $spef 0]
+    set parasitics "read from [lindex $spef 0]"
   } elseif {$routed} {
     extract_parasitics -ext_model_file [setting PLATFORM_DIR]/IHP_rcx_patterns.rules
     set parasitics "extracted from the routing"
