@@ -650,11 +650,20 @@ rows' rails, and the ribs between the TopMetal1 strap columns, to keep clear of
 the power via stacks.
 
 The tree builder builds local trees below taps along the ribs and spine, within
-the kit's fanout limit of 8 on clock nets too. Clock gates sit in the local
-trees. The SRAM clock pins hang one buffer level above the leaves of the
-registers next to them, so the SRAM clock arrives earlier than the table-data
-register's clock and the read gains that difference. The address side has
-ample slack to give.
+the kit's fanout limit of 8 on clock nets too. Clock gates hang on the ribs
+beside the taps, and the tree below each gate is a local tree too. Each SRAM
+clock pin hangs on a tap of its own at a rib, so the SRAM clock
+arrives earlier than the table-data register's clock (from 0.45 ns against up
+to 2.35 ns at the slow corner after the tree of run 6) and the read gains that
+difference. The address side has ample slack to give.
+
+A clock gate whose registers lie in more than one slice, or spread over more
+than 400 um within one, is copied once for each group of them, and each copy
+hangs on the nearest rib, so that no gated tree crosses the die. After the
+local trees are built, each tree's latency to its registers is measured at the
+slow corner, and buffers are added at the root of the early trees (ahead of the
+clock pin of a gate) until every tree lies within 0.15 ns of its clock's
+latest. The SRAM taps are left early.
 
 The link clock has a short trunk of its own at the west end under the same rule, a
 Metal5 segment from its pin into the link slice and one Metal4 rib there.
