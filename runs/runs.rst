@@ -63,10 +63,45 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - 0 at global route
      - 0 router markers
      - 59% routed, 1,348,917 um2 of cells
+   * - 6
+     - 3
+     - ``make signoff`` from a clean checkout: GDS, full sign-off, own checks
+     - -2.92 (sign-off); -2.41 flow extraction
+     - -40.4 (sign-off); -26.3 flow extraction
+     - +0.077 (sign-off, fast corner)
+     - 0 at global route
+     - 0 router markers before the ECO stage; sign-off routing: 60 opens, 111 minimum-area markers; KLayout DRC: 60 M4.d and 51 M5.d (minimum area) at the same segments, nothing else
+     - 52.0% start, 59% routed, die 3,477.6 x 695.5 um, 1,398,884 um2 of cells
+   * - 7
+     - 3
+     - stopped in the ECO stage
+     - not reached
+     - not reached
+     - not reached
+     - 0 at global route
+     - not reached
+     - as run 6
+   * - 8
+     - 3
+     - GDS, full sign-off with ``--record``, own checks
+     - -2.34 (sign-off); -1.72 flow extraction
+     - -35.5 (sign-off); -21.1 flow extraction
+     - +0.089 (sign-off, fast corner)
+     - 0 at global route
+     - 0 router markers; sign-off routing passes; KLayout DRC passes (main and extra rules)
+     - 52.0% start, 59% routed, die 3,477.6 x 695.5 um, 1,396,721 um2 of cells
 
 Records: *Run 1, first placement*, *Run 2, first routed layout*, *Run 3,
 placement of the pipelined radial detector*, *Run 4, back end of run 3* and
-*Run 5, cloned clock gates and the ECO stage* below.
+*Run 5, cloned clock gates and the ECO stage*, *Run 6, make signoff on the
+frozen RTL*, *The own checks that ``make signoff`` ran after the sign-off: the four-state
+check, the scan shift through all 8 chains of the final netlist (6,225
+flip-flops) and the targets check pass; the trunk check fails (382 pieces on 293
+of 1,090 trunk nets); the transitions check passed on the flow's own nominal
+extraction, which is why it now reads the sign-off command's corner files.
+
+Run 7, ECO without locked neighbours* and *Run 8, the routed
+database without the ECO's rerouting* below.
 
 Run 1, first placement
 ----------------------
@@ -262,3 +297,140 @@ routes. repair_design works on estimated wires, which is why it saw 65 of the
 287 extracted slew misses, and sign-off reads RC 12% above the flow's nominal
 extraction. The flow now repairs slew 20% and load 15% below the limits, aims
 0.1 ns above zero setup slack, and runs antenna rounds after the ECO's routing.
+
+Run 6, make signoff on the frozen RTL
+-------------------------------------
+
+``make signoff`` ran in a fresh clone of the RTL freeze (commit 97c1e65), with
+the clock gates copied by region, the local trees balanced and repair with
+margins. Synthesis gave 51,178 logic cells and 6,225 flip-flops, and 52%
+starting utilization a die of 3,477.6 x 695.5 um (2.419 mm2). Placement ended at
+-0.023 ns. The tree balancing took every local tree to within 0.15 ns of the
+latest, and the sign-off ``clocks`` check, which failed on run 4 with 0.77 ns of
+port skew, passes all 32 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow report)
+     - WNS (ns)
+     - TNS (ns)
+     - slew misses
+   * - after tree and repair
+     - -1.167
+     - -7.56
+     - 29
+   * - global route, repaired
+     - -0.481
+     - -2.14
+     - 17
+   * - detailed route (placement estimate)
+     - -0.340
+     - -2.10
+     - 11
+   * - extracted, before the ECO
+     - -1.723
+     - -21.06
+     - 71
+   * - extracted, after the ECO (finish stage)
+     - -2.412
+     - -26.34
+     - 115
+
+Power was 69.3 mW on the workload, and hold passed (+0.077 ns). Sign-off
+passed lock, design, size, bench, structure, placement, crossings,
+equiv, coverage, grid, corners, gatesim, macros, power, constrained,
+exceptions, clocks, sdc, rtl, mutants, ir and goals. It failed on
+``routing`` and ``lvs`` (60 open nets), ``drc`` (111 minimum-area markers on
+the same wires), ``parasitics`` (the same 60 nets), ``record`` (no row yet),
+``slack`` (-2.92 ns), ``electrical`` (177 slew pins, one SRAM output at
+65.4 fF) and ``antenna`` (a pending row with nothing under it)::
+
+   fail opens: 60 of 64860 signal nets open: clock_rib_core_5_out (clock_tap_core_3/A on Metal1 at 770.000 459.062 um does not reach clock_tap_core_4/A), ...
+   fail rules/Min_Area/Metal4: 60 in .../routing/violations.txt: clknet_0_clock_tap_core_15_out at 159.360 293.580 um, ...
+
+The opens are in the ECO stage's output and not in its input. The stage's
+detailed routing on the database read from file turned 74 wires of the clock
+trunk rule into single points, for example on ``clock_rib_core_0_out``::
+
+   NEW Metal4 ( 176640 453600 200 )
+
+where ``5_route.odb`` has ``NEW Metal4 ( 176640 439200 200 ) ( * 538860 200 )``,
+and the GDS has no Metal4 between y = 453.6 and 515.6 um at x = 176.6 um. A trial
+that rerouted two nets of ``5_route.odb`` produced 71 such segments on other
+nets before any antenna check ran; routing within the session that made the
+wires (the antenna rounds of the detailed-routing stage) produced none. The
+same ECO also moved resized cells up to 90 um past their locked neighbours, and
+setup went from -1.72 to -2.41 ns. This also explains the partial parasitics of
+runs 2 and 4 in part: run 4's 47 nets had, in addition, the cell-and-net name
+clash.
+
+Run 7, ECO without locked neighbours
+------------------------------------
+
+The ECO stage of run 6 was run again on its routed database with all cells free
+to move in legalizing. It touched 2,697 nets and was stopped in its detailed
+routing once the trial above had shown that this routing opens trunk nets.
+
+Run 8, the routed database without the ECO's rerouting
+------------------------------------------------------
+
+The ECO stage now passes ``5_route.odb`` on unless ``ECO_ROUTE`` is set, and run
+8 is run 6's routed database through that stage, the finish stage and the GDS.
+It is what the committed flow builds. The whole sign-off ran with ``--record``
+(``runs/signoff.csv``) and passed 25 checks; with the pending rows of run 6's
+time it ended FAIL only on two rows that had nothing left under them (antenna,
+parasitics), which are removed since, and a run of those checks with the new
+rows ends OPEN on slack and electrical::
+
+   figures: ... die_area_um2=2.4187e+06 core_area_um2=2.3647e+06 cell_area_um2=9.8984e+05 wire_length_um=3.593e+06 power_mw=69.484 period_ns=8.695 setup_slack_ns=-2.3426 hold_slack_ns=0.089013 ...
+   SIGNOFF FAIL miastko_llrf (not signed off): 25 passed; failed: antenna, parasitics; open: slack, electrical; ...
+
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 6
+     - run 8
+   * - routing
+     - 60 opens, 111 minimum-area markers
+     - pass
+   * - lvs
+     - 60 opens
+     - pass
+   * - parasitics
+     - 60 nets partial
+     - pass
+   * - setup, ``func`` slow
+     - -2.92 ns, 39 endpoints
+     - -2.34 ns, 42 endpoints
+   * - setup, ``func_fresh`` slow
+     - -2.27 ns
+     - -1.76 ns
+   * - slew over 0.6 ns, slow
+     - 177 pins
+     - 191 pins, worst 1.126 ns
+   * - SRAM output load over 64 fF
+     - 1 pin
+     - 2 pins, worst 78.2 fF
+   * - drc
+     - 60 M4.d and 51 M5.d markers, at the opens
+     - pass, main and extra rules, in 73 minutes; density not checked
+   * - power, ir, clocks, gatesim, equiv, rtl, crossings
+     - pass
+     - pass (69.5 mW)
+
+The worst path is channel 0's phase add, ``offset_step[7]`` to
+``channel_phase[31]``; the flow saw -0.48 ns there at global route and -1.72 ns
+on its nominal extraction, and sign-off reads the slow corner at 1.12 times the
+nominal capacitance. The own checks on run 8: scan shift through all 8 chains
+(6,225 flip-flops) passes, the four-state check passes, the targets check passes
+(52.00% starting utilization, core 4.996:1, die 5.000:1, derates in every mode,
+phase to drive 11 on every channel), the transitions check fails with the
+sign-off corners (202 data pins at slow, no clock pin over 0.3 ns) and the
+trunk check fails (293 pieces on 243 of 1,090 trunk nets below Metal4).
+
+What the next run needs: the flow's wire estimate brought up to the extracted
+slow corner, so that repair at global route sees these paths, and an ECO whose
+rerouting keeps the wires of the trunk rule.

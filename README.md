@@ -9,11 +9,14 @@ vectoring unit, and phase, synchro and radial loops correct the frequency every
 128 cycles. The host reaches it over a 32-bit valid/ready link on its own clock.
 It is built with 3 channels and seven SRAMs, on a 5:1 strip.
 
-![layout of run 2, metal layers](runs/layout.png)
+![layout of run 8, metal layers](runs/layout.png)
 
-The design is **not signed off**. The first routed layout (run 2) misses setup,
-transition and antenna targets, and several sign-off checks have not been run
-on it. The open items are listed in `signoff/pending`.
+The design is **not signed off**. `make signoff` from a clean checkout of the
+frozen RTL (run 6) reached the GDS, the whole sign-off in all four modes at the
+slow, typical and fast corners, and the own checks. Run 8 is the layout that
+the committed flow builds; its sign-off passes every check but setup timing,
+data transitions and two SRAM output loads. The open items are listed in
+`signoff/pending` with their figures.
 
 The RTL is frozen as of git commit f3a5af3 (see the specification, section
 RTL freeze). Later RTL changes need a reason from a report, a review finding
@@ -23,28 +26,35 @@ or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS -0.224 ns at placement, ideal clocks | run 3 (placement) |
-| core clock, routed | as above | setup WNS -5.03 ns, extracted | run 2 (before the radial detector fix) |
-| hold | fast corner, with and without aging | +0.049 ns (flow report), sign-off hold items pass | run 2 |
-| link clock | 16.0 ns, asynchronous | not reported apart; the failing setup items of run 2 are on `core_clk` paths | run 2 |
-| setup / hold uncertainty | 260 / 50 ps | in the SDC, sign-off `sdc` check | run 2 |
-| port budgets | 3.5 ns in, 3.9 ns out, 8.0 ns link | sign-off `sdc` passes on these ports; scan ports open | run 2 |
-| transitions | 0.6 ns data, 0.3 ns clock | 696 data pins over 0.6 ns; no clock pin over 0.3 ns | run 2 |
-| outline | 5:1, 52% starting utilization | 3,441.1 x 684.2 um die, 52.0% | run 3 |
-| routing layers | Metal1 to TopMetal1 | sign-off `routing` passes | run 2 |
-| clock trunks | Metal4 and Metal5, double width and spacing | 76.8 mm at double width on Metal4/Metal5, 4.1 mm on Metal2/Metal3 near pins | run 2 |
-| static IR drop | 2% per rail | not run | |
-| DRC, LVS | kit decks, no waiver | not run | |
+| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS -2.34 ns, 42 endpoints, TNS -35.5 ns (sign-off, extracted, max RC) | run 8 |
+| core clock, fresh | as above without aging | setup WNS -1.76 ns, 27 endpoints | run 8 |
+| hold | fast corner, with and without aging | +0.089 ns; sign-off hold items pass | run 8 |
+| link clock | 16.0 ns, asynchronous | sign-off setup and hold pass on `link_clk` paths | run 8 |
+| setup / hold uncertainty | 260 / 50 ps | in the SDC, sign-off `sdc` passes | run 8 |
+| port budgets | 3.5 ns in, 3.9 ns out, 8.0 ns link | sign-off `sdc` and `constrained` pass | run 8 |
+| clock tree | port registers within 0.5 ns, clock slew 150 ps at typical | sign-off `clocks` passes all 32 items | run 8 |
+| transitions | 0.6 ns data, 0.3 ns clock | 191 data pins over 0.6 ns at slow (worst 1.126 ns), 2 at typical; no clock pin over 0.3 ns (worst 0.172 ns) | run 8 |
+| SRAM output load | 64 fF (Liberty) | 2 pins over, worst 78.2 fF | run 8 |
+| outline | 5:1, 52% starting utilization | die 3,477.6 x 695.5 um (2.419 mm2), core 3,437.3 x 688.0 um, 52.00% | runs 6 and 8, `scripts/check_targets.py` |
+| routing | Metal1 to TopMetal1, no open or marker | sign-off `routing` passes | run 8 |
+| clock trunks | Metal4 and Metal5, double width and spacing | 293 pieces of 243 of 1,090 trunk nets below Metal4 away from pins | run 8, `scripts/check_clock_trunks.py` |
+| antennas | kit rules | sign-off `antenna` passes (no net left) | run 8 |
+| static IR drop | 2% per rail, fed at the chip strap crossings (75 um) | sign-off `ir` passes, 405 feed points a net | run 8 |
+| DRC, LVS | kit decks, no waiver | DRC passes (main and extra rules; density not checked); LVS passes | run 8 |
+| equivalence, netlist simulation | | `equiv`, `rtl` and `gatesim` pass | run 8 |
+| crossings | every crossing listed | `crossings` passes, 9 of 9 items | run 8 |
+| power | workload activity | 69.5 mW at typical on the workload; `power` passes | run 8 |
 | drive samples per cycle | 1 | 1.0 | bench, workload run |
 | loop update | 128 cycles | 128 | bench, workload run |
 | phase to drive | at most 12 cycles, equal on every channel | 11, equal on every channel | bench; `scripts/check_targets.py` |
-| cells | about 33,000 | 51,361 logic cells at 3 channels, 60,552 at 4 | runs 2 and 1 |
-| coverage | 90% lines and branches | 99.8% lines, 98.7% branches | `signoff run --only coverage,mutants` |
+| cells | about 33,000 | 51,178 logic cells and 6,225 flip-flops at 3 channels (frozen netlist) | run 6 |
+| coverage | 90% lines and branches | 99.83% lines, 98.68% branches | `signoff run --only coverage,mutants` on the frozen RTL |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same run |
+| scan | 8 chains, one domain each | 8 chains (7 of 840 or 841 on `core_clk`, 341 on `link_clk`); shift simulation of the final netlist passes | run 8, `scripts/scan_shift.sh` |
 
-Runs are described in `runs/runs.rst`. Run 3 is the placement of the current
-RTL; its back end has not been run yet. A clean `make ci` on this checkout
-took about 12 minutes and ended `5 passed, 0 failed`.
+Runs are described in `runs/runs.rst`, and the sign-off figures of run 8 are
+recorded in `runs/signoff.csv`, which `signoff run --record` wrote. `bash .ci/run` in a clean clone of this
+flow (commit 6b265e2, empty HOME) took 18 minutes and ended `5 passed, 0 failed`.
 
 ## Using it
 
@@ -89,16 +99,18 @@ Build results go to `build/`, which is not part of the repository.
 
 ## What is open
 
-- Setup at the slow corner on a routed layout of the current RTL, with repair
-  after routing.
-- Data transitions, SRAM output loads and 7 antenna nets on the routed layout.
-- Clock trunk wires on Metal2 and Metal3 near pins.
-- Extraction of 52 double-width clock tap nets.
-- KLayout DRC, LVS, power, IR drop, equivalence, gate-level simulation, the
-  crossing check and the hand-off views (LEF, Liberty) have not been run.
-- Two mutants survive: a lost reset of a radial-detector product register,
-  which a reset of the specified length clears, and a decoder hold constant
-  that leaves the same end state. Neither changes a port within the
-  specification.
+- Setup at the slow corner (-2.34 ns aged, -1.76 ns fresh). The flow repairs
+  on estimated wires, which read the worst path at -0.48 ns at global route
+  against -1.72 ns extracted at nominal RC and -2.34 ns at sign-off's max RC.
+- Repair on the extracted routing: the ECO stage is in the flow, but its
+  rerouting is off (`ECO_ROUTE = 0`) because detailed routing of a database
+  read from file left opens on 60 clock trunk nets in run 6.
+- 191 data pins over 0.6 ns and two SRAM outputs over 64 fF at the slow corner.
+- Trunk nets of the local trees join close pins on Metal2 and Metal3.
+- The density rules were not part of the DRC run.
+- Two mutants survive: a lost reset of `x_shift_count` in the vector unit,
+  which every load clears before use, and the decoder's `swap_hold` compare,
+  which a COMMIT word cannot reach ahead of the swap. Neither changes a port
+  within the specification.
 - The locked planned size (66,000 cells) is twice the statement of work's
-  33,000, and the design at 3 channels measures 51,361 logic cells.
+  33,000, and the frozen netlist measures 51,178 logic cells.
