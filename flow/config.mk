@@ -30,6 +30,9 @@ SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
 
 # floorplan
+# The outline is held as set at RTL freeze, where the frozen netlist filled it to 52.00%.
+CORE_WIDTH_UM = 3437.28
+CORE_HEIGHT_UM = 687.96
 CORE_UTILIZATION = 0.52
 CORE_ASPECT = 5
 CORE_MARGIN_X_UM = 20
@@ -62,6 +65,8 @@ ASYNC_INPUTS = core_rst_n link_rst_n
 
 # placement
 PLACE_DENSITY = 0.62
+# longest wire that one repair buffer drives, derived in the specification (Transitions)
+MAX_WIRE_UM = 400
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = TopMetal1
 PLACE_DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_1 \

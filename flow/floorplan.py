@@ -95,10 +95,14 @@ for inst in block.getInsts():
         loads = 0 if net is None else len([iterm for iterm in net.getITerms() if iterm.isInputSignal()]) + len(net.getBTerms())
         cell_area += max(loads - 1, 0) * um(block, inst.getMaster().getWidth()) * um(block, inst.getMaster().getHeight())
 
-# core at the starting utilization, 5:1
-core_area = (cell_area + macro_area) / utilization
-height = snap(math.sqrt(core_area / aspect), row_height)
-width = snap(core_area / height, site_width)
+# core as held since RTL freeze, else at the starting utilization, 5:1
+if os.environ.get("CORE_WIDTH_UM") and os.environ.get("CORE_HEIGHT_UM"):
+    width = snap(setting("CORE_WIDTH_UM", float), site_width)
+    height = snap(setting("CORE_HEIGHT_UM", float), row_height)
+else:
+    core_area = (cell_area + macro_area) / utilization
+    height = snap(math.sqrt(core_area / aspect), row_height)
+    width = snap(core_area / height, site_width)
 # margins on the cells' grid, which initialize_floorplan counts from the die origin
 margin_x = max(snap(setting("CORE_MARGIN_X_UM", float), site_width), site_width)
 margin_y = max(snap(setting("CORE_MARGIN_Y_UM", float), row_height), row_height)

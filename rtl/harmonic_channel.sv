@@ -62,7 +62,10 @@ module harmonic_channel #(
   logic [31:0]  product;
   logic [15:0]  rebase_high;
   logic [31:0]  rebase_phase;
-  logic [31:0]  base_select;
+  logic [31:0]  phase_operand;
+  logic [31:0]  step_operand;
+  logic [31:0]  phase_save_sum;
+  logic [31:0]  phase_save_carry;
   logic [31:0]  channel_phase_next;
   logic [31:0]  channel_phase;
 
@@ -259,9 +262,16 @@ module harmonic_channel #(
   assign rebase_high = channel_phase[31:16] + offset_step;
 
   assign rebase_phase = {rebase_high, channel_phase[15:0]};
-  assign base_select = switch_stage[5] ? rebase_phase : base_phase;
 
-  assign channel_phase_next = product + base_select;
+  // The rebase add and the phase add share one carry-save step and one carry-propagate add: channel_phase plus
+  // offset_step at bit 16 equals rebase_phase modulo 2^32.
+  assign phase_operand = switch_stage[5] ? channel_phase : base_phase;
+  assign step_operand = switch_stage[5] ? {offset_step, 16'b0} : '0;
+  assign phase_save_sum = product ^ phase_operand ^ step_operand;
+  assign phase_save_carry = {(product[30:0] & phase_operand[30:0]) | (product[30:0] & step_operand[30:0]) |
+                             (phase_operand[30:0] & step_operand[30:0]), 1'b0};
+
+  assign channel_phase_next = phase_save_sum + phase_save_carry;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin

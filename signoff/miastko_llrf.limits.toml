@@ -73,3 +73,9 @@ max = 128
 [[goal]]
 figure = "bench_phase_to_drive_cycles"
 max = 12
+
+# outline at RTL freeze: 52% starting utilization of the frozen netlist, 5:1
+[[goal]]
+figure = "die_area_um2"
+min = 2.40e6
+max = 2.42e6
