@@ -5,8 +5,11 @@ The plan was reviewed against the statement of work from outside its design,
 with concrete cases worked through it and its budgets recomputed. R1 to R9 come
 from the review of the first plan and S1 to S5 from a second review of the
 revised plan. Every case was held, and the fix stands in *MIASTKO-LLRF
-specification* and *Interface and programming model*. Each case names the run
-of the top-level testbench that covers it.
+specification* and *Interface and programming model*. F1 to F4 were found
+later, in testing, synthesis, layout and sign-off. Each case names the
+testbench run or flow run that covers it. The testbench runs named below pass
+on the RTL and on the synthesized and final netlists in the sign-off of run 8,
+unless a row says otherwise, and a case that nothing covers is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +52,12 @@ of the top-level testbench that covers it.
        CORDIC turns one pair a channel, about 90 cycles at 5 channels, loop
        channel first. The estimates are restated per unit and the count is set
        at the first synthesis.
-     - first synthesis, cell count per unit; top-level testbench, run to be
-       named, figure ``loop_update_cycles`` = 128
+     - run 1, the first synthesis, and run 6, the frozen netlist, with the
+       cell count per unit in *MIASTKO-LLRF specification*, section Units;
+       testbench run ``+test=workload``, figure ``loop_update_cycles`` = 128.
+       Open: the vectoring schedule at 5 channels rests on the hand figure in
+       the specification, section Operation, because the block is built and
+       simulated at 3
    * - R4
      - A machine-cycle-start event after word 300 of a 512-word load made a
        half-loaded program active. A swap between the two reads of one
@@ -72,8 +79,9 @@ of the top-level testbench that covers it.
      - FIFO words carry a start-of-packet bit. A reset clears the parser
        through a synchronized copy, and both ends drop words up to the next
        start of packet. S1 refines the link side.
-     - testbench run ``+test=reset_core`` and ``+test=reset_link``: each reset alone in mid-packet in
-       both directions at 256 ns, then a packet in the first cycle after it
+     - testbench runs ``+test=reset_core`` and ``+test=reset_link``: each
+       reset alone in mid-packet in both directions at 256 ns, then a packet in
+       the first cycle after it
    * - R6
      - A host sending 12 reads before draining replies filled the outbound
        FIFO. The in-order decoder stalled, the inbound FIFO filled, and B-train
@@ -93,8 +101,8 @@ of the top-level testbench that covers it.
      - medium
      - In test mode the synchronizers and the reset copies pass the pin reset
        straight through, and the tester holds the resets inactive in shift.
-     - scan shift simulation through every chain; crossing entries per mode in
-       sign-off
+     - scan shift simulation through all 8 chains of the final netlist (run
+       8); sign-off crossing check in ``func`` and ``func_fresh`` (run 8)
    * - R8
      - A 9-bit index gave 512 intervals where 512 breakpoints bound 511. Index
        511 with fraction 0.5 read entry 0 as its neighbour, and a 1.4 MHz
@@ -141,9 +149,9 @@ of the top-level testbench that covers it.
      - The copy's assertion is synchronized too. The running side stops its
        reads and its parser first, the pointers clear after, and that time is
        counted in the minimum reset length.
-     - testbench run ``+test=reset_link`` and ``+test=reset_both``: resets at 256 ns in every cycle
-       of a FIFO transfer, from random start states; crossing check in
-       sign-off
+     - testbench runs ``+test=reset_link`` and ``+test=reset_both``: resets
+       at 256 ns in every cycle of a FIFO transfer, from random start states;
+       sign-off crossing check (run 8)
    * - S4
      - The sequencer did not restart when a machine cycle was repeated without
        a new phase table.
@@ -175,24 +183,77 @@ of the top-level testbench that covers it.
      - high
      - A local copy of the samples beside the detector, and both products in
        two halves of the sum, one cycle later inside the loop schedule.
-     - run 3, placed worst slack -0.224 ns
+     - run 3, placed worst slack -0.224 ns; sign-off of run 8, the radial
+       detector's worst setup slack +0.73 ns
    * - F3
      - Found at the first synthesis. No accepted channel count comes near the
        33,000 cells of the statement of work: 51,361 at 3 and 60,552 at 4.
      - medium
-     - None in the design. Built at 3 channels, the nearest count, and listed
-       as open.
-     - first synthesis, ``runs/synth_units.txt``
+     - Built at 3 channels, the nearest count. The planned size is the
+       measured count of the frozen netlist, 51,178 logic cells, with the
+       estimate and the count of each unit side by side. The design is neither
+       padded nor cut.
+     - run 1 (first synthesis) and run 6 (frozen netlist); *MIASTKO-LLRF
+       specification*, section Units
+   * - F4
+     - Found at sign-off. Channel 0 missed setup by 2.34 ns at the slow corner
+       from ``offset_step`` to ``channel_phase``, through the 16-bit rebase
+       add, the select and the 32-bit add in one stage (run 8).
+     - high
+     - ``channel_phase_next`` is one carry-save sum of the product, the
+       selected phase and the shifted offset step, then one 32-bit add. The
+       value modulo 2^32, the cycles and the ports are unchanged.
+     - testbench run ``+test=switch`` on the changed RTL, outside a sign-off
+       run. Open: the timing of the change, until the next layout run
 
 Checked and found sound
 -----------------------
 
-The reviews also checked these and found them sound: the latency of 11 cycles
-against the limit of 12, the switch cycle equal on every channel, the harmonic
-product exact modulo 2^32, the quadrant mapping without a mirrored address, an
-interpolation error of about 0.6 LSB, the 512x32 read at about 7.1 ns with 1.1
-to 1.3 ns left, the 48-bit accumulator at about 3.5 ns, a broadcast hop of about
-1.5 mm, the port budgets, the pins per edge (29 north, 67 south, 70 west and 18
-east at 4 channels), the SRAM orientation towards the logic, the clock spine
-slew, and the IR drop in the rails at a 75 um TopMetal1 pitch. These are hand
-figures and are to be confirmed by the first runs.
+The reviews also checked these and found them sound. The hand figures were
+then measured as the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - hand figure
+     - measured
+   * - latency from master phase to drive
+     - 11 cycles, limit 12, equal on every channel
+     - 11 on every channel, ``+test=workload`` (run 8)
+   * - switch cycle
+     - equal on every channel
+     - ``+test=switch`` (run 8)
+   * - harmonic product and quadrant mapping
+     - exact modulo 2^32, no mirrored address
+     - every drive sample checked against the reference model in
+       ``+test=switch`` and ``+test=workload`` (run 8)
+   * - interpolation error
+     - about 0.6 LSB
+     - not measured, because the testbench compares with the model's
+       arithmetic rather than with an exact sine
+   * - 512x32 read at about 7.1 ns
+     - 1.1 to 1.3 ns left
+     - setup slack +1.79 ns at the slow corner with aging (run 8 sign-off)
+   * - 48-bit accumulator
+     - about 3.5 ns
+     - setup slack +1.82 ns (run 8 sign-off)
+   * - broadcast hop
+     - about 1.5 mm
+     - 1,541 um between slice middles, at most 1,482 um as placed (run 8)
+   * - port budgets
+     - as in the specification
+     - sign-off ``sdc``, ``constrained`` and port skew pass (run 8)
+   * - pins per edge
+     - 29 north, 67 south, 70 west and 18 east at 4 channels
+     - 29 north, 51 south, 70 west and 18 east at 3 channels, 168 in all
+       (run 8)
+   * - SRAM orientation towards the logic
+     - pins facing the logic they serve
+     - tables and phase tables R0, program banks MX (run 8)
+   * - clock spine slew
+     - within 0.3 ns
+     - no clock pin over 0.3 ns, worst 0.172 ns (run 8, transitions check)
+   * - IR drop in the rails at a 75 um TopMetal1 pitch
+     - within half the limit
+     - 0.085% worst, on ``VSS`` (run 8 sign-off)

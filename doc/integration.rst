@@ -3,53 +3,97 @@ Integration notes
 
 ``miastko_llrf`` is placed as one hard block in the strip between the
 converter front end, to its north, and the cavity-loop controller, to its
-south, with the link to the host at its west end. Its outline is a 5:1
-rectangle of about 3,310 x 662 um at 4 channels, with 184 signal pins. The
-outline is an estimate until the first layout, and *MIASTKO-LLRF
-specification*, section Floorplan, derives it for 3 to 5 channels.
+south, with the link to the host at its west end. It is built with 3 harmonic
+channels and seven SRAMs. Every figure below is from run 8, the layout that the
+committed flow builds, unless it names another run.
+
+.. list-table:: Outline (run 8)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 3,477.60 x 695.52 um (2.4187 mm2), origin at the south-west corner
+   * - core
+     - 3,437.28 x 687.96 um, from (20.16, 3.78) um
+   * - signal pins
+     - 168
+   * - supply pins
+     - ``VDD`` and ``VSS``, TopMetal1 straps
+   * - layers drawn
+     - Metal1 to TopMetal1
+   * - TopMetal2
+     - free, the block draws no shape on it
+
+The outline is held at these figures from RTL freeze on, and *MIASTKO-LLRF
+specification*, section Floorplan, derives it.
 
 Pins
 ----
 
-.. list-table::
+Every signal pin is a rectangle at the die edge, 0.2 um wide and 0.8 um deep.
+Within a group the pins run in the order listed, bit 0 first, from west to east
+on the north and south edges and from south to north on the west and east
+edges.
+
+.. list-table:: Signal pins (run 8)
    :header-rows: 1
 
    * - edge
+     - layer
      - ports
      - pins
-     - place
+     - position (um)
    * - north
+     - Metal2
      - ``fe_sum[13:0]``, ``fe_delta[13:0]``, ``fe_valid``
      - 29
-     - grouped in the gap west of the phase tables, near the middle of the
-       strip
+     - x = 1,593.60 to 1,660.80, between channel 1's table and the phase
+       tables
    * - south
-     - ``drv_sample[16*NUM_CHANNELS-1:0]``
-     - 16 a channel
-     - channel k's bits ``16k+15:16k`` below channel k's slice
-   * - south, middle
-     - ``core_clk``, ``core_rst_n``, ``drv_valid``
-     - 3
-     - between the frequency-program banks
+     - Metal2
+     - ``drv_sample[15:0]``
+     - 16
+     - x = 655.20 to 691.20, below channel 0's table
+   * - south
+     - Metal2
+     - ``drv_sample[31:16]``, ``drv_valid``
+     - 17
+     - x = 1,248.96 to 1,287.36, below channel 1's table
+   * - south
+     - Metal2
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - x = 2,212.80 and 2,215.68, between the frequency-program banks
+   * - south
+     - Metal2
+     - ``drv_sample[47:32]``
+     - 16
+     - x = 3,142.08 to 3,178.08, below channel 2's table
    * - west
-     - ``link_clk``, ``link_rst_n``, ``link_in_data[31:0]``,
-       ``link_in_valid``, ``link_in_ready``, ``link_out_data[31:0]``,
+     - Metal3
+     - ``link_in_data[31:0]``, ``link_in_valid``, ``link_in_ready``,
+       ``link_clk``, ``link_rst_n``, ``link_out_data[31:0]``,
        ``link_out_valid``, ``link_out_ready``
      - 70
-     - along the west edge
+     - y = 260.82 to 434.70
    * - east
-     - ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 18
-     - along the east edge
-   * - top
-     - ``VDD``, ``VSS``
-     -
-     - TopMetal1 straps over the whole block
+     - Metal3
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 16
+     - one pair in each eighth of the edge, ``scan_out[k]`` 2.52 above
+       ``scan_in[k]`` (section Scan test)
+   * - east
+     - Metal3
+     - ``test_mode``, ``scan_en``
+     - 2
+     - y = 346.50 and 349.02
 
-The pin-order file, generated with the layout, gives the edge, order, layer and
-position of every signal pin, and the neighbours take their pin order from it.
-The function of each port is given in *Interface and programming model*,
-section Ports.
+North and south pins lie on the 0.48 um track grid at a mean pitch of 2.4 um,
+in steps of 1.92 and 2.88 um. West and east pins lie at a pitch of 2.52 um. The
+pin-order file gives the edge, order, layer and position of every signal pin,
+and the neighbours take their pin order from it. The function of each port is
+given in *Interface and programming model*, section Ports.
 
 Clocks and resets
 -----------------
@@ -68,62 +112,280 @@ Clocks and resets
      - active low, asynchronous, each held low for at least 256 ns, alone or
        together, with both clocks running through the whole reset
    * - ``test_mode``, ``scan_en``
-     - held low in function, high only in scan test
-   * - ``scan_in``
-     - driven by the tester in scan test, with both resets held inactive
-       during shift
+     - held low in function
 
-The minimum reset length is derived in *MIASTKO-LLRF specification*, section
-Resets. Both clocks must run during a reset, because the block clears its FIFO
-pointers by counting clock cycles. A reset held shorter, or with a stopped
-clock, can leave a FIFO with a stale word. No port of the block takes or
-offers a transfer while the logic behind it is in reset. After a core reset
-``drv_valid`` rises in core cycle 11.
+``core_clk`` enters on the south edge at x = 2,212.80 um and runs north on
+Metal4 to the block's Metal5 spine at y = 384.04 um. ``link_clk`` enters on the
+west edge at y = 346.50 um into a short Metal5 trunk in the link slice. The
+insertion delay below runs from the clock pin, driven by a ``sg13g2_buf_2``,
+to the clock pins of the registers (5,884 on ``core_clk``, 341 on
+``link_clk``), in ``func`` on the extracted parasitics of each corner.
+
+.. list-table:: Clock insertion delay, sign-off of run 8, ``func`` (ns)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - least
+     - mean
+     - most
+   * - ``core_clk``
+     - slow, 1.08 V, 125 C
+     - 1.522
+     - 1.741
+     - 2.029
+   * - ``core_clk``
+     - typical, 1.20 V, 25 C
+     - 0.993
+     - 1.115
+     - 1.284
+   * - ``core_clk``
+     - fast, 1.32 V, -40 C
+     - 0.683
+     - 0.760
+     - 0.871
+   * - ``link_clk``
+     - slow
+     - 0.883
+     - 0.927
+     - 0.990
+   * - ``link_clk``
+     - typical
+     - 0.564
+     - 0.592
+     - 0.626
+   * - ``link_clk``
+     - fast
+     - 0.385
+     - 0.404
+     - 0.427
+
+Without the aging derate (``func_fresh``) the means at the slow corner are
+1.697 ns on ``core_clk`` and 0.902 ns on ``link_clk``. The port registers lie
+within 0.245 ns (``core_clk``, 91 registers) and 0.062 ns (``link_clk``, 313
+registers) of their clock's mean at the slow corner. The SRAM clock pins hang
+on earlier taps and are not counted above.
+
+The two resets can be asserted and released in any order, alone or together,
+provided each is held for at least 256 ns with both clocks running. The
+minimum length is derived in *MIASTKO-LLRF specification*, section Resets. The
+block clears its FIFO pointers by counting clock cycles, so a reset held
+shorter, or with a stopped clock, can leave a FIFO with a stale word. No port
+of the block takes or offers a transfer while the logic behind it is in reset.
+After a core reset ``drv_valid`` rises in core cycle 11.
 
 Power
 -----
 
 The block has one supply, ``VDD`` at 1.20 V nominal, and ``VSS``. Its supply
-pins are its TopMetal1 straps, vertical, at 75 um a net over the whole block.
-TopMetal2 carries no shape of the block and belongs to the chip grid. The
-chip's horizontal TopMetal2 straps cross the block's TopMetal1 straps and join
-them by vias at each crossing.
+pins are its TopMetal1 straps, 2.2 um wide, vertical, over the full height of
+the core. Each net has a strap every 75.6 um, with the ``VSS`` straps centred
+at x = 33.76 um plus a multiple of 75.6 um (46 straps) and the ``VDD`` straps
+37.8 um east of them (45 straps). TopMetal2 carries no shape of the block and
+belongs to the chip grid. The chip's horizontal TopMetal2 straps cross the
+block's straps and join them by vias at each crossing.
 
 The block's IR analysis assumes chip TopMetal2 straps at a 75 um pitch for each
-net, with a feed point at every crossing. The ``VDD`` straps are taken at
-18.75 um plus a multiple of 75 um from the block's south edge and the ``VSS``
-straps 37.5 um above them, which gives 405 feed points on each net. The points
-are generated from the floorplan (``make power-sources``). The static IR limit is 2% per rail, and since the
-drops of the two levels add, the limit is shared out between them. The block's
-share is its limit of 2%, from the crossings down to its cells. The chip's
-drop up to the crossings is the chip's share and adds to it. With a sparser
-chip grid the block's analysis must be run again at the chip's pitch.
+net, with a feed point at every crossing. The chip's ``VDD`` straps are taken
+at 18.75 um plus a multiple of 75 um from the block's south edge and its
+``VSS`` straps 37.5 um above them. That gives 9 rows of 45 crossings, 405
+feed points on each net, which are generated from the floorplan
+(``make power-sources``). In run 8 the easternmost ``VSS`` strap had no feed
+point, because the list predates the final outline.
+
+.. list-table:: Static IR drop, sign-off of run 8, workload power at the typical corner (69.5 mW)
+   :header-rows: 1
+
+   * - rail
+     - worst drop from the feed points
+     - limit
+   * - ``VDD``
+     - 0.94 mV (0.078%)
+     - 2% (24 mV)
+   * - ``VSS``
+     - 1.02 mV (0.085%)
+     - 2% (24 mV)
+
+The static IR limit is 2% per rail. The drops of the two levels add, so the
+limit is shared out between them. The block's share is its drop from the feed
+points down to its cells, held to 2% and measured above. The chip's own drop
+from its supply to those points comes on top, and must fit within the chip's
+share. With a sparser chip grid the block's analysis must be run again at the
+chip's pitch.
 
 Timing
 ------
 
-The block is signed off flat on its extracted layout, in the modes
-``func``, ``func_fresh``, ``shift`` and ``shift_fresh``, setup at the slow
-corner (1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C). The late
-derate on cells is 1.11 in the aged modes (5% OCV plus 6% aging) and 1.05 in
-the fresh ones, with 0.95 early and 5% on nets both ways. The tightening script
-that applies the derate, the transition limits and the trunk rule ships with the
+The block is signed off flat on its extracted layout, in the modes ``func``,
+``func_fresh``, ``shift`` and ``shift_fresh``, setup at the slow corner
+(1.08 V, 125 C) and hold at the fast corner (1.32 V, -40 C). The late derate on
+cells is 1.11 in the aged modes (5% OCV plus 6% aging) and 1.05 in the fresh
+ones, with 0.95 early and 5% on nets both ways. The tightening script that
+applies the derate, the transition limits and the trunk rule ships with the
 block, and the chip must apply the same script.
 
-The port budgets are given in *MIASTKO-LLRF specification*, section Interfaces
-and timing budgets. They count from the mean clock arrival at the block's
-registers, with a ``sg13g2_buf_2`` driver and a 20 fF load on every port. The
-chip must clock the front end and the cavity-loop controller so that their
-registers stand within these budgets of the block's arrival, which
-includes the block's clock insertion delay. The link partner is clocked by ``link_clk``.
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
 
-The hand-off holds the routed GDS, the LEF abstract, the pin-order file,
-Liberty views at the slow, typical and fast corners (each written in a separate
-session, so that one corner's delays do not enter another's view), the
-scan-inserted netlist, SPEF for each corner and the SDC of each mode. The
-Liberty views serve chip planning. For the chip's sign-off the block is timed
-flat, from its netlist and SPEF, because an abstract hides hold inside the
-block.
+   * - ports
+     - clock
+     - delay outside, max
+     - delay outside, min
+   * - ``fe_sum``, ``fe_delta``, ``fe_valid``
+     - ``core_clk``
+     - 3.5 ns input
+     - 0 ns
+   * - ``drv_sample``, ``drv_valid``
+     - ``core_clk``
+     - 3.9 ns output
+     - 0 ns
+   * - ``link_in_*``, ``link_out_*``
+     - ``link_clk``
+     - 8.0 ns each way
+     - 0 ns
+   * - ``scan_in``, ``scan_out``
+     - each chain's clock
+     - a quarter of the period each way, 10 ns in shift
+     - 0 ns
+   * - ``core_rst_n``, ``link_rst_n``
+     -
+     - asynchronous
+     -
+   * - ``test_mode``
+     -
+     - static
+     -
+
+Every budget counts from the mean clock arrival at the block's registers, with
+a ``sg13g2_buf_2`` driver and a 20 fF load on every port. The chip must clock
+the front end and the cavity-loop controller so that their registers stand
+within these budgets of the block's arrival, which includes the insertion
+delay given above. The link partner is clocked by ``link_clk``. The budgets
+inside the block are derived in *MIASTKO-LLRF specification*, section
+Interfaces and timing budgets.
+
+The Liberty views serve chip planning and the chip's first timing. They give
+the ports' timing at one corner each, and cannot show hold inside the block,
+the block's clock tree against the chip's under OCV, or the paths that cross
+the boundary with their real wires. For its sign-off the chip therefore times
+the block flat, from the final netlist and the SPEF at max and min RC, with the
+SDC of each mode.
+
+Hand-off views
+--------------
+
+``make views`` builds the views into ``build/flow/views`` from the final
+database and the sign-off's extracted corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - GDS
+     - the routed layout, filler cells included
+   * - LEF
+     - the abstract: outline, pins with their layers, obstructions clear of
+       the pins, and the antenna figures of every signal pin
+   * - Liberty
+     - slow corner aged and fresh, typical corner, fast corner
+   * - netlists
+     - after scan stitching, and final with the clock tree and repair
+   * - SPEF
+     - max RC at the slow corner and min RC at the fast corner
+   * - SDC
+     - ``func``, ``func_fresh``, ``shift`` and ``shift_fresh``, as the chip
+       applies them
+   * - scan chains
+     - each chain's flip-flops in shift order, traced through the routed
+       database
+   * - pin order
+     - edge, order, layer and position of every signal pin, from the routed
+       pins
+   * - trunk report
+     - every clock trunk net with its layers and width, measured on the
+       routed design
+   * - transition results
+     - pins against the 0.6 ns data and 0.3 ns clock limits at each corner
+
+Scan test
+---------
+
+Scan test runs with ``test_mode`` high throughout. During shift ``scan_en`` is
+high, both clocks run at 25 MHz, and the tester holds ``core_rst_n`` and
+``link_rst_n`` high. In test mode the reset synchronizers and the reset copies
+pass the pin resets straight through, so a reset pulse during shift would clear
+the chains. Clock gates pass the clock while ``test_mode`` is high. Chain k
+runs from ``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table:: Scan chains (run 8)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - ``scan_in`` at y (um)
+     - ``scan_out`` at y (um)
+   * - 0
+     - ``core_clk``
+     - 841
+     - 45.36
+     - 47.88
+   * - 1
+     - ``core_clk``
+     - 841
+     - 131.46
+     - 133.98
+   * - 2
+     - ``core_clk``
+     - 840
+     - 217.56
+     - 220.08
+   * - 3
+     - ``core_clk``
+     - 841
+     - 303.66
+     - 306.18
+   * - 4
+     - ``core_clk``
+     - 840
+     - 389.34
+     - 391.86
+   * - 5
+     - ``core_clk``
+     - 841
+     - 475.44
+     - 477.96
+   * - 6
+     - ``core_clk``
+     - 840
+     - 561.54
+     - 564.06
+   * - 7
+     - ``link_clk``
+     - 341
+     - 647.64
+     - 650.16
+
+The chains hold all 6,225 flip-flops. The scan shift simulation of the final
+netlist passes through all eight chains in run 8.
+
+Antennas, fill and density
+--------------------------
+
+The block meets the kit's antenna rules on its own routing, with 1,296
+``sg13g2_antennanp`` diodes (run 8 sign-off, no net over a rule). The LEF
+gives, for every signal pin, the gate area and the diffusion area that its net
+reaches inside the block, so the chip's antenna check covers the wires that the
+chip adds to each net crossing the block's edge.
+
+The only fill that the block draws is filler cells, ``sg13g2_fill_1`` and
+``sg13g2_fill_2`` (16,294 and 197,346 in run 8), in the rows that logic leaves
+free. It draws no decap cells and no metal, active or poly fill. The kit's
+density rules are not part of the block's DRC run, which in run 8 passes the
+kit's main and extra rules with density left out and with the SRAMs, the kit's
+own macros, not checked inside. Density, and any fill that it needs, are left
+to the chip.
 
 Left to the chip
 ----------------
@@ -134,13 +396,13 @@ Left to the chip
   the neighbours' clocks against the block's insertion delay.
 * Reset generation at the minimum length with both clocks running, and the
   release of the neighbours.
-* ``test_mode`` and ``scan_en`` held low in function, and tester access to the
-  scan ports.
-* Antenna protection on nets that cross the block's edge, because the abstract
-  carries no antenna values. A diode beside each block input and beside each
-  gate that a block output drives serves.
+* ``test_mode`` and ``scan_en`` held low in function, tester access to the
+  scan ports, and the test patterns.
+* The antenna check of the nets that cross the block's edge, with the figures
+  of the LEF.
 * Routing over the block, where only TopMetal2 is free, beside the chip grid.
 * Fill, density, the seal ring and chip DRC and LVS.
+* The tightening script in the chip's own timing.
 * A host that keeps the link rules of *Interface and programming model*: a
   B-train packet of two words, and at most 4 reads whose status packets it
   has not taken.

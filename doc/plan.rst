@@ -30,11 +30,14 @@ Q over each 128-cycle frame.
 At a frame boundary the frame strobe, which travels with its sample, dumps the
 I/Q pairs of all channels into holding registers a few cycles into the next
 frame. The vectoring unit turns the loop channel's pair into a beam phase first,
-in about 21 cycles, and the other channels after it at the same rate. The loop controller starts as soon as the loop channel's phase is out.
-It runs the phase, synchro and radial loops on one shared multiply-accumulate,
-with the radial error from the radial detector's frame sums, and the correction
-takes effect one frame after the frame it was measured in, so the loops update
-every 128 cycles.
+in about 21 cycles, and the other channels after it at the same rate. The
+holding registers take the pairs 12 cycles into the frame, so at 5 channels the
+last pair is out about 12 + 5 x 21 = 117 cycles after the boundary, before the
+next frame's pairs arrive. The loop controller starts as soon as the loop
+channel's phase is out. It runs the phase, synchro and radial loops on one
+shared multiply-accumulate, with the radial error from the radial detector's
+frame sums, and the correction takes effect one frame after the frame it was
+measured in, so the loops update every 128 cycles.
 
 The sequencer steps through the records of the active phase table. At a frame
 boundary it issues a switch strobe with the new harmonic number and offset of
@@ -44,11 +47,11 @@ continuous.
 Units
 -----
 
-Estimates count each multiplier as an array of gates, because the kit has no
-adder cell, and are before scan. The measured totals come from the flow's
-synthesis report (``flow/unit_cells.py``), and ``runs/synth_units.txt`` gives
-them by unit at 3 channels. A harmonic channel measures about 10,300 cells
-against the estimate of 6,500, mostly in its four multipliers.
+Each unit is one module and keeps its own hierarchy in synthesis. The
+estimates count each multiplier as an array of gates, because the kit has no
+adder cell, and are before scan. The measured counts are those of the frozen
+netlist (run 6, whose netlist run 8 carries), logic cells and flip-flops with
+buffers and ties aside, as the flow's synthesis report gives them by unit.
 
 .. list-table::
    :header-rows: 1
@@ -58,96 +61,136 @@ against the estimate of 6,500, mostly in its four multipliers.
      - clock
      - slice
      - function
-     - cells
+     - cells, estimate
+     - cells, measured
+     - flip-flops
    * - link receive and transmit
      - ``link_port``
      - link
      - link
      - valid/ready in each direction, packet framing
      - 600
+     - 259
+     - 49
    * - clock-domain FIFOs
      - ``cdc_fifo`` (two)
      - both
      - link
      - Gray-pointer FIFOs of 8 words of 33 bits, one each way
      - 1,100
+     - 1,467
+     - 576
    * - packet decoder and registers
      - ``cfg_regs``
      - core
      - link
      - register writes and reads, read queue, status packets, table-load routing, events
      - 2,500
+     - 3,206
+     - 735
    * - frequency program
      - ``freq_program``
      - core
      - centre
      - B-field indexing and interpolation to the frequency word
      - 2,500
+     - 3,412
+     - 413
    * - master synthesizer
      - ``master_synth``
      - core
      - centre
      - master and reference accumulators, frame count
      - 900
+     - 1,608
+     - 201
    * - sequencer
      - ``sequencer``
      - core
      - centre
      - phase-table steps, ratio and offset preload, switch strobe
      - 900
+     - 530
+     - 185
    * - phase bus
      - ``phase_bus``
      - core
      - centre
      - root register of the broadcast
      - 400
+     - 122
+     - 121
    * - harmonic channel
      - ``harmonic_channel`` (one per channel)
      - core
      - its channel
      - phase multiply, table read, interpolation, drive, demodulation, I/Q integration
      - 6,500 each
+     - 10,466 each
+     - 921 each
    * - radial detector
      - ``radial_detector``
      - core
      - centre
      - frame sums of delta times sum and of sum squared
      - 2,200
+     - 3,409
+     - 253
    * - vectoring unit
      - ``vector_unit``
      - core
      - centre
      - shared iterative CORDIC
      - 1,600
+     - 2,394
+     - 332
    * - loop controller
      - ``loop_ctrl``
      - core
      - centre
      - three PI loops on one multiply-accumulate
      - 2,500
-   * - total, estimated
+     - 3,268
+     - 561
+   * - top level and reset bridges
+     - ``miastko_llrf``, ``reset_sync`` (two), ``sync_2ff`` (two)
+     - both
+     - centre, link
+     - front-end input registers, reset synchronizers and their copies
+     -
+     - 105
+     - 36
+   * - total at 3 channels
      -
      -
      -
-     - at 3, 4 and 5 channels
-     - 34,700, 41,200 and 47,700
-   * - total, measured at the first synthesis
      -
-     -
-     -
-     - at 3 and 4 channels, buffers and ties aside
-     - 51,361 and 60,552
+     - 34,700
+     - 51,178
+     - 6,225
 
-The cell area at 4 channels is estimated at 650,000 um2 (about 15.8 um2 a
-cell). SRAMs, clock gates and synchronizers stand behind the wrappers of
-*Unit interfaces*.
+A harmonic channel measures 10,466 cells, against 6,000 in the statement of
+work and 6,500 in the estimate above, mostly in its four multipliers. The
+shared units measure 19,780 cells against an estimate of 15,200. SRAMs, clock
+gates and synchronizers stand behind the wrappers of *Unit interfaces*.
 
 The channel count was planned at 4, which gives the eight SRAMs of the
-statement of work, and is set within 3 to 5 to come nearest 33,000 cells. The
-first synthesis measured 60,552 logic cells at 4 channels and 51,361 at 3, so
-the block is built with 3 channels and seven SRAMs. No accepted count comes
-near 33,000 cells. The floorplan, pin list and scan chains follow
+statement of work, and is set within 3 to 5 to come nearest its 33,000 cells.
+The first synthesis (run 1) measured 60,552 logic cells at 4 channels and
+51,361 at 3. The nearest count is therefore 3, and the block is built with 3
+channels and seven SRAMs. The floorplan, pin list and scan chains follow
 ``NUM_CHANNELS``.
+
+The planned size of the block is the measured count of the frozen netlist,
+51,178 logic cells and 6,225 flip-flops. The statement of work's figures of
+about 33,000 cells and 6,000 cells a channel were estimates. The design is
+neither padded nor cut to meet them. The ``cells`` figure of the locked
+sign-off limits (66,000) only sets the ceiling of the size check, at 1.5 times
+that figure. It is not a target.
+
+The cell area is 719,476 um2 as synthesized, 822,820 um2 with the scan
+flip-flops in place at the floorplan, and 989,839 um2 after placement, clock
+tree, repair and routing in run 8, filler cells aside.
 
 Channel pipeline
 ----------------
@@ -248,8 +291,8 @@ Memories
      - 416.64 x 191.34
      - south edge of the centre slice, side by side, MX
 
-A 256x32 covers 49,488 um2 and a 512x32 covers 79,720 um2. The SRAMs cover
-406,882, 456,371 and 505,859 um2 at 3, 4 and 5 channels.
+A 256x32 covers 49,488 um2 and a 512x32 covers 79,720 um2, so the seven SRAMs
+cover 406,882 um2.
 
 In the kit's LEF all signal pins of both macros lie on the south edge in R0,
 on Metal2 between y = 0 and 0.26 um. ``A_CLK`` is at x = 202.5 um, close to the
@@ -479,161 +522,201 @@ and back, which costs nothing at 40 ns.
 Inside the block the tightest paths are the SRAM read (section SRAM read
 budget), the master accumulator, a single 48-bit adder loop in one cycle, and
 the broadcast hop from the phase bus root to the channel inputs, which is one
-cycle long and up to 1.65 mm at 5 channels (section Floorplan). The long
+cycle long and about 1.5 mm (section Floorplan). The long
 broadcast nets carry about 50 common bits and 24 bits a channel, and the data
 transition limit of 0.6 ns fills them with buffers.
 
 Floorplan
 ---------
 
-The block is a 5:1 rectangle with its long edges north and south. Its core is
-sized at 52% utilization, counted as cell area plus macro area over core area,
-as ``initialize_floorplan -utilization`` counts it. The die adds 4 um north and
-south and 20 um west and east, which keeps it at 5:1 as well.
+The block is a 5:1 rectangle with its long edges north and south. Its core was
+sized at RTL freeze from the frozen netlist at 52% starting utilization,
+counted as cell area plus macro area over core area, as
+``initialize_floorplan -utilization`` counts it. The cell area is taken as the
+floorplan sees it, with scan flip-flops in place and ties split to their loads.
 
-Core area is (cells + SRAM) / 0.52, the width is the square root of five times
-the area, and the height is a fifth of the width, rounded to whole rows of
-3.78 um and sites of 0.48 um. The cell area at 3 and 5 channels moves by one
-channel's share, 6,500 of 41,200 cells.
-
-.. list-table::
+.. list-table:: Outline (floorplan of run 6, carried by run 8)
    :header-rows: 1
 
-   * - channels
-     - cells (um2, estimate)
-     - SRAM (um2)
-     - sum / 0.52 (um2)
-     - core, width x height (um)
-     - rows
-     - utilization
-     - die (um)
-   * - 3
-     - 547,000
-     - 406,900
-     - 1,835,000
-     - 3,024.00 x 604.80
-     - 160
-     - 52.2%
-     - 3,064.0 x 612.8
-   * - 4
-     - 650,000
-     - 456,400
-     - 2,128,000
-     - 3,269.76 x 653.94
-     - 173
-     - 51.7%
-     - 3,309.8 x 661.9
-   * - 5
-     - 753,000
-     - 505,900
-     - 2,420,000
-     - 3,477.60 x 695.52
-     - 184
-     - 52.0%
-     - 3,517.6 x 703.5
+   * - item
+     - value
+   * - cells with scan flip-flops
+     - 822,820 um2
+   * - SRAMs
+     - 406,882 um2
+   * - (cells + SRAMs) / 0.52
+     - 2,364,812 um2
+   * - core height, the square root of a fifth of that area, in whole rows of
+       3.78 um
+     - 687.96 um (182 rows)
+   * - core width, the area over the height, in sites of 0.48 um
+     - 3,437.28 um
+   * - core area and starting utilization
+     - 2,364,711 um2, 52.00%
+   * - die, with 20.16 um added west and east and 3.78 um north and south
+     - 3,477.60 x 695.52 um
+   * - die area
+     - 2,418,740 um2 (2.4187 mm2)
+   * - aspect of core and die
+     - 4.996 and 5.000
 
-From west to east the strip holds the link slice, the channels west of the
-centre, the centre slice and the other channels. The centre slice follows
-channel 1 at 3 and 4 channels and channel 2 at 5. Each quarter-wave table sits
-at the north edge of its channel slice, centred in it. The two phase tables sit
-side by side at the north edge of the centre slice, and the two
-frequency-program banks side by side at its south edge, each pair centred with
-40 um between its macros and with each bank directly below a phase table. The
-band between the north and south rows holds the master, frequency program
-logic, sequencer, phase bus root, radial detector, vectoring unit and loop
-controller.
+The outline is now held at these figures. The flow takes the core size as
+given rather than deriving it from utilization, and a locked sign-off goal
+holds the die area between 2.40e6 and 2.42e6 um2. A later change of the netlist
+therefore changes the utilization, not the outline.
 
-Each macro reserves its outline plus a 40 um halo on its pin side and 20 um on
-each flank, so neighbouring macros stand at least 40 um apart. That is
-456.64 x 158.78 um for a 256x32 and 456.64 x 231.34 um for a 512x32. The rest of
-the core is shared at one logic density, the cell area over the free area, and
-each slice is as wide as its reservations plus its logic at that density. A
-channel slice is not narrower than its table's reservation of 456.64 um. At 5
-channels that bound holds, and the link and centre slices share what is left.
+From west to east the strip holds the link slice, channels 0 and 1, the centre
+slice and channel 2. Every slice fills the rows that its logic may use to the
+same density, and is as wide as its macro reservations plus its logic at that
+density. A channel may use its slice less 20 um between neighbouring fences,
+below its table's halo, 529.18 um high. The centre loses the footprint of its
+four macros with their halos, 953.28 x 390.12 um. The link slice keeps its
+whole height.
 
-.. list-table:: Slice widths from west to east (um)
+.. list-table:: Slices (floorplan of run 6, carried by run 8)
    :header-rows: 1
 
-   * - channels
-     - link
-     - each channel
-     - centre
-     - order
-     - logic density
-   * - 3
-     - 251.2
-     - 508.6
-     - 1,247.0
-     - link, 0, 1, centre, 2
-     - 43.6%
-   * - 4
-     - 232.6
-     - 470.8
-     - 1,154.0
-     - link, 0, 1, centre, 2, 3
-     - 43.6%
-   * - 5
-     - 188.5
-     - 456.6
-     - 1,005.9
-     - link, 0, 1, 2, centre, 3, 4
-     - 41.8% in channels, 50.5% elsewhere
+   * - slice
+     - x (um)
+     - width (um)
+     - logic (um2)
+     - contents
+   * - link
+     - 20.16 to 375.36
+     - 355.20
+     - 117,956
+     - ``link_port``, both FIFOs, ``cfg_regs``
+   * - channel 0
+     - 375.36 to 970.56
+     - 595.20
+     - 146,977
+     - its ``harmonic_channel`` and quarter-wave table
+   * - channel 1
+     - 970.56 to 1,565.76
+     - 595.20
+     - 146,977
+     - the same
+   * - centre
+     - 1,565.76 to 2,862.24
+     - 1,296.48
+     - 251,195
+     - frequency program, master, sequencer, phase bus root, radial detector,
+       vectoring unit, loop controller, front-end input registers, both phase
+       tables and both program banks
+   * - channel 2
+     - 2,862.24 to 3,457.44
+     - 595.20
+     - 146,977
+     - its ``harmonic_channel`` and quarter-wave table
 
-At 4 channels, for example, the free area is 2,138,200 - 646,300 = 1,491,900
-um2 and the density 650,000 / 1,491,900 = 43.6%. A channel slice is then
-(72,505 + 102,549 / 0.4357) / 653.94 = 470.8 um wide. The centre holds 11,000
-cells in 1,154.0 um. At a width of 913 um, the least its macros allow, those
-cells would fill the free area between and beside the macros to 72% before scan
-and the clock tree, which is why the centre is wider than its macros.
+Every slice came out at 48.3% of its free rows. For a channel, for example,
+the free area is (595.20 - 20) x 529.18 = 304,384 um2, and 146,977 / 304,384 is
+48.3%. For the centre it is 1,296.48 x 687.96 - 953.28 x 390.12 = 520,033 um2,
+which its 251,195 um2 fill to the same 48.3%.
 
-.. list-table:: Heights and distances (um)
+.. list-table:: Macros (run 8)
    :header-rows: 1
 
-   * - channels
-     - centre band
-     - logic below a table
-     - spine above the south edge
-     - longest broadcast hop
-     - front-end pin gap
-   * - 3
-     - 214.7
-     - 446.0
-     - 338.7
-     - 1,386
-     - 232.8
-   * - 4
-     - 263.8
-     - 495.2
-     - 363.2
-     - 1,283
-     - 167.4
-   * - 5
-     - 305.4
-     - 536.7
+   * - macro
+     - orientation
+     - x (um)
+     - y (um)
+   * - quarter-wave table, channel 0
+     - R0
+     - 464.64 to 881.28
+     - 572.96 to 691.74
+   * - quarter-wave table, channel 1
+     - R0
+     - 1,059.84 to 1,476.48
+     - 572.96 to 691.74
+   * - quarter-wave table, channel 2
+     - R0
+     - 2,951.52 to 3,368.16
+     - 572.96 to 691.74
+   * - phase table, bank 0
+     - R0
+     - 1,777.44 to 2,194.08
+     - 572.96 to 691.74
+   * - phase table, bank 1
+     - R0
+     - 2,234.40 to 2,651.04
+     - 572.96 to 691.74
+   * - frequency program, bank 0
+     - MX
+     - 1,777.44 to 2,194.08
+     - 3.78 to 195.12
+   * - frequency program, bank 1
+     - MX
+     - 2,234.40 to 2,651.04
+     - 3.78 to 195.12
+
+Each quarter-wave table is centred in its channel slice against the north
+edge of the core. The phase tables stand side by side on the north edge of the
+centre slice and the program banks below them on the south edge, each pair
+centred in the slice with 40.32 um between its macros, so each bank lies
+directly below a phase table. Rows are cut for 40 um around every macro, which
+keeps neighbouring macros at least 40 um apart and the gaps between them free
+for routing.
+
+Each harmonic channel is kept in its slice by an exclusive region, 10 um inside
+each edge of the slice, from the south edge of the core up to 40 um below its
+table (y = 3.78 to 529.20 um, 139 rows). The regions lie at x = 385.44 to
+960.48, 980.64 to 1,555.68 and 2,872.32 to 3,447.36 um. The 20 um between
+neighbouring regions is left to the router and the clock ribs.
+
+.. list-table:: Heights and distances (run 8)
+   :header-rows: 1
+
+   * - item
+     - value (um)
+     - from
+   * - centre band between the halos of the two SRAM rows
+     - 297.84, y = 235.12 to 532.96
+     - 687.96 - 118.78 - 191.34 - 2 x 40
+   * - logic below a table
+     - 525.42
+     - the channel regions
+   * - clock spine
+     - y = 384.04
+     - the middle of the centre band
+   * - clock entry
+     - x = 2,212.80 on the south edge, 474.0 east of the core's middle
+     - the middle of the gap between the program banks
+   * - clock entry to spine, on Metal4
      - 384.0
-     - 1,645
-     - 86.3
+     - the spine's height
+   * - longest broadcast hop, between slice middles
+     - 1,541.0, from x = 2,214.00 to 672.96
+     - centre slice to channel 0
+   * - longest broadcast hop, as placed
+     - at most 1,482 along the strip, from the root registers at x = 1,579 to
+       2,232 to channel 0's input registers at x = 750 to 944
+     - placed database
+   * - front-end pin gap
+     - 300.96, x = 1,476.48 to 1,777.44
+     - channel 1's table to the phase tables
 
-The centre band is the height less both SRAM rows and their halos
-(H - 158.78 - 231.34). The broadcast hop runs from the middle of the centre
-slice to the middle of the farthest channel slice. The front-end pins sit on
-the north edge in the gap between the table of the last channel west of the
-centre and the phase tables, so the beam samples enter near the phase bus root.
-The drive pins of each channel sit on the south edge below its slice.
-
-Each harmonic channel is kept in its slice by a region. The 40 um gaps between
-macros are left open for routing.
+The front-end pins sit in the middle of that gap, at x = 1,593.60 to 1,660.80
+um, so the beam samples enter near the phase bus root. The drive pins of each
+channel sit on the south edge centred below its table, with ``drv_valid`` after
+channel 1's bits, and ``core_clk`` and ``core_rst_n`` sit between the program
+banks. The link pins are centred on the west edge. The scan pins take one pair
+of ``scan_in`` and ``scan_out`` in each eighth of the east edge, with
+``test_mode`` and ``scan_en`` at its middle. North and south pins are on Metal2
+at a mean pitch of 2.4 um, on the 0.48 um track grid in steps of 1.92 and 2.88
+um. West and east pins are on Metal3 at 2.52 um. *Integration notes*, section
+Pins, gives each group's place.
 
 Clock plan
 ----------
 
 The core clock enters at the south edge in the 40 um gap between the
-frequency-program banks, at the middle of the centre slice. That is 116 um east
-of the core's middle at 4 channels, and 380 um and 323 um east of it at 3 and 5.
-The entry runs north on Metal4 to the spine.
+frequency-program banks, at the middle of the centre slice (x = 2,212.80 um,
+474.0 um east of the core's middle in run 8). The entry runs north on Metal4 to
+the spine.
 
 The spine is a horizontal Metal5 trunk along the middle of the logic band, at
-the height given in the floorplan table. It runs west into the link slice,
+y = 384.04 um in run 8. It runs west into the link slice,
 whose ``cfg_regs`` and FIFO core sides are on the core clock, and east to the
 last channel. Vertical Metal4 ribs leave it into the slices:
 
@@ -706,7 +789,9 @@ Every SRAM output is registered beside its pins with no logic in between.
      - about 2.4
 
 The frequency-program read has about 1.0 ns, which the earlier SRAM clock
-increases. The quarter-wave tables have more than twice that.
+increases. The quarter-wave tables have more than twice that. In the sign-off
+of run 8, at the slow corner with aging, the program banks' reads meet setup
+with 1.79 ns to spare and the quarter-wave tables' with 2.33 ns.
 
 Power plan
 ----------
@@ -728,37 +813,66 @@ Power plan
      - straps across each SRAM, joining its Metal4 pins to TopMetal1
    * - TopMetal1
      - vertical
-     - VDD and VSS straps over the whole core, 75 um a net, which carry the
-       block's supply pins
+     - VDD and VSS straps over the whole core, 2.2 um wide, 75.6 um a net and
+       the two nets 37.8 um apart, which carry the block's supply pins (45 VDD
+       and 46 VSS straps in run 8)
    * - TopMetal2
      - horizontal
      - free, for the chip grid
 
 The rails join the TopMetal1 straps through via stacks at each crossing.
-``VDDARRAY!`` is joined to ``VDD``. Signal and clock routing use Metal1 to
-Metal5.
+``VDDARRAY!`` is joined to ``VDD``. Signal routing uses Metal2 to TopMetal1
+and the clock trunks Metal4 and Metal5. In run 8 TopMetal1 carries 2,657 um of
+signal wire between the straps.
 
 The static IR drop limit is 2% per rail (24 mV at 1.20 V). In a hierarchy
 the drops of the levels add, so the limit is shared out between the block and
 the chip. The block's share is its drop from the points where the chip's
-TopMetal2 straps, assumed at a 75 um pitch, cross its TopMetal1 straps, down to
-its cells, and it is held to 2%. The chip's drop to those points is the chip's
-share and comes on top, as *Integration notes* states in section Power.
+TopMetal2 straps, assumed at a 75 um pitch for each net, cross its TopMetal1
+straps, down to its cells, and it is held to 2%. The analysis feeds each net at
+405 such points, 9 rows of 45. The chip's own drop to those points is the
+chip's share and comes on top, as *Integration notes* states in section Power.
 
-The farthest cell on a rail is 37.5 um from a strap. With 0.307 ohm/um of rail,
-the drop at the middle is i x 0.307 x 37.5^2 / 2, where i is the rail current
-per um. The rails alone stay within half the limit up to i = 56 uA/um, about
-17 W/mm2 of cell power, far above what logic at this clock draws. The straps
-and their feed from the chip therefore set the drop. The first power run gives
-the block's power, and the static IR check on the routed grid judges the drop.
+The farthest cell on a rail is 37.8 um from a strap of its net. With 0.307
+ohm/um of rail, the drop at the middle is i x 0.307 x 37.8^2 / 2, where i is
+the rail current per um. The rails alone stay within half the limit up to i =
+55 uA/um, about 9 W/mm2 of cell power with a VDD rail every two rows, far above
+what logic at this clock draws. The straps and their feed from the chip
+therefore set the drop.
+
+.. list-table:: Static IR drop, sign-off of run 8, workload power at the typical corner (69.5 mW)
+   :header-rows: 1
+
+   * - rail
+     - worst drop
+     - of 1.20 V
+     - limit
+     - at
+   * - ``VDD``
+     - 0.94 mV
+     - 0.078%
+     - 2% (24 mV)
+     - a clock balance buffer of ``u_loop_ctrl`` at (2,075.0, 362.4) um
+   * - ``VSS``
+     - 1.02 mV
+     - 0.085%
+     - 2% (24 mV)
+     - ``product_sum[29]`` of channel 0 at (910.0, 389.6) um
+
+The worst drop of either rail is 0.085% of the supply, less than a twentieth
+of the limit. In run 8 the easternmost ``VSS`` strap (x = 3,435.76 um) had no
+feed point of its own, because the list of points was generated before the
+outline was final. A missing feed point can only raise the drop.
 
 Scan
 ----
 
 Scan is full, with muxed scan flops and chains stitched by placement. There
-are eight chains, each on one clock, so no chain needs a lockup latch. Seven chains on ``core_clk`` are of
-about equal length, and one on ``link_clk`` is shorter because the link domain
-is small. The scan ports sit on the east edge.
+are eight chains, each on one clock, so no chain needs a lockup latch. Chains
+0 to 6 on ``core_clk`` are of about equal length, and chain 7 on ``link_clk``
+is shorter because the link domain is small. In run 8 the core chains hold 840
+or 841 flip-flops each and the link chain 341, 6,225 in all. The scan ports
+sit on the east edge.
 
 No chain ends on a synchronizer's first stage. The stitch takes each
 synchronizer's first stage directly before its second, so the first stage
@@ -801,3 +915,25 @@ placement and global routing showed were shortened. From then on, a change to
 the RTL needs a reason from a timing or sign-off report, a review finding or a
 failing test, and is made with the report that called for it. Changes to the
 constraints, the flow and the layout are not affected.
+
+One change has been made since the freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - effect
+   * - In ``harmonic_channel``, ``channel_phase_next`` is formed as a
+       three-operand carry-save sum followed by one 32-bit add. The operands
+       are the product, the selected phase (``channel_phase`` on a switch,
+       ``base_phase`` otherwise), and ``offset_step`` placed at bits 31:16 on a
+       switch and zero otherwise.
+     - The sign-off of run 8 gave -2.34 ns at the slow corner in ``func`` on
+       channel 0, from ``offset_step`` to ``channel_phase``. The path ran
+       through the 16-bit rebase add, the select and the 32-bit add, all in
+       one stage.
+     - The sum is the same value modulo 2^32, because ``channel_phase`` plus
+       ``offset_step`` at bit 16 is the rebased phase. No cycle or port
+       changes. The testbench is unchanged, and ``+test=switch`` passes as
+       before. Its timing awaits the next run.
