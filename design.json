@@ -66,7 +66,8 @@
    "+test=backpressure",
    "+test=reset_core",
    "+test=reset_link",
-   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5"
+   "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
+   "+test=commit_hold"
   ]
  },
  "spec": "doc/plan.rst",

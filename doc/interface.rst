@@ -547,9 +547,10 @@ until both table pairs have answered the event, which takes 2 core cycles.
 This keeps the committed flags exact for the packets behind the event.
 
 Register reads wait in a read queue of 4 entries. The host must not have more
-than 4 reads whose status packets it has not yet taken. A fifth read waits in
-the decoder, which then holds up the packets behind it, until a queue entry is
-free. Nothing is lost.
+than 4 reads whose status packets it has not yet taken. Behind the queue stand
+the outbound FIFO and its output register, so with ``link_out_ready`` held low
+the ninth read is the first to wait in the decoder, which then holds up the
+words behind it until a queue entry is free. Nothing is lost.
 
 Datapath
 --------

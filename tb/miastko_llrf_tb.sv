@@ -1198,6 +1198,135 @@ module miastko_llrf_tb;
     fe_random = 1'b0;
   endtask
 
+  // COMMIT write right behind a machine-cycle-start event
+  // A read burst beyond the queue depth keeps the decoder waiting while the packets under test pile up
+  // in the inbound FIFO, so that they are then decoded one word a cycle. The master phase runs on at a
+  // fixed frequency until a B-train sample behind the write selects a zero breakpoint, and the distance
+  // it covers from a read ahead of the event counts the cycles that the write was held. With
+  // link_out_ready low, eight reads fill the outbound FIFO and the read queue, and the ninth holds up
+  // the decoder.
+  localparam logic [31:0] HOLD_STEP = 32'h0000_1000;
+  localparam int BURST_READS = 9;
+
+  function automatic logic [31:0] event_header(logic [7:0] code);
+    return {TYPE_EVENT, 20'h0, code};
+  endfunction
+
+  function automatic logic [31:0] load_header(logic [3:0] code, int words);
+    return {TYPE_LOAD, code, 6'h0, 9'd0, 9'(words - 1)};
+  endfunction
+
+  task automatic read_any(logic [15:0] address);
+    int unused;
+    logic [31:0] words [$];
+    reply_t reply;
+    reply.kind = REPLY_RANGE;
+    reply.poll = 1'b1;
+    reply.address = address;
+    reply.first = 32'h0;
+    reply.second = 32'hFFFFFFFF;
+    expected.push_back(reply);
+    words = {read_header(address)};
+    send_packet(words, unused);
+  endtask
+
+  task automatic hold_round(logic [31:0] write_words [$], output logic [31:0] travel);
+    int unused;
+    logic [31:0] words [$];
+    logic [31:0] start_phase;
+
+    // running frequency, breakpoint 2
+    words = {btrain_header, 32'h010000};
+    send_packet(words, unused);
+    repeat (40)
+      @(posedge core_clk);
+    read_register(REG_FREQUENCY, HOLD_STEP);
+    wait_replies(400);
+
+    // burst, then the packets under test
+    poll_value = {};
+    poll_cycle = {};
+    @(negedge link_clk);
+    link_out_ready = 1'b0;
+    for (int i = 0; i < BURST_READS; i++)
+      read_register(REG_ID, ID_VALUE);
+    read_any(REG_MASTER_PHASE);
+    words = {event_header(8'h01), 32'h0};
+    foreach (write_words[i])
+      words.push_back(write_words[i]);
+    words.push_back(btrain_header);
+    words.push_back(32'h0);
+    send_packet(words, unused);
+    repeat (40)
+      @(posedge link_clk);
+    @(negedge link_clk);
+    link_out_ready = 1'b1;
+    wait_replies(2000);
+
+    // master phase once the zero frequency has landed, read twice to see it stand
+    repeat (40)
+      @(posedge core_clk);
+    read_register(REG_FREQUENCY, 32'h0);
+    read_any(REG_MASTER_PHASE);
+    read_any(REG_MASTER_PHASE);
+    wait_replies(800);
+    if (poll_value.size() != 3)
+      fail($sformatf("%0d master phase replies, expected 3", poll_value.size()));
+    else begin
+      if (poll_value[2] !== poll_value[1])
+        fail($sformatf("master phase moves at zero frequency, %08x then %08x", poll_value[1], poll_value[2]));
+      travel = poll_value[1] - poll_value[0];
+    end
+  endtask
+
+  task automatic test_commit_hold();
+    int unused;
+    logic [31:0] words [$];
+    logic [31:0] travel [4];
+    int plain_cycles;
+    int commit_cycles;
+    start_domains();
+
+    // program with 0 at breakpoint 0 and HOLD_STEP at breakpoint 2, one phase step at h = 1
+    words = {load_header(4'd8, 4), 32'h0, 32'h0, HOLD_STEP, HOLD_STEP};
+    send_packet(words, unused);
+    words = {load_header(4'd9, 8), 32'h8000_0000};
+    for (int k = 1; k < 8; k++)
+      words.push_back(32'h1);
+    send_packet(words, unused);
+    write_register(REG_COMMIT, 32'h3);
+    words = {event_header(8'h01), 32'h0};
+    send_packet(words, unused);
+    expect_reply(REG_STATUS, 32'h0C0, REPLY_EITHER, 32'h1C0);
+    words = {read_header(REG_STATUS)};
+    send_packet(words, unused);
+    wait_replies(400);
+
+    // a plain write, then COMMIT writes of nothing and of the program shadow
+    hold_round({write_header(REG_PHASE_SETPOINT), 32'h0123}, travel[0]);
+    hold_round({write_header(REG_COMMIT), 32'h0}, travel[1]);
+    hold_round({write_header(REG_PHASE_SETPOINT), 32'h0123}, travel[2]);
+    hold_round({write_header(REG_COMMIT), 32'h1}, travel[3]);
+    plain_cycles = travel[0] / HOLD_STEP;
+    commit_cycles = travel[1] / HOLD_STEP;
+    $display("commit_hold: master phase runs %0d cycles behind a plain write, %0d behind a COMMIT write",
+             plain_cycles, commit_cycles);
+    if (travel[0] % HOLD_STEP != 0 || travel[1] % HOLD_STEP != 0)
+      fail($sformatf("master phase travels %08x and %08x, not whole cycles", travel[0], travel[1]));
+    if (travel[2] !== travel[0] || travel[3] !== travel[1])
+      fail($sformatf("repeated rounds travel %08x/%08x and %08x/%08x", travel[0], travel[2], travel[1], travel[3]));
+    if (commit_cycles - plain_cycles < 1 || commit_cycles - plain_cycles > 2)
+      fail($sformatf("COMMIT write behind the event held %0d cycles longer than a plain write",
+                     commit_cycles - plain_cycles));
+
+    // the last COMMIT came after the event, so the program shadow stays committed
+    expect_reply(REG_STATUS, 32'h0DC, REPLY_EITHER, 32'h1DC);
+    words = {read_header(REG_STATUS)};
+    send_packet(words, unused);
+    read_register(REG_PHASE_SETPOINT, 32'h0123);
+    wait_replies(400);
+  endtask
+
   // selection and watchdog
 
   initial begin
@@ -1208,7 +1337,8 @@ module miastko_llrf_tb;
     begin
         // workload: sustained run and its figures; switch: R1, R2, repeated machine cycle, stopped
         // channel, table reload and interpolation sweep; banks: R4, refusals, register map; program: R8,
-        // R9, reference accumulator; loops: loop arithmetic; backpressure: R6; reset_*: R5 and the reset cases
+        // R9, reference accumulator; loops: loop arithmetic; backpressure: R6; reset_*: R5 and the reset cases;
+        // commit_hold: a COMMIT write held behind a machine-cycle-start event
         case (test_name)
           "workload": begin
             run_case("workload");
@@ -1222,6 +1352,8 @@ module miastko_llrf_tb;
             test_reset_link();
           "reset_both":
             test_reset_both();
+          "commit_hold":
+            test_commit_hold();
           default:
             fail({"unknown test ", test_name});
         endcase
