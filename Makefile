@@ -21,13 +21,13 @@ export DESIGN NUM_CHANNELS THREADS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB FAST_LI
   CORE_WIDTH_UM CORE_HEIGHT_UM CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X_UM CORE_MARGIN_Y_UM MACRO_HALO_UM MACRO_CHANNEL_UM FENCE_GAP_UM LINK_SLICE_MIN_UM \
   PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_PITCH_UM RAIL_WIDTH_UM TOP_STRAP_WIDTH_UM TOP_STRAP_PITCH_UM \
   TOP_STRAP_OFFSET_UM MACRO_STRAP_WIDTH_UM MACRO_STRAP_PITCH_UM MACRO_STRAP_OFFSET_UM SCAN_CHAINS SCAN_LINK_CHAIN \
-  SCAN_FLOPS ASYNC_INPUTS PLACE_DENSITY MAX_WIRE_UM MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DONT_USE RTL_FILES
+  SCAN_FLOPS ASYNC_INPUTS PLACE_DENSITY MAX_WIRE_UM LAYER_RC RC_DETOUR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DONT_USE RTL_FILES
 export FLOW_DIR = $(FLOW)
 export REPORT_DIR = $(REPORTS)
 export TIGHTEN_DIR = $(TIGHTEN)
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place check-floorplan early ci-flow ci own-checks signoff layout-picture pin-order power-sources clean-flow FORCE
+.PHONY: all synth floorplan place check-floorplan early ci-flow ci own-checks signoff layout-picture pin-order power-sources layer-rc clean-flow FORCE
 all: place
 
 synth: $(FLOW)/1_synth.v
@@ -46,7 +46,7 @@ $(TIGHTEN)/tighten.json: $(FLOW)/.tighten.stamp
 	  | tee $(LOGS)/0_tighten.log
 
 $(FLOW)/.synth.stamp: FORCE
-	@$(STAMP) $@ --files flow/synth.tcl flow/abc_delay.script flow/unit_cells.py $(RTL_FILES) \
+	@$(STAMP) $@ --files flow/synth.tcl flow/abc_delay.script flow/unit_cells.py $(SLOW_LIB) $(RTL_FILES) \
 	  --values "NUM_CHANNELS=$(NUM_CHANNELS)" "ABC=$(ABC_DELAY_PS) $(ABC_DRIVER) $(ABC_LOAD)" "DONT_USE=$(SYNTH_DONT_USE)" "KEEP=$(SYNTH_KEEP)"
 
 $(FLOW)/1_synth.v: $(FLOW)/.synth.stamp
@@ -71,7 +71,7 @@ $(FLOW)/2_floorplan.odb: $(FLOW)/.pdn.stamp
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/2_2_pdn.log 2>&1 || { tail -30 $(LOGS)/2_2_pdn.log; exit 1; }
 
 $(FLOW)/.global.stamp: $(FLOW)/2_floorplan.odb $(TIGHTEN)/tighten.json FORCE
-	@$(STAMP) $@ --files flow/global_place.tcl flow/common.tcl $(FLOW)/2_floorplan.odb $(SDC_FILES) \
+	@$(STAMP) $@ --files flow/global_place.tcl flow/common.tcl $(LAYER_RC) $(FLOW)/2_floorplan.odb $(SDC_FILES) \
 	  $(wildcard $(TIGHTEN)/*.tcl) flow/config.mk
 
 $(FLOW)/3_1_global.odb: $(FLOW)/.global.stamp
@@ -85,7 +85,7 @@ $(FLOW)/3_2_stitched.odb: $(FLOW)/.stitch.stamp
 	@grep -E "^scan:" $(LOGS)/3_2_stitch.log
 
 $(FLOW)/.place.stamp: $(FLOW)/3_2_stitched.odb FORCE
-	@$(STAMP) $@ --files flow/detail_place.tcl flow/report_place.tcl flow/common.tcl $(FLOW)/3_2_stitched.odb $(SDC_FILES) \
+	@$(STAMP) $@ --files flow/detail_place.tcl flow/report_place.tcl flow/common.tcl $(LAYER_RC) $(FLOW)/3_2_stitched.odb $(SDC_FILES) \
 	  $(wildcard $(TIGHTEN)/*.tcl) flow/config.mk
 
 $(FLOW)/3_place.odb: $(FLOW)/.place.stamp
@@ -153,6 +153,12 @@ pin-order: $(FLOW)/2_floorplan.odb
 IR_FEED_PITCH_UM = 75
 power-sources: $(FLOW)/2_floorplan.odb
 	$(OPENROAD_PYTHON) flow/power_sources.py $(FLOW)/2_floorplan.odb signoff/$(DESIGN).power.toml $(IR_FEED_PITCH_UM)
+
+# wire estimates fitted to the sign-off's maximum-RC extraction of a routed run, regenerated and committed
+RC_RUN ?= $(shell git rev-parse --short HEAD)
+layer-rc: $(FLOW)/6_final.odb
+	$(OPENROAD_PYTHON) flow/layer_rc.py --database $(FLOW)/6_final.odb \
+	  --spef build/signoff/full/parasitics/slow_1p08V_125C.spef --run "$(RC_RUN)" --output $(LAYER_RC)
 
 clean-flow:
 	rm -rf $(FLOW)

@@ -526,6 +526,44 @@ cycle long and about 1.5 mm (section Floorplan). The long
 broadcast nets carry about 50 common bits and 24 bits a channel, and the data
 transition limit of 0.6 ns fills them with buffers.
 
+Transitions
+-----------
+
+Data pins must stay within 0.6 ns and clock pins within 0.3 ns at every corner,
+with the sign-off's parasitics. The repair steps of the flow aim 20% below the
+data limit, and every net longer than the wire that one repair buffer can drive
+within that aim is split by buffers (the flow's ``MAX_WIRE_UM``).
+
+The bound is derived for ``sg13g2_buf_2``, the smallest buffer that repair puts
+on a long net, at the slow corner with maximum RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - source
+   * - output transition aim
+     - 0.8 x 0.6 = 0.48 ns
+     - data limit less the repair margin
+   * - load of ``sg13g2_buf_2`` at 0.48 ns
+     - 149 fF
+     - slow Liberty, input transition 0.33 ns
+   * - pin load, eight ``sg13g2_buf_2`` inputs
+     - 8 x 2.45 = 19.6 fF
+     - slow Liberty, fanout limit 8
+   * - wire capacitance
+     - 0.181 fF/um, 0.217 fF/um with 20% spread
+     - per-layer fit of run 8's slow-corner extraction
+   * - longest wire
+     - (149 - 19.6) / 0.217 = 596 um, taken as 600 um
+     -
+
+The wire's own resistance (about 0.44 ohm/um on Metal2 to Metal5, with 20 ohm a
+via) adds about 40 ps of transition at 600 um, which the margin covers. A long
+broadcast net from the link slice to the far channel (about 3,000 um) therefore
+carries at least five repeaters.
+
 Floorplan
 ---------
 
@@ -898,7 +936,22 @@ against the model. Its runs cover:
 * each reset alone in mid-traffic, an access in the first cycle after each reset
   ends, and both resets at the minimum length of 256 ns, alone and together,
   from a random start state and in every cycle of a FIFO transfer;
-* the cases of *Design review*.
+* the cases of *Design review*;
+* a held ``COMMIT`` write behind a backlog in the inbound FIFO
+  (``+test=commit_hold``), where the decoder's hold until both table pairs
+  answer costs one visible cycle of master-phase travel.
+
+One mutant of the mutation check survives and changes no port: the lost reset
+of ``x_shift_count`` in the vector unit. The count is read only through the
+shifted operand in the update of the rotation registers, which are clocked only
+while ``first_load`` or ``busy`` is high. Both are low after a core reset, and
+the first clocked edge is the one with ``first_load`` high, on which the
+rotation registers take their initial values without the shift and the count is
+loaded with 0. In test mode the registers are clocked every cycle, but ``x`` and
+``y`` hold their reset value of 0 until that first load, and 0 shifted is 0.
+The ``reset_core`` and ``reset_both`` runs land resets during rotation with
+stale counts of 8 to 14 and pass on the mutated RTL, as does the four-state
+simulation.
 
 Sign-off runs the ``signoff`` command on ``signoff/miastko_llrf.toml``. The
 project's scripts add a scan shift simulation through every chain, a

@@ -3,7 +3,7 @@
 BACK_END_THREADS = 6
 OPENROAD_BACK_END = openroad -no_init -no_splash -threads $(BACK_END_THREADS) -exit
 OPENROAD_PYTHON_BACK_END = openroad -python -no_splash -threads $(BACK_END_THREADS) -exit
-BACK_END_FILES = flow/common.tcl flow/back_end.tcl flow/config.mk flow/back_end.mk $(SDC_FILES) $(wildcard $(TIGHTEN)/*.tcl)
+BACK_END_FILES = flow/common.tcl flow/back_end.tcl $(LAYER_RC) flow/config.mk flow/back_end.mk $(SDC_FILES) $(wildcard $(TIGHTEN)/*.tcl)
 
 # clock trunk and local trees
 CTS_TRUNK_FANOUT = 8
@@ -39,8 +39,12 @@ ANTENNA_ITERATIONS = 5
 ANTENNA_MARGIN_PCT = 30
 ANTENNA_ROUTE_ROUNDS = 3
 DRT_END_ITERATION = 64
-# the ECO stage's own routing; off while incremental routing of a database read from file opens clock trunk nets
-ECO_ROUTE = 0
+
+# repairs on the extracted routing, in the routing session
+ECO_ROUNDS = 2
+ECO_SETUP_MARGIN_NS = 0.05
+ECO_HOLD_MARGIN_NS = 0.05
+ECO_DISPLACEMENT_UM = 40 10
 
 # finish
 FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1
@@ -51,7 +55,8 @@ GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO
 export BACK_END_THREADS CTS_TRUNK_FANOUT CTS_TAP_SINKS CTS_GATE_SPAN_UM CTS_TRUNK_BUFFER CTS_TAP_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BALANCE_BUFFER CTS_BALANCE_STEP_NS CTS_BALANCE_ROUNDS SETUP_MARGIN_NS HOLD_MARGIN_NS SLEW_MARGIN_PCT CAP_MARGIN_PCT REPAIR_TNS_PCT REPAIR_MAX_PASSES \
   ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER SIGNAL_TOP_LAYER ANTENNA_CELL ANTENNA_ITERATIONS \
-  ANTENNA_MARGIN_PCT ANTENNA_ROUTE_ROUNDS DRT_END_ITERATION ECO_ROUTE FILL_CELLS KLAYOUT_TECH KLAYOUT_MAP GDS_FILES
+  ANTENNA_MARGIN_PCT ANTENNA_ROUTE_ROUNDS DRT_END_ITERATION ECO_ROUNDS ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS \
+  ECO_DISPLACEMENT_UM FILL_CELLS KLAYOUT_TECH KLAYOUT_MAP GDS_FILES
 
 .PHONY: cts route eco finish gds
 cts: $(FLOW)/4_cts.odb
@@ -76,29 +81,29 @@ $(FLOW)/4_2_tree.odb: $(FLOW)/.tree.stamp
 	@grep -E "^(cts|4_2_tree):" $(LOGS)/4_2_tree.log
 
 $(FLOW)/.repair.stamp: $(FLOW)/4_2_tree.odb FORCE
-	@$(STAMP) $@ --files flow/repair.tcl $(FLOW)/4_2_tree.odb $(BACK_END_FILES)
+	@$(STAMP) $@ --files flow/repair.tcl flow/macro_loads.tcl $(FLOW)/4_2_tree.odb $(BACK_END_FILES)
 
 $(FLOW)/4_cts.odb: $(FLOW)/.repair.stamp
 	$(OPENROAD_BACK_END) flow/repair.tcl > $(LOGS)/4_3_repair.log 2>&1 || { tail -30 $(LOGS)/4_3_repair.log; exit 1; }
 	@grep -E "^4_cts" $(LOGS)/4_3_repair.log
 
 $(FLOW)/.grt.stamp: $(FLOW)/4_cts.odb FORCE
-	@$(STAMP) $@ --files flow/global_route.tcl $(FLOW)/4_cts.odb $(BACK_END_FILES)
+	@$(STAMP) $@ --files flow/global_route.tcl flow/clock_layers.tcl $(FLOW)/4_cts.odb $(BACK_END_FILES)
 
 $(FLOW)/5_1_grt.odb: $(FLOW)/.grt.stamp
 	$(OPENROAD_BACK_END) flow/global_route.tcl > $(LOGS)/5_1_grt.log 2>&1 || { tail -30 $(LOGS)/5_1_grt.log; exit 1; }
 	@grep -E "^5_1_grt" $(LOGS)/5_1_grt.log
 
 $(FLOW)/.drt.stamp: $(FLOW)/5_1_grt.odb FORCE
-	@$(STAMP) $@ --files flow/detail_route.tcl $(FLOW)/5_1_grt.odb $(BACK_END_FILES)
+	@$(STAMP) $@ --files flow/detail_route.tcl flow/eco_repair.tcl flow/extract.tcl $(FLOW)/5_1_grt.odb $(BACK_END_FILES)
 
 $(FLOW)/5_route.odb: $(FLOW)/.drt.stamp
 	$(OPENROAD_BACK_END) flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail -30 $(LOGS)/5_2_route.log; exit 1; }
-	@grep -E "^5_route" $(LOGS)/5_2_route.log
+	@grep -E "^(eco|5_2_eco|5_route)" $(LOGS)/5_2_route.log
 
 # the last misses mended on the extracted routing
 $(FLOW)/.eco.stamp: $(FLOW)/5_route.odb FORCE
-	@$(STAMP) $@ --files flow/extract.tcl flow/eco.tcl $(FLOW)/5_route.odb $(BACK_END_FILES)
+	@$(STAMP) $@ --files flow/extract.tcl flow/eco.tcl flow/eco_repair.tcl $(FLOW)/5_route.odb $(BACK_END_FILES)
 
 $(FLOW)/5_3_eco.odb: $(FLOW)/.eco.stamp
 	EXTRACT_DATABASE=$(FLOW)/5_route.odb EXTRACT_SPEF=$(FLOW)/5_route.spef $(OPENROAD_BACK_END) flow/extract.tcl \

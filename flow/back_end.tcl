@@ -8,7 +8,7 @@ proc load_corners {database} {
   read_liberty -corner fast $::env(FAST_LIB)
   foreach lib $::env(MACRO_FAST_LIBS) { read_liberty -corner fast $lib }
   read_db $database
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  load_layer_rc [list slow 1.0 fast [expr {0.88 / 1.12}]]
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_dont_use $::env(PLACE_DONT_USE)
 }

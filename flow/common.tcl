@@ -4,9 +4,28 @@ proc load_design {database} {
   read_liberty $::env(SLOW_LIB)
   foreach lib $::env(MACRO_SLOW_LIBS) { read_liberty $lib }
   read_db $database
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  load_layer_rc {{} 1.0}
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_dont_use $::env(PLACE_DONT_USE)
+}
+
+# Wire parasitics of the estimates, fitted to the sign-off's extraction at maximum RC. Global routes run shorter than
+# the detailed routes, so capacitance is raised by RC_DETOUR; the fast corner takes the minimum-RC capacitance.
+proc load_layer_rc {corners} {
+  set file [open $::env(LAYER_RC)]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach {corner scale} $corners {
+    foreach line $lines {
+      if {![regexp {^set_(layer|wire)_rc } $line]} continue
+      if {[regexp -- {-capacitance (\S+)} $line -> capacitance]} {
+        set capacitance [expr {$capacitance * $scale * $::env(RC_DETOUR)}]
+        regsub -- {-capacitance \S+} $line "-capacitance $capacitance" line
+      }
+      if {$corner ne ""} { append line " -corner $corner" }
+      eval $line
+    }
+  }
 }
 
 # A constraint that names nothing stops the flow, rather than leaving a path unconstrained behind a warning.

@@ -57,7 +57,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 # slew, capacitance and fanout, with the mode ports free; timing repair then sees the functional mode alone
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_UM)
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup, then again by sizing alone once the runs of rebuffer cells are gone

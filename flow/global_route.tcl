@@ -3,6 +3,11 @@ load_corners $::env(FLOW_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_constraints func 1 1
 set block [ord::get_db_block]
+source flow/clock_layers.tcl
+
+# cells of a trunk net that stand close together are set side by side, so that no link between them runs below the
+# trunk layers
+clock_trunk_layers
 
 # The SRAMs' abstract has no antenna values, so every net across their edge gets a diode at the macro's pin and at
 # each gate that the macro drives.
@@ -69,7 +74,8 @@ puts "route: $overflow congested cells"
 # slew, load and timing on the global routes; cells that move get their routes again
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+  -max_wire_length $::env(MAX_WIRE_UM)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \
   -max_passes $::env(REPAIR_MAX_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)

@@ -2,10 +2,15 @@ source flow/back_end.tcl
 load_corners $::env(FLOW_DIR)/4_2_tree.odb
 set ::clock_tree_built 1
 read_constraints func 1 1
+source flow/macro_loads.tcl
+
+# SRAM outputs with far loads get a buffer beside the pin
+buffer_macro_outputs
 estimate_parasitics -placement
 
 # data nets within the slew, capacitance and fanout limits; the tree stays as built
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT)
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+  -max_wire_length $::env(MAX_WIRE_UM)
 
 # setup at the slow corner, then hold at the fast one without giving setup back
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \

@@ -1,0 +1,186 @@
+# repairs on the extracted routing, in the detailed-routing session
+
+# Detailed routing of a routed database read from file turned about 70 wires of the trunk rule into single-point
+# segments (run 6), while routing again in the session that made them left none. So the repairs run here, and only
+# the extraction runs in a session of its own, because extract_parasitics drops the router's patches.
+proc extract_corners {stem} {
+  write_stage $stem.odb
+  set ::env(EXTRACT_DATABASE) $stem.odb
+  set ::env(EXTRACT_SPEF) $stem.spef
+  exec openroad -no_init -no_splash -threads $::env(BACK_END_THREADS) -exit flow/extract.tcl >& $stem.extract.log
+  file delete $stem.odb
+  read_spef -corner slow ${stem}_slow.spef
+  read_spef -corner fast ${stem}_fast.spef
+}
+
+proc misses {} {
+  set count 0
+  foreach check {max_slew max_capacitance max_fanout} {
+    sta::redirect_string_begin
+    report_check_types -$check -violators
+    incr count [regexp -all {VIOLATED} [sta::redirect_string_end]]
+  }
+  if {[slack slow max] < 0} { incr count }
+  if {[slack fast min] < 0} { incr count }
+  return $count
+}
+
+# each net's pins and their places, to find the nets that a repair touched
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# Trunk nets by their rule: wire length on the rule's widened layers, and paths that hold a single point and no via,
+# which is the open that rerouting from file left.
+proc trunk_wires {block} {
+  set ndr [$block findNonDefaultRule clock_trunk]
+  set result {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set result [$net getName] [list 0 0 unrouted]
+      continue
+    }
+    set length 0
+    set single 0
+    set points -1
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {[set code [$decoder next]] != 12} {
+      switch $code {
+        0 - 1 - 2 {
+          if {$points == 1} { incr single }
+          set points 0
+          set layer [$decoder getLayer]
+          set last {}
+        }
+        6 - 7 {
+          set points 2
+          set via [expr {$code == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+          set layer [expr {[$layer getName] eq [[$via getBottomLayer] getName] ? [$via getTopLayer] : [$via getBottomLayer]}]
+          set last {}
+        }
+        4 - 5 {
+          incr points
+          set point [lrange [expr {$code == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+          set layer_rule [$ndr getLayerRule $layer]
+          if {[llength $last] && $layer_rule ne "NULL" && [$layer_rule getWidth] > [$layer getWidth]} {
+            incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+          }
+          set last $point
+        }
+      }
+    }
+    if {$points == 1} { incr single }
+    dict set result [$net getName] [list $length $single routed]
+  }
+  return $result
+}
+
+proc check_trunk_wires {block before} {
+  set after [trunk_wires $block]
+  set broken {}
+  dict for {name figures} $before {
+    if {![dict exists $after $name]} {
+      lappend broken "$name lost its rule"
+      continue
+    }
+    lassign $figures length single
+    lassign [dict get $after $name] new_length new_single state
+    if {$state ne "routed"} {
+      lappend broken "$name is unrouted"
+    } elseif {$new_single > $single} {
+      lappend broken "$name has [expr {$new_single - $single}] new single-point paths"
+    } elseif {$new_length < 0.5 * $length} {
+      lappend broken "$name kept [format %.0f [expr {100.0 * $new_length / max($length, 1)}]]% of its trunk-layer wire"
+    }
+  }
+  if {[llength $broken]} {
+    error "eco: [llength $broken] trunk nets damaged: [join [lrange $broken 0 9] {; }]"
+  }
+  puts "eco: [dict size $after] trunk nets keep their rule, layers and paths"
+}
+
+proc route_again {} {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::env(REPORT_DIR)/eco_drt_violations.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+    -verbose 1
+  set rounds 0
+  while {$rounds < $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {
+    incr rounds
+    remove_fillers
+    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $::env(REPORT_DIR)/eco_drt_violations.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+      -verbose 1
+  }
+  return $rounds
+}
+
+# One round: repair on the extracted corners, place only what changed, route again the nets whose pins changed.
+# Cells that the repair leaves alone are locked while legalizing, so a resized cell finds room in the gaps that the
+# removed fill leaves rather than pushing neighbours along the row.
+proc eco_round {block} {
+  set pins [net_pins $block]
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  set trunks [trunk_wires $block]
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+    -max_wire_length $::env(MAX_WIRE_UM)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -max_passes $::env(REPAIR_MAX_PASSES)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS)
+
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr changed
+    }
+  }
+  join_fences
+  detailed_placement -max_displacement $::env(ECO_DISPLACEMENT_UM)
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  puts "eco: $changed new or resized cells placed, [llength $locked] locked"
+
+  set touched 0
+  dict for {name list} [net_pins $block] {
+    if {[dict exists $pins $name] && [dict get $pins $name] eq $list} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: $touched nets to route again"
+  set rounds [route_again]
+  check_trunk_wires $block $trunks
+  puts "eco: $rounds antenna rounds, [check_antennas] nets left"
+  return $touched
+}
