@@ -9,8 +9,9 @@ proc load_design {database} {
   set_dont_use $::env(PLACE_DONT_USE)
 }
 
-# Wire parasitics of the estimates, fitted to the sign-off's extraction at maximum RC. Global routes run shorter than
-# the detailed routes, so capacitance is raised by RC_DETOUR; the fast corner takes the minimum-RC capacitance.
+# Wire parasitics of the estimates, fitted to the sign-off's extraction at maximum RC. Capacitance is raised by
+# RC_DETOUR for the coupling in dense logic, which the fit averages out; the fast corner takes the minimum-RC
+# capacitance.
 proc load_layer_rc {corners} {
   set file [open $::env(LAYER_RC)]
   set lines [split [read $file] "\n"]

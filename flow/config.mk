@@ -65,8 +65,10 @@ SCAN_FLOPS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1
 # constraints
 ASYNC_INPUTS = core_rst_n link_rst_n
 
-# wire estimates, fitted to the sign-off's maximum-RC extraction (make layer-rc); the global routes of run 8 carried
-# 562 fF of wire on the 20 worst paths against 616 fF extracted, hence the detour factor
+# wire estimates, fitted to the sign-off's maximum-RC extraction (make layer-rc). The nets of the dense adder and
+# multiplier logic carry about 13% more capacitance than the fit gives them (run 8: 3,396 fF estimated against
+# 3,886 fF extracted on the 168 nets of the 20 worst paths), so capacitance is raised by 10%, which leaves the
+# design's total about 30% high.
 LAYER_RC = flow/layer_rc_slow.tcl
 RC_DETOUR = 1.10
 

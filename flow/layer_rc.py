@@ -151,9 +151,9 @@ def fit(rows, target, weights, names):
     solution = nnls(rows * weights[:, None], target * weights)
     predicted = rows @ solution
     relative = (predicted - target) / target
-    total = 1.0 - ((predicted - target) ** 2).sum() / ((target - target.mean()) ** 2).sum()
+    determination = 1.0 - ((predicted - target) ** 2).sum() / ((target - target.mean()) ** 2).sum()
     summary = {
-        "r2": total,
+        "r2": determination,
         "rms_pct": 100 * numpy.sqrt((relative ** 2).mean()),
         "median_pct": 100 * numpy.median(relative),
         "p90_pct": 100 * numpy.percentile(numpy.abs(relative), 90),
@@ -239,6 +239,16 @@ def main():
     weights = 1.0 / numpy.sqrt(lengths.sum(axis=1))
     capacitance, cap_fit = fit(lengths, totals, weights, ROUTING_LAYERS)
 
+    # residual by net length
+    predicted = lengths @ numpy.array([capacitance[layer] for layer in ROUTING_LAYERS])
+    net_length = lengths.sum(axis=1)
+    for low, high in ((5, 20), (20, 50), (50, 100), (100, 300), (300, 1e9)):
+        chosen = (net_length >= low) & (net_length < high)
+        if chosen.any():
+            error = predicted[chosen] / totals[chosen] - 1
+            print(f"layer_rc: nets of {low} to {high:.0f} um: {chosen.sum()}, capacitance residual median "
+                  f"{100 * numpy.median(error):+.1f}%, sum {100 * (predicted[chosen].sum() / totals[chosen].sum() - 1):+.1f}%")
+
     # resistance per um at default width, and per cut
     squares = numpy.array([[sq[layer] for layer in ROUTING_LAYERS] for _, _, sq, _ in usage])
     cuts = numpy.array([[cut[layer] for layer in CUT_LAYERS] for _, _, _, cut in usage])
@@ -294,7 +304,7 @@ def main():
         out.write(f"# {len(usage)} nets; capacitance rms {cap_fit['rms_pct']:.1f}%, resistance rms {res_fit['rms_pct']:.1f}%\n")
         for layer in ROUTING_LAYERS:
             out.write(f"set_layer_rc -layer {layer} -resistance {resistance[layer]:.5E} "
-                      f"-capacitance {max(capacitance[layer], 1e-10):.5E}\n")
+                      f"-capacitance {capacitance[layer]:.5E}\n")
         out.write(f"set_wire_rc -signal -resistance {signal_res:.5E} -capacitance {signal_cap:.5E}\n")
         out.write(f"set_wire_rc -clock -resistance {clock_res:.5E} -capacitance {clock_cap:.5E}\n")
         out.write("\n")
@@ -304,4 +314,5 @@ def main():
     print(f"layer_rc: wrote {options.output}")
 
 
-main()
+if __name__ == "__main__":
+    main()
