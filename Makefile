@@ -164,5 +164,6 @@ clean-flow:
 	rm -rf $(FLOW)
 
 include flow/back_end.mk
+include flow/views.mk
 
 FORCE:
