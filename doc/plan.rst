@@ -969,7 +969,7 @@ the RTL needs a reason from a timing or sign-off report, a review finding or a
 failing test, and is made with the report that called for it. Changes to the
 constraints, the flow and the layout are not affected.
 
-One change has been made since the freeze.
+Three changes have been made since the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -989,4 +989,22 @@ One change has been made since the freeze.
      - The sum is the same value modulo 2^32, because ``channel_phase`` plus
        ``offset_step`` at bit 16 is the rebased phase. No cycle or port
        changes. The testbench is unchanged, and ``+test=switch`` passes as
-       before. Its timing awaits the next run.
+       before.
+   * - In ``loop_ctrl``, the multiplier operand is registered as its nine
+       radix-4 digits (``operand_digits``, 27 bits) in place of the 18-bit
+       ``operand_b``, with the encoder moved ahead of the register.
+     - Global routing of run 10 gave -2.04 ns from ``operand_b`` to
+       ``product_sum``: the digit encoding and the buffer trees of the 34-bit
+       digit nets stood in series with the rows and the carry-save tree.
+     - The register holds the encoding of the same operand in the same cycle,
+       so the product is unchanged. Nine flip-flops are added.
+   * - In ``harmonic_channel``, ``offset_step`` is computed in two stages of a
+       byte each, with the low byte's borrow registered between them.
+     - Global routing of a placement trial at a density of 0.72 gave -2.22 ns
+       on channel 0 from ``new_offset`` to ``offset_step``, a 16-bit ripple
+       subtraction with its cells spread over the channel.
+     - ``offset_step`` now follows ``new_offset`` and ``offset_now`` two cycles
+       later. It is first read on the switch, four cycles after the strobe
+       that loads ``new_offset``, and ``offset_now`` changes only on that
+       switch, so the value read is the same. ``+test=switch`` passes
+       unchanged. 25 flip-flops are added in each channel.

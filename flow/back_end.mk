@@ -44,7 +44,8 @@ DRT_END_ITERATION = 64
 ECO_ROUNDS = 2
 ECO_SETUP_MARGIN_NS = 0.05
 ECO_HOLD_MARGIN_NS = 0.05
-ECO_DISPLACEMENT_UM = 40 10
+# reach of legalizing, in um across and up: with the other cells locked, then free
+ECO_DISPLACEMENT_UM = {40 10} {100 40}
 
 # finish
 FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1

@@ -48,7 +48,7 @@ proc report_stage {stage {extra {}}} {
 # New cells within a fence's slice join that fence, so that legalizing keeps trunk, tree, repair and diode cells
 # near where they were put. A fence fills its slice from the south edge up to its table's halo, so a cell that the
 # tree builder puts in the halo, above the fence, must join it too: no legal row outside is near.
-proc join_fences {} {
+proc join_fences {{candidates {}}} {
   set block [ord::get_db_block]
   set fences {}
   foreach group [$block getGroups] {
@@ -58,7 +58,8 @@ proc join_fences {} {
     lappend fences [list $group [$box xMin] [$box xMax]]
   }
   set joined 0
-  foreach inst [$block getInsts] {
+  if {![llength $candidates]} { set candidates [$block getInsts] }
+  foreach inst $candidates {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
     foreach fence $fences {

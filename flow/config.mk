@@ -73,7 +73,8 @@ LAYER_RC = flow/layer_rc_slow.tcl
 RC_DETOUR = 1.10
 
 # placement
-PLACE_DENSITY = 0.62
+# Placement packs cells to 72%: loop_ctrl then spanned 595 um rather than 854 um at 62% (run 10 and its trial)
+PLACE_DENSITY = 0.72
 # longest wire that one repair buffer drives, derived in the specification (Transitions)
 MAX_WIRE_UM = 600
 MIN_ROUTING_LAYER = Metal2

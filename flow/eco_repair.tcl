@@ -8,7 +8,6 @@ proc extract_corners {stem} {
   set ::env(EXTRACT_DATABASE) $stem.odb
   set ::env(EXTRACT_SPEF) $stem.spef
   exec openroad -no_init -no_splash -threads $::env(BACK_END_THREADS) -exit flow/extract.tcl >& $stem.extract.log
-  file delete $stem.odb
   read_spef -corner slow ${stem}_slow.spef
   read_spef -corner fast ${stem}_fast.spef
 }
@@ -152,6 +151,7 @@ proc eco_round {block} {
 
   set locked {}
   set changed 0
+  set added {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
@@ -161,10 +161,28 @@ proc eco_round {block} {
       }
     } else {
       incr changed
+      if {![dict exists $masters $name]} { lappend added $inst }
     }
   }
-  join_fences
-  detailed_placement -max_displacement $::env(ECO_DISPLACEMENT_UM)
+
+  # Only new cells join a fence: an old cell that stands above a fence in its slice (link logic beside a phase table)
+  # would otherwise be pulled down into the fence's rows. Where a changed cell finds no gap within reach of locked
+  # neighbours, the neighbours are freed, and then the reach widens step by step.
+  if {[llength $added]} { join_fences $added }
+  if {[catch {detailed_placement -max_displacement [lindex $::env(ECO_DISPLACEMENT_UM) 0]} message]} {
+    puts "eco: legalizing with [llength $locked] cells locked failed: $message"
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set locked {}
+    set legal 0
+    foreach reach $::env(ECO_DISPLACEMENT_UM) {
+      if {![catch {detailed_placement -max_displacement $reach} message]} {
+        set legal 1
+        break
+      }
+      puts "eco: legalizing within $reach um failed: $message"
+    }
+    if {!$legal} { detailed_placement }
+  }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   puts "eco: $changed new or resized cells placed, [llength $locked] locked"
 

@@ -51,6 +51,9 @@ module harmonic_channel #(
   // phase
   logic [31:0]  difference_next;
   logic [31:0]  difference;
+  logic [8:0]   offset_step_low;
+  logic [7:0]   offset_new_high;
+  logic [7:0]   offset_now_high;
   logic [15:0]  offset_step;
   logic [14:0]  harmonic_digits;
   logic [223:0] harmonic_rows;
@@ -240,16 +243,24 @@ module harmonic_channel #(
 
   assign product_next = product_sum + product_carry;
 
+  // The offset step is first read four cycles after the switch strobe, so its subtraction takes two stages of a byte
+  // each, with the low byte's borrow between them.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       difference <= '0;
+      offset_step_low <= '0;
+      offset_new_high <= '0;
+      offset_now_high <= '0;
       offset_step <= '0;
       product_sum <= '0;
       product_carry <= '0;
       product <= '0;
     end else begin
       difference <= difference_next;
-      offset_step <= new_offset - offset_now;
+      offset_step_low <= {1'b0, new_offset[7:0]} - {1'b0, offset_now[7:0]};
+      offset_new_high <= new_offset[15:8];
+      offset_now_high <= offset_now[15:8];
+      offset_step <= {offset_new_high - offset_now_high - 8'(offset_step_low[8]), offset_step_low[7:0]};
       product_sum <= product_sum_next;
       product_carry <= product_carry_next;
       product <= product_next;

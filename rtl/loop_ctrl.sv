@@ -77,10 +77,10 @@ module loop_ctrl (
   } add_control_t;
 
   logic signed [15:0] operand_a;
-  logic signed [17:0] operand_b;
   logic signed [15:0] next_operand_a;
   logic signed [17:0] next_operand_b;
   operand_select_t    operand_select;
+  logic        [26:0] next_operand_digits;
   logic        [26:0] operand_digits;
   logic       [373:0] product_rows;
   logic        [33:0] product_sum_next;
@@ -223,9 +223,11 @@ module loop_ctrl (
   end
 
   // multiply, partial products to carry-save form, then resolved
+  // The multiplier is registered as its radix-4 digits, so that the step from the operand registers to the
+  // carry-save product holds the rows and the tree alone.
   booth_encoder #(.WIDTH(18)) operand_encoder (
-    .multiplier (operand_b),
-    .digits     (operand_digits)
+    .multiplier (next_operand_b),
+    .digits     (next_operand_digits)
   );
 
   booth_rows #(.MULTIPLICAND_WIDTH(16), .DIGITS(9), .WIDTH(34)) product_row_set (
@@ -339,7 +341,7 @@ module loop_ctrl (
   always_ff @(posedge datapath_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       operand_a <= '0;
-      operand_b <= '0;
+      operand_digits <= '0;
       product_sum <= '0;
       product_carry <= '0;
       product <= '0;
@@ -348,7 +350,7 @@ module loop_ctrl (
       result <= '0;
     end else begin
       operand_a <= next_operand_a;
-      operand_b <= next_operand_b;
+      operand_digits <= next_operand_digits;
       product_sum <= product_sum_next;
       product_carry <= product_carry_next;
       product <= product_sum + product_carry;
