@@ -196,7 +196,19 @@ proc eco_round {block} {
     incr touched
   }
   global_route -end_incremental -allow_congestion
-  puts "eco: $touched nets to route again"
+
+  # Incremental global routing may drop the rule of a trunk net where it meets congestion (GRT-0273); the rule is
+  # put back before detailed routing, which then draws the trunk at its width.
+  set ndr [$block findNonDefaultRule clock_trunk]
+  set restored 0
+  foreach name [dict keys $trunks] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $ndr
+      incr restored
+    }
+  }
+  puts "eco: $touched nets to route again, trunk rule put back on $restored nets"
   set rounds [route_again]
   check_trunk_wires $block $trunks
   puts "eco: $rounds antenna rounds, [check_antennas] nets left"
