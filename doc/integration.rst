@@ -271,6 +271,15 @@ the boundary with their real wires. For its sign-off the chip therefore times
 the block flat, from the final netlist and the SPEF at max and min RC, with the
 SDC of each mode.
 
+Each setup and hold figure of the Liberty views agrees within 20 ps with flat
+timing of the final netlist and the same corner's SPEF under the mode's
+derates (``make view-checks``). The models carry the cell derates of their mode
+(0.95 early, 1.11 late aged, 1.05 late fresh) through scaled library copies;
+the 5% net derate is not in them. The views are written from constraints
+without a driving cell on the ports, so the chip's own drivers add to the
+arcs. ``make view-checks`` also holds the LEF's outline, pin names, layers and
+places to the GDS and to the pin-order file.
+
 Hand-off views
 --------------
 

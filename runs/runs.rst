@@ -434,3 +434,73 @@ trunk check fails (293 pieces on 243 of 1,090 trunk nets below Metal4).
 What the next run needs: the flow's wire estimate brought up to the extracted
 slow corner, so that repair at global route sees these paths, and an ECO whose
 rerouting keeps the wires of the trunk rule.
+
+Run 9, correlation and repair trials on run 8's layout
+-------------------------------------------------------
+
+No new layout. The 20 worst sign-off endpoints of run 8 were timed at four
+sources of parasitics (``scripts/correlation.tcl``, tables in
+``runs/correlation_run8.txt``). Means over the 20 paths, same netlist and the
+sign-off's SPEF for the last column:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parasitics
+     - worst (ns)
+     - cell delay (ns)
+     - net delay (ns)
+     - skew (ns)
+     - path wire (fF)
+   * - global routes, stock layer RC
+     - -0.480
+     - 7.638
+     - 0.064
+     - -0.390
+     - 475
+   * - global routes, fitted layer RC
+     - -1.483
+     - 8.562
+     - 0.083
+     - -0.377
+     - 562
+   * - flow extraction, nominal
+     - -1.723
+     - 8.688
+     - 0.092
+     - -0.343
+     - 549
+   * - sign-off SPEF, maximum RC
+     - -2.530
+     - 9.316
+     - 0.101
+     - -0.349
+     - 616
+
+The gap lives in data cell delay, driven by wire capacitance. The stock view
+had wire resistance 1.5 to 6 times too high, which shielded the drivers from
+their load, vias at a tenth of the kit's 20 ohm, and Metal5 capacitance at less
+than half. Via resistance moves these paths by 0.02 to 0.03 ns, and skew agrees
+within 0.05 ns in every column. The nets of the adders and multipliers carry
+about 13% more capacitance than the per-layer fit gives them; with the fit
+raised by 10% the estimate read -2.13 ns, a mean error of 0.25 ns. The columns
+use the kit's own slow Liberty; the platform copy that sign-off reads gives
+-2.343 ns on the same SPEF, as sign-off reported.
+
+Two repair trials followed. Routed again from ``5_1_grt.odb`` in one session, the
+layout had 0 router markers, and repair on its extracted corners took the
+estimate from -2.531 ns to -0.991 ns by sizing alone (``makeBufferedNet
+failed`` on the long paths), after which legalizing with the unchanged cells
+locked stopped with DPL-0017. On ``5_route.odb`` read from file, repair went
+from -2.34 to -0.793 ns with 579 buffers; legalizing failed locked and within
+40 um, and unbounded it moved one cell 245 um. Incremental global routing then
+dropped the trunk rule on four trunk nets::
+
+   [ERROR DPL-0017] cannot place instance u_cfg_regs/_5266_.
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_sequencer\/channel\[0\].value_clk
+
+The fixes: the flow's estimates now come from the fit (``flow/layer_rc_slow.tcl``)
+with a detour factor of 1.10 and the platform Liberty; repair on extracted
+corners runs in the routing session; only new cells join a fence, legalizing
+widens its reach in steps, and the trunk rule is put back before detailed
+routing.
