@@ -60,6 +60,14 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(SIGNAL_TOP_LAYER) $::env(ROUTE_ADJUST_UPPER)
 
+# Global routing drops the rule of a trunk net where it cannot resolve congestion otherwise (GRT-0273); the rule is put
+# back once routing and repair are done, so that detailed routing draws every trunk at its width.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { lappend ruled [$net getName] }
+}
+
 set congestion $::env(REPORT_DIR)/grt_congestion.rpt
 file delete -force $congestion
 global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
@@ -94,10 +102,19 @@ puts "route: $overflow congested cells after repair"
 repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
 global_connect
 check_placement -verbose
+set restored 0
+foreach name $ruled {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $ndr
+    incr restored
+  }
+}
+puts "route: trunk rule put back on $restored of [llength $ruled] nets"
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
   > $::env(REPORT_DIR)/grt_paths.txt
-report_stage 5_1_grt [list congested_cells $overflow macro_diodes $diodes]
+report_stage 5_1_grt [list congested_cells $overflow macro_diodes $diodes trunk_rules_restored $restored]
 
 if {$overflow} {
   write_stage $::env(FLOW_DIR)/5_1_grt_congested.odb
