@@ -73,8 +73,9 @@ LAYER_RC = flow/layer_rc_slow.tcl
 RC_DETOUR = 1.10
 
 # placement
-# Placement packs cells to 72%: loop_ctrl then spanned 595 um rather than 854 um at 62% (run 10 and its trial)
-PLACE_DENSITY = 0.72
+# Placement packs cells to 68%. At 62% loop_ctrl spanned 854 um (run 10); at 72% global routing needed 200 extra
+# iterations and dropped the rule of 20 trunk nets (run 11); 68% routed without overflow (run 12).
+PLACE_DENSITY = 0.68
 # longest wire that one repair buffer drives, derived in the specification (Transitions)
 MAX_WIRE_UM = 600
 MIN_ROUTING_LAYER = Metal2
