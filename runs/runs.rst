@@ -504,3 +504,74 @@ with a detour factor of 1.10 and the platform Liberty; repair on extracted
 corners runs in the routing session; only new cells join a fence, legalizing
 widens its reach in steps, and the trunk rule is put back before detailed
 routing.
+
+Run 10, fitted estimates and repair in the routing session
+-----------------------------------------------------------
+
+Commit 92e5240 (carry-save channel phase, fitted layer RC, platform Liberty,
+SRAM output buffers, trunk cells side by side, repair in the routing session),
+placement density 0.62. The estimate now tracks the extraction: global route
+read -2.041 ns and the extracted slow corner -2.144 ns on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ns)
+     - TNS (ns)
+     - slew misses
+     - hold, fast (ns)
+   * - placement, ideal clocks
+     - -0.075
+     - -0.13
+     -
+     -
+   * - tree and repair
+     - -1.433
+     - -7.22
+     - 26
+     - +0.071
+   * - global route
+     - -2.041
+     - -19.75
+     - 58
+     - +0.076
+   * - extracted, before repair
+     - -2.144
+     - -21.40
+     - 59
+     - +0.079
+
+The worst classes at global route were ``loop_ctrl`` from ``operand_b`` to
+``product_sum`` (-2.04 ns, the digit encoding and the buffer trees of the digit
+nets in series with the rows and the tree), the sine interpolation's low carry
+(-1.18 ns), the vector unit (-0.94 ns) and the channel phase (-0.74 ns). The
+units were spread wide: 80% of ``loop_ctrl``'s cells spanned 854 um. A
+placement trial at density 0.72 from the same floorplan held ``loop_ctrl`` to
+595 um and took TNS at global route to -11.37 ns, with channel 0's 16-bit
+``offset_step`` subtraction now worst at -2.22 ns.
+
+The first repair round on the extracted corners took the estimate to -1.082 ns,
+but legalizing failed with the unchanged cells locked and then within 40 um and
+10 um (DPL-0017 on an antenna diode, a ``cfg_regs`` flip-flop and a new
+buffer); unbounded, it moved one cell 536.5 um, and 2,271 nets went back to the
+router. The run was stopped there after two hours of routing, to free the
+machine for run 11. The trunk check of the repair round was seen to stop on a
+bad input: on run 8's routed database with the rule taken off one trunk net and
+the wire of another destroyed, it reported ``2 trunk nets damaged:
+clknet_0_clock_tap_core_0_out lost its rule; clknet_0_clock_tap_core_10_out is
+unrouted``.
+
+Run 11, density 0.72
+--------------------
+
+Commit ea05199 (run 10's flow with the digit register in ``loop_ctrl``, the
+two-stage ``offset_step``, density 0.72 and the ECO fixes), from a clean clone.
+After the tree and repair it read -0.516 ns and TNS -3.43 ns, the best so far,
+but global routing ran 100 extra iterations without clearing its overflow and
+then dropped the trunk rule on 20 nets, the root and three ribs among them::
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_root_core_out
+
+It was still iterating 40 minutes later and was stopped. The flow now restores
+the rule after global routing, and the density is 0.68 (run 12).
