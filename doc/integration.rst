@@ -4,10 +4,11 @@ Integration notes
 ``miastko_llrf`` is placed as one hard block in the strip between the
 converter front end, to its north, and the cavity-loop controller, to its
 south, with the link to the host at its west end. It is built with 3 harmonic
-channels and seven SRAMs. Every figure below is from run 8, the layout that the
-committed flow builds, unless it names another run.
+channels and seven SRAMs. The outline, pins and scan chains below are those of
+run 12, the layout that the committed flow builds. Figures that only sign-off
+measures are still those of run 8, and each names its run.
 
-.. list-table:: Outline (run 8)
+.. list-table:: Outline (run 12)
    :header-rows: 1
 
    * - item
@@ -36,7 +37,7 @@ Within a group the pins run in the order listed, bit 0 first, from west to east
 on the north and south edges and from south to north on the west and east
 edges.
 
-.. list-table:: Signal pins (run 8)
+.. list-table:: Signal pins (run 12)
    :header-rows: 1
 
    * - edge
@@ -48,28 +49,28 @@ edges.
      - Metal2
      - ``fe_sum[13:0]``, ``fe_delta[13:0]``, ``fe_valid``
      - 29
-     - x = 1,593.60 to 1,660.80, between channel 1's table and the phase
+     - x = 1,592.64 to 1,659.84, between channel 1's table and the phase
        tables
    * - south
      - Metal2
      - ``drv_sample[15:0]``
      - 16
-     - x = 655.20 to 691.20, below channel 0's table
+     - x = 652.80 to 689.28, below channel 0's table
    * - south
      - Metal2
      - ``drv_sample[31:16]``, ``drv_valid``
      - 17
-     - x = 1,248.96 to 1,287.36, below channel 1's table
+     - x = 1,248.48 to 1,286.88, below channel 1's table
    * - south
      - Metal2
      - ``core_clk``, ``core_rst_n``
      - 2
-     - x = 2,212.80 and 2,215.68, between the frequency-program banks
+     - x = 2,211.84 and 2,214.72, between the frequency-program banks
    * - south
      - Metal2
      - ``drv_sample[47:32]``
      - 16
-     - x = 3,142.08 to 3,178.08, below channel 2's table
+     - x = 3,141.60 to 3,177.60, below channel 2's table
    * - west
      - Metal3
      - ``link_in_data[31:0]``, ``link_in_valid``, ``link_in_ready``,
@@ -89,11 +90,11 @@ edges.
      - 2
      - y = 346.50 and 349.02
 
-North and south pins lie on the 0.48 um track grid at a mean pitch of 2.4 um,
-in steps of 1.92 and 2.88 um. West and east pins lie at a pitch of 2.52 um. The
-pin-order file gives the edge, order, layer and position of every signal pin,
-and the neighbours take their pin order from it. The function of each port is
-given in *Interface and programming model*, section Ports.
+North and south pins lie on the 0.48 um track grid, about 2.4 um apart on
+average in steps of 1.92, 2.40 and 2.88 um. West and east pins lie at a pitch
+of 2.52 um. The pin-order file gives the edge, order, layer and position of
+every signal pin, and the neighbours take their pin order from it. The function
+of each port is given in *Interface and programming model*, section Ports.
 
 Clocks and resets
 -----------------
@@ -114,12 +115,13 @@ Clocks and resets
    * - ``test_mode``, ``scan_en``
      - held low in function
 
-``core_clk`` enters on the south edge at x = 2,212.80 um and runs north on
+``core_clk`` enters on the south edge at x = 2,211.84 um and runs north on
 Metal4 to the block's Metal5 spine at y = 384.04 um. ``link_clk`` enters on the
 west edge at y = 346.50 um into a short Metal5 trunk in the link slice. The
 insertion delay below runs from the clock pin, driven by a ``sg13g2_buf_2``,
-to the clock pins of the registers (5,884 on ``core_clk``, 341 on
-``link_clk``), in ``func`` on the extracted parasitics of each corner.
+to the clock pins of the registers (5,884 on ``core_clk`` and 341 on
+``link_clk`` in run 8), in ``func`` on the extracted parasitics of each
+corner.
 
 .. list-table:: Clock insertion delay, sign-off of run 8, ``func`` (ns)
    :header-rows: 1
@@ -160,9 +162,9 @@ to the clock pins of the registers (5,884 on ``core_clk``, 341 on
      - 0.404
      - 0.427
 
-Without the aging derate (``func_fresh``) the means at the slow corner are
-1.697 ns on ``core_clk`` and 0.902 ns on ``link_clk``. The port registers lie
-within 0.245 ns (``core_clk``, 91 registers) and 0.062 ns (``link_clk``, 313
+Without the aging derate (``func_fresh``) the means at the slow corner in run 8
+are 1.697 ns on ``core_clk`` and 0.902 ns on ``link_clk``. The port registers
+lie within 0.245 ns (``core_clk``, 91 registers) and 0.062 ns (``link_clk``, 313
 registers) of their clock's mean at the slow corner. The SRAM clock pins hang
 on earlier taps and are not counted above.
 
@@ -188,10 +190,11 @@ block's straps and join them by vias at each crossing.
 The block's IR analysis assumes chip TopMetal2 straps at a 75 um pitch for each
 net, with a feed point at every crossing. The chip's ``VDD`` straps are taken
 at 18.75 um plus a multiple of 75 um from the block's south edge and its
-``VSS`` straps 37.5 um above them. That gives 9 rows of 45 crossings, 405
-feed points on each net, which are generated from the floorplan
-(``make power-sources``). In run 8 the easternmost ``VSS`` strap had no feed
-point, because the list predates the final outline.
+``VSS`` straps 37.5 um above them. That gives 9 rows of crossings, 405
+feed points on ``VDD`` and 414 on ``VSS``, which are generated from the
+floorplan (``make power-sources``). In run 8 the easternmost ``VSS`` strap had
+no feed point, because that list predated the final outline. The present list
+feeds every strap of the held outline.
 
 .. list-table:: Static IR drop, sign-off of run 8, workload power at the typical corner (69.5 mW)
    :header-rows: 1
@@ -327,7 +330,7 @@ pass the pin resets straight through, so a reset pulse during shift would clear
 the chains. Clock gates pass the clock while ``test_mode`` is high. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains (run 8)
+.. list-table:: Scan chains (run 12)
    :header-rows: 1
 
    * - chain
@@ -337,37 +340,37 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
      - ``scan_out`` at y (um)
    * - 0
      - ``core_clk``
-     - 841
+     - 853
      - 45.36
      - 47.88
    * - 1
      - ``core_clk``
-     - 841
+     - 853
      - 131.46
      - 133.98
    * - 2
      - ``core_clk``
-     - 840
+     - 852
      - 217.56
      - 220.08
    * - 3
      - ``core_clk``
-     - 841
+     - 853
      - 303.66
      - 306.18
    * - 4
      - ``core_clk``
-     - 840
+     - 852
      - 389.34
      - 391.86
    * - 5
      - ``core_clk``
-     - 841
+     - 853
      - 475.44
      - 477.96
    * - 6
      - ``core_clk``
-     - 840
+     - 852
      - 561.54
      - 564.06
    * - 7
@@ -376,8 +379,9 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
      - 647.64
      - 650.16
 
-The chains hold all 6,225 flip-flops. The scan shift simulation of the final
-netlist passes through all eight chains in run 8.
+The chains hold all 6,309 flip-flops of run 12. The scan shift simulation of
+the final netlist passed through all eight chains in run 8, whose chains held
+6,225.
 
 Antennas, fill and density
 --------------------------

@@ -49,9 +49,10 @@ Units
 
 Each unit is one module and keeps its own hierarchy in synthesis. The
 estimates count each multiplier as an array of gates, because the kit has no
-adder cell, and are before scan. The measured counts are those of the frozen
-netlist (run 6, whose netlist run 8 carries), logic cells and flip-flops with
-buffers and ties aside, as the flow's synthesis report gives them by unit.
+adder cell, and are before scan. The measured counts are those of the netlist
+of run 12, which carries the three changes made since the freeze (section RTL
+freeze). They are logic cells and flip-flops with buffers and ties aside, as
+the flow's synthesis report gives them by unit.
 
 .. list-table::
    :header-rows: 1
@@ -126,8 +127,8 @@ buffers and ties aside, as the flow's synthesis report gives them by unit.
      - its channel
      - phase multiply, table read, interpolation, drive, demodulation, I/Q integration
      - 6,500 each
-     - 10,466 each
-     - 921 each
+     - 10,416 each
+     - 946 each
    * - radial detector
      - ``radial_detector``
      - core
@@ -150,8 +151,8 @@ buffers and ties aside, as the flow's synthesis report gives them by unit.
      - centre
      - three PI loops on one multiply-accumulate
      - 2,500
-     - 3,268
-     - 561
+     - 3,414
+     - 570
    * - top level and reset bridges
      - ``miastko_llrf``, ``reset_sync`` (two), ``sync_2ff`` (two)
      - both
@@ -166,12 +167,12 @@ buffers and ties aside, as the flow's synthesis report gives them by unit.
      -
      -
      - 34,700
-     - 51,178
-     - 6,225
+     - 51,174
+     - 6,309
 
-A harmonic channel measures 10,466 cells, against 6,000 in the statement of
+A harmonic channel measures 10,416 cells, against 6,000 in the statement of
 work and 6,500 in the estimate above, mostly in its four multipliers. The
-shared units measure 19,780 cells against an estimate of 15,200. SRAMs, clock
+shared units measure 19,926 cells against an estimate of 15,200. SRAMs, clock
 gates and synchronizers stand behind the wrappers of *Unit interfaces*.
 
 The channel count was planned at 4, which gives the eight SRAMs of the
@@ -182,15 +183,17 @@ channels and seven SRAMs. The floorplan, pin list and scan chains follow
 ``NUM_CHANNELS``.
 
 The planned size of the block is the measured count of the frozen netlist,
-51,178 logic cells and 6,225 flip-flops. The statement of work's figures of
-about 33,000 cells and 6,000 cells a channel were estimates. The design is
-neither padded nor cut to meet them. The ``cells`` figure of the locked
-sign-off limits (66,000) only sets the ceiling of the size check, at 1.5 times
-that figure. It is not a target.
+51,178 logic cells and 6,225 flip-flops. The netlist of run 12, with the three
+changes since the freeze, measures 51,174 logic cells and 6,309 flip-flops. The
+statement of work's figures of about 33,000 cells and 6,000 cells a channel
+were estimates. The design is neither padded nor cut to meet them. The
+``cells`` figure of the locked sign-off limits (66,000) only sets the ceiling
+of the size check, at 1.5 times that figure. It is not a target.
 
-The cell area is 719,476 um2 as synthesized, 822,820 um2 with the scan
-flip-flops in place at the floorplan, and 989,839 um2 after placement, clock
-tree, repair and routing in run 8, filler cells aside.
+In run 12 the cell area is 723,839 um2 as synthesized, 828,399 um2 with the
+scan flip-flops in place at the floorplan and 1,000,744 um2 at global routing.
+After detailed routing and repair, run 8 measured 989,839 um2, filler cells
+aside.
 
 Channel pipeline
 ----------------
@@ -601,7 +604,9 @@ floorplan sees it, with scan flip-flops in place and ties split to their loads.
 The outline is now held at these figures. The flow takes the core size as
 given rather than deriving it from utilization, and a locked sign-off goal
 holds the die area between 2.40e6 and 2.42e6 um2. A later change of the netlist
-therefore changes the utilization, not the outline.
+therefore changes the utilization, not the outline. The netlist of run 12 covers
+828,399 um2 with its scan flip-flops, which gives a starting utilization of
+52.24% in the held core.
 
 From west to east the strip holds the link slice, channels 0 and 1, the centre
 slice and channel 2. Every slice fills the rows that its logic may use to the
@@ -611,7 +616,7 @@ below its table's halo, 529.18 um high. The centre loses the footprint of its
 four macros with their halos, 953.28 x 390.12 um. The link slice keeps its
 whole height.
 
-.. list-table:: Slices (floorplan of run 6, carried by run 8)
+.. list-table:: Slices (floorplan of run 12)
    :header-rows: 1
 
    * - slice
@@ -620,39 +625,40 @@ whole height.
      - logic (um2)
      - contents
    * - link
-     - 20.16 to 375.36
-     - 355.20
+     - 20.16 to 372.48
+     - 352.32
      - 117,956
      - ``link_port``, both FIFOs, ``cfg_regs``
    * - channel 0
-     - 375.36 to 970.56
-     - 595.20
-     - 146,977
+     - 372.48 to 969.12
+     - 596.64
+     - 148,391
      - its ``harmonic_channel`` and quarter-wave table
    * - channel 1
-     - 970.56 to 1,565.76
-     - 595.20
-     - 146,977
+     - 969.12 to 1,565.76
+     - 596.64
+     - 148,391
      - the same
    * - centre
-     - 1,565.76 to 2,862.24
-     - 1,296.48
-     - 251,195
+     - 1,565.76 to 2,860.80
+     - 1,295.04
+     - 252,534
      - frequency program, master, sequencer, phase bus root, radial detector,
        vectoring unit, loop controller, front-end input registers, both phase
        tables and both program banks
    * - channel 2
-     - 2,862.24 to 3,457.44
-     - 595.20
-     - 146,977
+     - 2,860.80 to 3,457.44
+     - 596.64
+     - 148,391
      - its ``harmonic_channel`` and quarter-wave table
 
-Every slice came out at 48.3% of its free rows. For a channel, for example,
-the free area is (595.20 - 20) x 529.18 = 304,384 um2, and 146,977 / 304,384 is
-48.3%. For the centre it is 1,296.48 x 687.96 - 953.28 x 390.12 = 520,033 um2,
-which its 251,195 um2 fill to the same 48.3%.
+In run 12 the channels fill 48.6% of their free rows, and the centre and link
+slices 48.7%. For a channel the free area is (596.64 - 20) x 529.18 =
+305,146 um2, and 148,391 / 305,146 is 48.6%. For the centre it is
+1,295.04 x 687.96 - 953.28 x 390.12 = 519,042 um2, which its 252,534 um2 fill
+to 48.7%.
 
-.. list-table:: Macros (run 8)
+.. list-table:: Macros (run 12)
    :header-rows: 1
 
    * - macro
@@ -661,31 +667,31 @@ which its 251,195 um2 fill to the same 48.3%.
      - y (um)
    * - quarter-wave table, channel 0
      - R0
-     - 464.64 to 881.28
+     - 462.72 to 879.36
      - 572.96 to 691.74
    * - quarter-wave table, channel 1
      - R0
-     - 1,059.84 to 1,476.48
+     - 1,059.36 to 1,476.00
      - 572.96 to 691.74
    * - quarter-wave table, channel 2
      - R0
-     - 2,951.52 to 3,368.16
+     - 2,951.04 to 3,367.68
      - 572.96 to 691.74
    * - phase table, bank 0
      - R0
-     - 1,777.44 to 2,194.08
+     - 1,776.48 to 2,193.12
      - 572.96 to 691.74
    * - phase table, bank 1
      - R0
-     - 2,234.40 to 2,651.04
+     - 2,233.44 to 2,650.08
      - 572.96 to 691.74
    * - frequency program, bank 0
      - MX
-     - 1,777.44 to 2,194.08
+     - 1,776.48 to 2,193.12
      - 3.78 to 195.12
    * - frequency program, bank 1
      - MX
-     - 2,234.40 to 2,651.04
+     - 2,233.44 to 2,650.08
      - 3.78 to 195.12
 
 Each quarter-wave table is centred in its channel slice against the north
@@ -698,11 +704,11 @@ for routing.
 
 Each harmonic channel is kept in its slice by an exclusive region, 10 um inside
 each edge of the slice, from the south edge of the core up to 40 um below its
-table (y = 3.78 to 529.20 um, 139 rows). The regions lie at x = 385.44 to
-960.48, 980.64 to 1,555.68 and 2,872.32 to 3,447.36 um. The 20 um between
-neighbouring regions is left to the router and the clock ribs.
+table (y = 3.78 to 529.20 um, 139 rows). In run 12 the regions lie at
+x = 382.56 to 959.04, 979.20 to 1,555.68 and 2,870.88 to 3,447.36 um. The 20 um
+between neighbouring regions is left to the router and the clock ribs.
 
-.. list-table:: Heights and distances (run 8)
+.. list-table:: Heights and distances (run 12)
    :header-rows: 1
 
    * - item
@@ -718,43 +724,43 @@ neighbouring regions is left to the router and the clock ribs.
      - y = 384.04
      - the middle of the centre band
    * - clock entry
-     - x = 2,212.80 on the south edge, 474.0 east of the core's middle
+     - x = 2,211.84 on the south edge, 473.0 east of the core's middle
      - the middle of the gap between the program banks
    * - clock entry to spine, on Metal4
      - 384.0
      - the spine's height
    * - longest broadcast hop, between slice middles
-     - 1,541.0, from x = 2,214.00 to 672.96
+     - 1,542.5, from x = 2,213.28 to 670.80
      - centre slice to channel 0
    * - longest broadcast hop, as placed
-     - at most 1,482 along the strip, from the root registers at x = 1,579 to
-       2,232 to channel 0's input registers at x = 750 to 944
-     - placed database
+     - 2,041 along the strip, from the root register of master phase bit 21 at
+       x = 839 to channel 2's input register of that bit at x = 2,880
+     - placed database, cell centres
    * - front-end pin gap
-     - 300.96, x = 1,476.48 to 1,777.44
+     - 300.48, x = 1,476.00 to 1,776.48
      - channel 1's table to the phase tables
 
-The front-end pins sit in the middle of that gap, at x = 1,593.60 to 1,660.80
+The front-end pins sit in the middle of that gap, at x = 1,592.64 to 1,659.84
 um, so the beam samples enter near the phase bus root. The drive pins of each
 channel sit on the south edge centred below its table, with ``drv_valid`` after
 channel 1's bits, and ``core_clk`` and ``core_rst_n`` sit between the program
 banks. The link pins are centred on the west edge. The scan pins take one pair
 of ``scan_in`` and ``scan_out`` in each eighth of the east edge, with
 ``test_mode`` and ``scan_en`` at its middle. North and south pins are on Metal2
-at a mean pitch of 2.4 um, on the 0.48 um track grid in steps of 1.92 and 2.88
-um. West and east pins are on Metal3 at 2.52 um. *Integration notes*, section
-Pins, gives each group's place.
+on the 0.48 um track grid, about 2.4 um apart on average in steps of 1.92, 2.40
+and 2.88 um. West and east pins are on Metal3 at 2.52 um. *Integration notes*,
+section Pins, gives each group's place.
 
 Clock plan
 ----------
 
 The core clock enters at the south edge in the 40 um gap between the
-frequency-program banks, at the middle of the centre slice (x = 2,212.80 um,
-474.0 um east of the core's middle in run 8). The entry runs north on Metal4 to
-the spine.
+frequency-program banks, at the middle of the centre slice (x = 2,211.84 um,
+473.0 um east of the core's middle in run 12). The entry runs north on Metal4
+to the spine.
 
 The spine is a horizontal Metal5 trunk along the middle of the logic band, at
-y = 384.04 um in run 8. It runs west into the link slice,
+y = 384.04 um in run 12. It runs west into the link slice,
 whose ``cfg_regs`` and FIFO core sides are on the core clock, and east to the
 last channel. Vertical Metal4 ribs leave it into the slices:
 
@@ -774,8 +780,8 @@ The tree builder builds local trees below taps along the ribs and spine, within
 the kit's fanout limit of 8 on clock nets too. Clock gates hang on the ribs
 beside the taps, and the tree below each gate is a local tree too. Each SRAM
 clock pin hangs on a tap of its own at a rib, so the SRAM clock
-arrives earlier than the table-data register's clock (from 0.45 ns against up
-to 2.35 ns at the slow corner after the tree of run 6) and the read gains that
+arrives earlier than the table-data register's clock (from 0.38 ns against up
+to 2.01 ns at the slow corner after the tree of run 12) and the read gains that
 difference. The address side has ample slack to give.
 
 A clock gate whose registers lie in more than one slice, or spread over more
@@ -853,7 +859,7 @@ Power plan
      - vertical
      - VDD and VSS straps over the whole core, 2.2 um wide, 75.6 um a net and
        the two nets 37.8 um apart, which carry the block's supply pins (45 VDD
-       and 46 VSS straps in run 8)
+       and 46 VSS straps in run 12)
    * - TopMetal2
      - horizontal
      - free, for the chip grid
@@ -863,13 +869,14 @@ The rails join the TopMetal1 straps through via stacks at each crossing.
 and the clock trunks Metal4 and Metal5. In run 8 TopMetal1 carries 2,657 um of
 signal wire between the straps.
 
-The static IR drop limit is 2% per rail (24 mV at 1.20 V). In a hierarchy
-the drops of the levels add, so the limit is shared out between the block and
-the chip. The block's share is its drop from the points where the chip's
-TopMetal2 straps, assumed at a 75 um pitch for each net, cross its TopMetal1
-straps, down to its cells, and it is held to 2%. The analysis feeds each net at
-405 such points, 9 rows of 45. The chip's own drop to those points is the
-chip's share and comes on top, as *Integration notes* states in section Power.
+The static IR drop limit is 2% per rail (24 mV at 1.20 V). In a hierarchy the
+drops of the levels add, so the limit is shared out between the block and the
+chip. The block's share is its drop from the points where the chip's TopMetal2
+straps, assumed at a 75 um pitch for each net, cross its TopMetal1 straps, down
+to its cells, and it is held to 2%. The analysis feeds ``VDD`` at 405 such
+points, 9 rows of 45, and ``VSS`` at 414, 9 rows of 46. The chip's own drop to
+those points is the chip's share and comes on top, as *Integration notes*
+states in section Power.
 
 The farthest cell on a rail is 37.8 um from a strap of its net. With 0.307
 ohm/um of rail, the drop at the middle is i x 0.307 x 37.8^2 / 2, where i is
@@ -900,7 +907,8 @@ therefore set the drop.
 The worst drop of either rail is 0.085% of the supply, less than a twentieth
 of the limit. In run 8 the easternmost ``VSS`` strap (x = 3,435.76 um) had no
 feed point of its own, because the list of points was generated before the
-outline was final. A missing feed point can only raise the drop.
+outline was final. A missing feed point can only raise the drop. The present
+list is generated from the held outline and feeds that strap as well.
 
 Scan
 ----
@@ -908,8 +916,8 @@ Scan
 Scan is full, with muxed scan flops and chains stitched by placement. There
 are eight chains, each on one clock, so no chain needs a lockup latch. Chains
 0 to 6 on ``core_clk`` are of about equal length, and chain 7 on ``link_clk``
-is shorter because the link domain is small. In run 8 the core chains hold 840
-or 841 flip-flops each and the link chain 341, 6,225 in all. The scan ports
+is shorter because the link domain is small. In run 12 the core chains hold
+852 or 853 flip-flops each and the link chain 341, 6,309 in all. The scan ports
 sit on the east edge.
 
 No chain ends on a synchronizer's first stage. The stitch takes each
