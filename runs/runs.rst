@@ -90,6 +90,33 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - 0 at global route
      - 0 router markers; sign-off routing passes; KLayout DRC passes (main and extra rules)
      - 52.0% start, 59% routed, die 3,477.6 x 695.5 um, 1,396,721 um2 of cells
+   * - 9
+     - 3
+     - repair trials on run 8's layout, no new GDS
+     - -2.34 (run 8) to -0.79 estimated after one repair round
+     - not recorded
+     - not judged
+     - not run
+     - 0 router markers in the session trial
+     - run 8's layout
+   * - 10
+     - 3
+     - first repair round in the routing session; stopped
+     - -2.14 extracted before repair; -2.04 at global route
+     - -21.40 extracted; -19.75 at global route
+     - +0.079 fast corner (flow extraction)
+     - 0 at global route
+     - 0 router markers before repair
+     - 51.9% start, 59% at global route
+   * - 11
+     - 3
+     - global route; stopped with overflow
+     - -0.516 after the tree
+     - -3.43 after the tree
+     - +0.097 fast corner (flow estimate)
+     - overflow after 100 extra iterations, rule dropped on 20 trunk nets
+     - not run
+     - 52.2% start, 59% after the tree
 
 Records: *Run 1, first placement*, *Run 2, first routed layout*, *Run 3,
 placement of the pipelined radial detector*, *Run 4, back end of run 3* and
