@@ -119,16 +119,12 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - 52.2% start, 59% after the tree
 
 Records: *Run 1, first placement*, *Run 2, first routed layout*, *Run 3,
-placement of the pipelined radial detector*, *Run 4, back end of run 3* and
-*Run 5, cloned clock gates and the ECO stage*, *Run 6, make signoff on the
-frozen RTL*, *The own checks that ``make signoff`` ran after the sign-off: the four-state
-check, the scan shift through all 8 chains of the final netlist (6,225
-flip-flops) and the targets check pass; the trunk check fails (382 pieces on 293
-of 1,090 trunk nets); the transitions check passed on the flow's own nominal
-extraction, which is why it now reads the sign-off command's corner files.
-
-Run 7, ECO without locked neighbours* and *Run 8, the routed
-database without the ECO's rerouting* below.
+placement of the pipelined radial detector*, *Run 4, back end of run 3*, *Run
+5, cloned clock gates and the ECO stage*, *Run 6, make signoff on the frozen
+RTL*, *Run 7, ECO without locked neighbours*, *Run 8, the routed database
+without the ECO's rerouting*, *Run 9, correlation and repair trials on run 8's
+layout*, *Run 10, fitted estimates and repair in the routing session*, *Run 11,
+density 0.72* and *Run 12, the release candidate* below.
 
 Run 1, first placement
 ----------------------
@@ -391,6 +387,13 @@ same ECO also moved resized cells up to 90 um past their locked neighbours, and
 setup went from -1.72 to -2.41 ns. This also explains the partial parasitics of
 runs 2 and 4 in part: run 4's 47 nets had, in addition, the cell-and-net name
 clash.
+
+The own checks that ``make signoff`` ran after run 6's sign-off: the
+four-state check, the scan shift through all 8 chains of the final netlist
+(6,225 flip-flops) and the targets check pass; the trunk check fails (382
+pieces on 293 of 1,090 trunk nets); the transitions check passed on the flow's
+own nominal extraction, which is why it now reads the sign-off command's corner
+files.
 
 Run 7, ECO without locked neighbours
 ------------------------------------
