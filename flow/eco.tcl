@@ -5,7 +5,7 @@ read_constraints func 1 1
 source flow/eco_repair.tcl
 
 # The repairs ran in the routing session; this stage reads the routed database's corners once more and passes it on.
-set stem [file rootname $::env(EXTRACT_SPEF)]
+set stem $::env(FLOW_DIR)/5_route
 read_spef -corner slow ${stem}_slow.spef
 read_spef -corner fast ${stem}_fast.spef
 set count [misses]
