@@ -45,6 +45,52 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# The tree builder gave one of its buffers 16 loads in run 12, twice the kit's fanout limit. Such loads are split by
+# place into groups of at most the limit, each behind a buffer of its own, ahead of balancing.
+proc split_clock_fanout {block limit master} {
+  set added 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $limit} continue
+    set placed {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend placed [list $x $y $iterm]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set groups [expr {([llength $placed] + $limit - 1) / $limit}]
+    set size [expr {([llength $placed] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $placed]} {incr first $size} {
+      set group [lrange $placed $first [expr {$first + $size - 1}]]
+      set name clock_fanout_$added
+      set buffer [odb::dbInst_create $block $master $name]
+      set out [odb::dbNet_create $block ${name}_out]
+      $out setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach item $group {
+        lassign $item x y iterm
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $out
+      }
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      incr added
+    }
+  }
+  return $added
+}
+puts "cts: [split_clock_fanout $block $::env(CTS_CLUSTER_SIZE) [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]] buffers for clock fanout"
+
 # The trunk reaches its taps and gates at different depths, and the local trees below them differ too, so every
 # tree's latency to its registers is measured and the early trees get buffers at their root, one a round, until each
 # lies within the step of its clock's latest. A gate's buffers go ahead of its clock pin, which gives its enable the
