@@ -139,7 +139,7 @@ own-checks: $(FLOW)/6_final.odb
 
 # every stage from the checkout to the stream, then the whole sign-off and the own checks
 signoff: $(FLOW)/6_final.gds
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff/full
+	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full
 	-$(MAKE) --no-print-directory own-checks
 
 layout-picture: $(FLOW)/6_final.gds
