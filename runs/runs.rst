@@ -117,6 +117,15 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - overflow after 100 extra iterations, rule dropped on 20 trunk nets
      - not run
      - 52.2% start, 59% after the tree
+   * - 12
+     - 3
+     - GDS, full sign-off, own checks (no repair on the extracted corners)
+     - -1.53 (sign-off); -1.11 at global route; -0.945 flow extraction
+     - -19.03 (sign-off)
+     - +0.048 (sign-off, fast corner)
+     - 0 at global route
+     - 0 router markers; sign-off routing passes; KLayout DRC passes (main and extra rules)
+     - 52.24% start, 59.5% routed, die 3,477.6 x 695.5 um, 1,000,770 um2 of cells
 
 Records: *Run 1, first placement*, *Run 2, first routed layout*, *Run 3,
 placement of the pipelined radial detector*, *Run 4, back end of run 3*, *Run
@@ -605,3 +614,73 @@ then dropped the trunk rule on 20 nets, the root and three ribs among them::
 
 It was still iterating 40 minutes later and was stopped. The flow now restores
 the rule after global routing, and the density is 0.68 (run 12).
+
+Run 12, the release candidate
+-----------------------------
+
+A clean clone of commit 55dcb37, made with ``make signoff PLACE_DENSITY=0.68``
+(commit d694d31 made 0.68 the setting). Synthesis gave 51,174 logic cells and
+6,309 flip-flops, 52.24% of the held core. The routing session routed with 0
+markers, and its first repair round on the extracted corners took the estimate
+from -1.532 to -0.569 ns, but legalizing failed at every bound (DPL-0017 on a
+new hold buffer, then on old cells), the unbounded pass moved one cell 250 um,
+and rerouting the 2,546 touched nets still had 3,718 markers after an hour. The
+layout was therefore taken as the routing session wrote it before repair
+(``5_2_eco_0.odb``, the database that ``ECO_ROUNDS = 0`` writes as
+``5_route.odb``) and carried through the ECO report, finish, GDS and sign-off,
+with the ECO report's file-name fix of commit 974547d::
+
+   FAIL  electrical   5 of 37 items passed
+   OPEN  slack        70 of 72 items passed
+   PASS  drc          3 of 3 items passed, 3482 s
+   FAIL  record       16 of 18 items passed
+   SIGNOFF FAIL miastko_llrf (not signed off): 27 passed; failed: electrical, record; open: slack; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 8
+     - run 12
+   * - setup, ``func`` slow
+     - -2.34 ns, 42 endpoints, TNS -35.5 ns
+     - -1.53 ns, 21 endpoints, TNS -19.03 ns
+   * - setup, ``func_fresh`` slow
+     - -1.76 ns
+     - -1.01 ns
+   * - hold, fast
+     - +0.089 ns
+     - +0.048 ns
+   * - slew over 0.6 ns, slow / typical
+     - 191 / 2 pins
+     - 134 / 7 pins, worst 1.148 ns
+   * - SRAM output load over 64 fF
+     - 2 pins, worst 78.2 fF
+     - 1 pin, 104.4 fF
+   * - fanout over 8
+     - none
+     - 1 tree buffer with 16 loads
+   * - trunk pieces below Metal4 (own check)
+     - 343 on 243 of 1,090 trunk nets
+     - 137 on 122 of 918
+   * - power, IR drop
+     - 69.5 mW, 0.085%
+     - 69.6 mW, 0.13% (1.59 mV)
+   * - routing, lvs, drc, antenna, clocks, crossings, equiv, gatesim
+     - pass
+     - pass
+
+The worst class is now channel 1's phase add: ``switch_stage[5]`` drives the
+select of 48 operand bits, then the carry-save step and the 32-bit add. The
+estimate tracked sign-off far better than in run 8 (``runs/correlation_run12.txt``:
+-1.111 ns at global route against -1.532 ns). The own checks: the four-state
+check, the scan shift through all 8 chains of the final netlist (6,309
+flip-flops, chains of 852 or 853 and 341) and the targets check pass; the
+transitions check fails (134 data pins at slow, 2 clock pins at the spine
+buffer, worst 0.351 ns) and the trunk check fails (137 pieces on 122 of 918
+trunk nets). The sign-off ran without ``--record``, so the record check compared
+against run 8's row; ``make signoff`` now records.
+
+What the next run needs: legalizing in the repair round that keeps unchanged
+cells in place (the cells that DPL-0017 names are to be understood first), the
+tree stage's fanout split, and a faster select on the phase add.
