@@ -45,9 +45,11 @@ proc report_stage {stage {extra {}}} {
   close $out
 }
 
-# New cells within a fence's slice join that fence, so that legalizing keeps trunk, tree, repair and diode cells
-# near where they were put. A fence fills its slice from the south edge up to its table's halo, so a cell that the
-# tree builder puts in the halo, above the fence, must join it too: no legal row outside is near.
+# New cells below a fence's top, or in the cut rows of its table's halo above it, join that fence, so that
+# legalizing keeps trunk, tree, repair and diode cells near where they were put. A fence fills its slice from the
+# south edge up to its table's halo. Cells on the rows beside a table, above the fence, stay out: global placement
+# puts link-side logic there (run 12: 765 cells of cfg_regs, loop_ctrl, sequencer and phase_bus), and a test on the
+# slice's width alone pulled them down into the fences at the tree stage.
 proc join_fences {{candidates {}}} {
   set block [ord::get_db_block]
   set fences {}
@@ -55,21 +57,42 @@ proc join_fences {{candidates {}}} {
     set region [$group getRegion]
     if {$region eq "NULL"} continue
     set box [lindex [$region getBoundaries] 0]
-    lappend fences [list $group [$box xMin] [$box xMax]]
+    lappend fences [list $group [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set joined 0
+  set kept 0
   if {![llength $candidates]} { set candidates [$block getInsts] }
   foreach inst $candidates {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
     foreach fence $fences {
-      lassign $fence group x0 x1
-      if {$x >= $x0 && $x < $x1} {
+      lassign $fence group x0 x1 y1
+      if {$x < $x0 || $x >= $x1} continue
+      set inside [expr {$y < $y1}]
+      if {!$inside} {
+        # above the fence: join only from a halo, where no row is
+        set inside 1
+        foreach row $rows {
+          lassign $row rx0 ry0 rx1 ry1
+          if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+            set inside 0
+            break
+          }
+        }
+      }
+      if {$inside} {
         $group addInst $inst
         incr joined
-        break
+      } else {
+        incr kept
       }
+      break
     }
   }
-  puts "fences: $joined new cells joined the channel fences"
+  puts "fences: $joined new cells joined the channel fences, $kept on rows above a fence stay out"
 }
