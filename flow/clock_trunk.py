@@ -12,6 +12,7 @@ from odb_design import dbu, load, setting, um  # noqa: E402
 flow = Path(setting("FLOW_DIR"))
 reports = Path(setting("REPORT_DIR"))
 fanout = setting("CTS_TRUNK_FANOUT", int)
+root_wire = setting("CLOCK_ROOT_WIRE_UM", float)
 tap_sinks = setting("CTS_TAP_SINKS", int)
 gate_span = setting("CTS_GATE_SPAN_UM", float)
 halo = setting("MACRO_HALO_UM", float)
@@ -202,10 +203,23 @@ def build(clock, root_at):
         level = upper
         depth += 1
 
+    # The root drives its spine buffers across the die. Run 12 read a 0.351 ns transition at a spine buffer 2,035 um
+    # from the root (Manhattan) and under 0.3 ns at one 1,177 um away, so a root wire longer than CLOCK_ROOT_WIRE_UM
+    # gets repeaters on the spine's line, evenly spaced; the balance buffers below the taps even out the delay.
+    driven, repeaters = [], 0
+    for pin, x, y in level:
+        length = abs(x - root_at[0]) + abs(y - root_at[1])
+        pieces = math.ceil(length / root_wire)
+        for k in range(pieces - 1, 0, -1):
+            at = root_at[0] + (x - root_at[0]) * k / pieces
+            pin, (x, y) = buffer(f"clock_spine_{short}_repeat_{repeaters}", trunk_master, at, spine_y, [pin])
+            repeaters += 1
+        driven.append((pin, x, y))
+    level = driven
     root, _ = buffer(f"clock_root_{short}", trunk_master, *root_at, [item[0] for item in level])
     root.connect(net)
     print(f"trunk: {clock} {len(registers)} registers on {count} taps, {len(srams)} SRAM taps, {len(gates)} clock gates, "
-          f"{len(ribs)} ribs, {depth} spine levels, root fanout {len(level)}")
+          f"{len(ribs)} ribs, {depth} spine levels, {repeaters} root wire repeaters, root fanout {len(level)}")
     return count
 
 
