@@ -6,7 +6,9 @@ OPENROAD_PYTHON_BACK_END = openroad -python -no_splash -threads $(BACK_END_THREA
 BACK_END_FILES = flow/common.tcl flow/back_end.tcl $(LAYER_RC) flow/config.mk flow/back_end.mk $(SDC_FILES) $(wildcard $(TIGHTEN)/*.tcl)
 
 # clock trunk and local trees
-CTS_TRUNK_FANOUT = 8
+# The trunk buffers drive 7 loads, one under the kit's fanout limit of 8: a long rib gets a diode from antenna repair,
+# which is a load too (run 14: clock_rib_core_5 with 8 taps and a diode, fanout 9).
+CTS_TRUNK_FANOUT = 7
 CTS_TAP_SINKS = 160
 CTS_GATE_SPAN_UM = 400
 CTS_TRUNK_BUFFER = sg13g2_buf_16

@@ -96,3 +96,30 @@ proc join_fences {{candidates {}}} {
   }
   puts "fences: $joined new cells joined the channel fences, $kept on rows above a fence stay out"
 }
+
+# Antenna repair puts its diodes beside the gates and legalizes them at once. A diode beside a gate inside a channel
+# fence belongs to no group, so the exclusive fence keeps it out and legalizing fails or leaves it illegal (run 13:
+# DPL-0036 on ANTENNA_10, and six diodes of earlier rounds inside fences). The fences are inclusive while the diodes
+# go in, the new diodes join the fence they stand in, and the fences are exclusive again.
+proc repair_antennas_fenced {args} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+  set regions {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    $region setRegionType INCLUSIVE
+    lappend regions $region
+  }
+  set failed [catch {repair_antennas {*}$args} message]
+  foreach region $regions { $region setRegionType EXCLUSIVE }
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend added $inst }
+  }
+  if {[llength $added]} { join_fences $added }
+  if {$failed} { error "repair_antennas: $message" }
+  puts "antennas: [llength $added] diodes added"
+  return [llength $added]
+}

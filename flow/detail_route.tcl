@@ -19,7 +19,7 @@ set antenna_rounds 0
 while {$antenna_rounds < $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {
   incr antenna_rounds
   remove_fillers
-  repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+  repair_antennas_fenced $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

@@ -123,7 +123,7 @@ proc route_again {} {
   while {$rounds < $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {
     incr rounds
     remove_fillers
-    repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+    repair_antennas_fenced $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
     filler_placement $::env(FILL_CELLS)
     global_connect
     check_placement -verbose

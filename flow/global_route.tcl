@@ -99,7 +99,7 @@ if {[file exists $congestion]} {
 puts "route: $overflow congested cells after repair"
 
 # antennas by the global routes, then timing on them
-repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+repair_antennas_fenced $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
 global_connect
 check_placement -verbose
 set restored 0
