@@ -616,6 +616,18 @@ below its table's halo, 529.18 um high. The centre loses the footprint of its
 four macros with their halos, 953.28 x 390.12 um. The link slice keeps its
 whole height.
 
+The rows beside each table, above its channel's fence, are open to any cell,
+and global placement puts link-side logic there (run 12: 765 cells of
+``cfg_regs``, ``loop_ctrl``, ``sequencer`` and ``phase_bus``). A cell that the
+back end adds joins a fence only where it stands inside the fence's box, or in
+the cut rows of the table's halo just above it, where no row outside is near.
+Antenna diodes follow the same rule: the fences are inclusive while antenna
+repair places them, and each new diode then joins the fence it stands in. Run
+12's tree stage tested the slice's width alone and pulled those 765 cells down
+into the fences, which spread channel 1's phase add and left it at -1.53 ns at
+sign-off; with the rule, runs 13 and 14 read +0.53 and +0.60 ns on the
+extracted routing before repair.
+
 .. list-table:: Slices (floorplan of run 12)
    :header-rows: 1
 
@@ -771,7 +783,12 @@ last channel. Vertical Metal4 ribs leave it into the slices:
 * one in the link slice.
 
 The spine and ribs are built at double width and double spacing and repeated so
-that no segment exceeds the clock transition limit of 0.3 ns. The two arms of
+that no segment exceeds the clock transition limit of 0.3 ns. A wire from the
+root to a spine buffer longer than 1,200 um gets repeaters on the spine's
+line: run 12 read 0.351 ns at a spine buffer 2,035 um from the root and under
+0.3 ns at one 1,177 um away. Each trunk buffer drives at most 7 loads, one
+under the kit's limit of 8, since antenna repair may add a diode to a long rib
+(run 14: a rib with 8 taps and a diode read fanout 9). The two arms of
 the spine are balanced in delay by their repeaters. The spine lies between two
 rows' rails, and the ribs between the TopMetal1 strap columns, to keep clear of
 the power via stacks.

@@ -126,6 +126,24 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - 0 at global route
      - 0 router markers; sign-off routing passes; KLayout DRC passes (main and extra rules)
      - 52.24% start, 59.5% routed, die 3,477.6 x 695.5 um, 1,000,770 um2 of cells
+   * - 13
+     - 3
+     - routing and extraction; stopped in the repair round
+     - +0.527 flow extraction (before repair); -0.052 at global route
+     - 0.00 flow extraction
+     - +0.055 fast corner (flow extraction)
+     - 0 at global route
+     - 0 router markers before repair
+     - 52.24% start, 59% at global route
+   * - 14
+     - 3
+     - routing and extraction; repair round stopped by the trunk check
+     - +0.600 flow extraction (before repair); +0.016 at global route
+     - 0.00 flow extraction
+     - +0.074 fast corner (flow extraction)
+     - 0 at global route
+     - 0 router markers before repair
+     - 52.24% start, 60% at global route
 
 Records: *Run 1, first placement*, *Run 2, first routed layout*, *Run 3,
 placement of the pipelined radial detector*, *Run 4, back end of run 3*, *Run
@@ -133,7 +151,8 @@ placement of the pipelined radial detector*, *Run 4, back end of run 3*, *Run
 RTL*, *Run 7, ECO without locked neighbours*, *Run 8, the routed database
 without the ECO's rerouting*, *Run 9, correlation and repair trials on run 8's
 layout*, *Run 10, fitted estimates and repair in the routing session*, *Run 11,
-density 0.72* and *Run 12, the release candidate* below.
+density 0.72*, *Run 12, the release candidate*, *Run 13, fences that keep
+their slices' link-side logic out* and *Run 14, clock root repeaters* below.
 
 Run 1, first placement
 ----------------------
@@ -684,3 +703,50 @@ against run 8's row; ``make signoff`` now records.
 What the next run needs: legalizing in the repair round that keeps unchanged
 cells in place (the cells that DPL-0017 names are to be understood first), the
 tree stage's fanout split, and a faster select on the phase add.
+
+Run 13, fences that keep their slices' link-side logic out
+----------------------------------------------------------
+
+Every failing setup endpoint of run 12 but one lay in channel 1, and the one
+other in ``cfg_regs``; channels 0 and 2, with the same logic, passed. Run 12's
+placed database had 360 and 405 cells of ``cfg_regs``, ``loop_ctrl``,
+``sequencer`` and ``phase_bus`` on the rows beside the tables of channels 0
+and 1, above their fences; after the tree stage none were left there. The tree
+stage's fence rule tested a new cell's x against the slice alone, so those
+cells joined the channel fences and were legalized down into them, and the
+phase add of channel 1 spread over 230 x 130 um with three wire buffers in
+series on one operand (sign-off path of run 12, ``switch_stage[5]`` to
+``channel_phase[24]``). Commit 692d37e lets a cell join a fence only inside
+its box or from the cut rows of the table's halo::
+
+   fences: 44 new cells joined the channel fences, 777 on rows above a fence stay out
+
+A clean clone of 45158eb with that commit pulled in before the back end read
+-0.052 ns at global route (run 12: -1.111 ns) and +0.527 ns on its own
+extraction of the routed design, with hold at +0.055 ns, 2 slew and 1 fanout
+misses. The repair round then stopped on a diode inside a fence::
+
+   [INFO DPL-0035]  ANTENNA_10
+   [ERROR DPL-0036] Detailed placement failed.
+
+Antenna repair places a diode beside its gate, inside the fence, and the diode
+belongs to no group; six diodes of the first antenna round stood so. Commit
+527a92e makes the fences inclusive while antenna repair places diodes, and
+each new diode joins the fence it stands in.
+
+Run 14, clock root repeaters
+----------------------------
+
+A clean clone of 11c1038: run 13's flow with a repeater on each root wire
+longer than 1,200 um (run 12 read 0.351 ns at a spine buffer 2,035 um from the
+root). Global route read +0.016 ns, and the flow's extraction of the routed
+design +0.600 ns with hold at +0.074 ns and no slew or load miss. The one miss
+was a fanout of 9 on ``clock_rib_core_5``, 8 taps and a diode that the first
+antenna round put on the rib. The repair round cannot mend a clock net's
+fanout; it rerouted 344 nets and then stopped on its own trunk check::
+
+   eco: 5 trunk nets damaged: clock_rib_core_5_out has 1 new single-point paths; ...
+
+Commit 527a92e builds the trunk with 7 loads a buffer, one under the limit, and
+commit 1c3d4b2 keeps the database that a failed round started from, and says
+so, in place of stopping the stage.
