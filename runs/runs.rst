@@ -144,6 +144,15 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - 0 at global route
      - 0 router markers before repair
      - 52.24% start, 60% at global route
+   * - 15
+     - 3
+     - GDS, full sign-off, own checks; no repair round needed
+     - +0.469 (sign-off); -0.048 at global route; +0.469 flow extraction
+     - 0.00 (sign-off)
+     - +0.077 (sign-off, fast corner)
+     - 0 at global route
+     - 0 router markers
+     - 52.24% start, 59% routed, 1,406,101 um2 of cells and macros
 
 Records: *Run 1, first placement*, *Run 2, first routed layout*, *Run 3,
 placement of the pipelined radial detector*, *Run 4, back end of run 3*, *Run
@@ -152,7 +161,8 @@ RTL*, *Run 7, ECO without locked neighbours*, *Run 8, the routed database
 without the ECO's rerouting*, *Run 9, correlation and repair trials on run 8's
 layout*, *Run 10, fitted estimates and repair in the routing session*, *Run 11,
 density 0.72*, *Run 12, the release candidate*, *Run 13, fences that keep
-their slices' link-side logic out* and *Run 14, clock root repeaters* below.
+their slices' link-side logic out*, *Run 14, clock root repeaters* and *Run
+15, closure of timing and transitions* below.
 
 Run 1, first placement
 ----------------------
@@ -750,3 +760,66 @@ fanout; it rerouted 344 nets and then stopped on its own trunk check::
 Commit 527a92e builds the trunk with 7 loads a buffer, one under the limit, and
 commit 1c3d4b2 keeps the database that a failed round started from, and says
 so, in place of stopping the stage.
+
+Run 15, closure of timing and transitions
+-----------------------------------------
+
+A clean clone of commit 527a92e, fast-forwarded to 1c3d4b2 (the routing
+stage's fallback for a failed repair round) before the routing stage began,
+built with ``make build/flow/5_route.odb`` and then ``make signoff`` after
+commit 927f0ae, which changed only the pending list; no stage ran twice. The
+trunk had 21 ribs at 7 loads each and one root wire repeater. Global route
+read -0.048 ns; the routing session routed with 0 markers, one antenna round
+added 2 diodes, and its extraction read no miss, so no repair round ran::
+
+   5_2_eco_0: setup_wns_slow_ns 0.469
+   5_2_eco_0: hold_wns_fast_ns 0.077
+   5_2_eco_0: misses 0
+
+``signoff run --only electrical,slack`` on the finished layout::
+
+   FAIL  electrical   37 of 40 items passed
+        fail pending/slew/*: nothing fails under the pending row ...: remove the row
+   FAIL  slack        72 of 74 items passed
+        fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+
+The worst setup slack is +0.469 ns aged and +0.909 ns fresh at slow, hold
++0.077 ns at fast, with no slew, load or fanout miss at any corner. The own
+transitions check on the sign-off's parasitics passes (worst data 0.554 ns at
+an SRAM address pin, worst clock 0.186 ns at a spine buffer, at slow). The
+clock trunk check still fails: 137 pieces on 131 of 1,031 trunk nets, 0.7 to
+40 um long (median 7.9 um), each beside a cell of its net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 12
+     - run 15
+   * - setup, ``func`` slow
+     - -1.53 ns, 21 endpoints
+     - +0.469 ns
+   * - setup, ``func_fresh`` slow
+     - -1.01 ns
+     - +0.909 ns
+   * - hold, fast
+     - +0.048 ns
+     - +0.077 ns
+   * - slew over 0.6 ns, slow / typical
+     - 134 / 7 pins
+     - 0 / 0
+   * - SRAM output load over 64 fF
+     - 1 pin, 104.4 fF
+     - none
+   * - fanout over 8
+     - 1 tree buffer with 16 loads
+     - none
+   * - clock pins over 0.3 ns (own check)
+     - 2, worst 0.351 ns
+     - none, worst 0.186 ns
+   * - trunk pieces below Metal4 (own check)
+     - 137 on 122 of 918
+     - 137 on 131 of 1,031
+
+The whole ``make signoff`` of run 15 (DRC, LVS, IR, power and the rest) had not
+ended when this record was written; its verdict is not stated here.

@@ -9,86 +9,75 @@ vectoring unit, and phase, synchro and radial loops correct the frequency every
 128 cycles. The host reaches it over a 32-bit valid/ready link on its own clock.
 It is built with 3 channels and seven SRAMs, on a 5:1 strip.
 
-![layout of run 12, metal layers](runs/layout.png)
+![layout of run 15, metal layers](runs/layout.png)
 
-The design is **not signed off**. The newest layout, run 12, was built by
-`make signoff` from a clean clone of commit 55dcb37 with `PLACE_DENSITY=0.68`
-on the command line (commit d694d31 made that the setting), and with the ECO
-stage's file-name fix of commit 974547d; its routing is the routing session's
-result before repair on the extracted corners, because that repair's rerouting
-had not converged after an hour (section What is open). Its sign-off ended
-SIGNOFF FAIL: 27 checks pass, among them drc, lvs, routing, antenna, clocks, ir, power, equiv, gatesim and crossings; setup at the slow corner is open, and electrical (slew, one SRAM load, one tree buffer's fanout) and record fail. The open items are in `signoff/pending` with their figures.
-Release 1.0 has not been made: its run must come from a clean checkout of the
-release commit, and closure is not finished.
+The design is **not signed off**. The newest layout, run 15, was built from a
+clean clone of commit 527a92e, fast-forwarded to 1c3d4b2 before its routing
+stage, and carried through `make signoff` after commit 927f0ae (which changed
+only the pending list). `signoff run --only electrical,slack` on it passes
+every timing and electrical item at every corner; the verdict of its whole
+`make signoff` is not yet recorded here. One own check,
+the clock trunk layers, still fails and stands in `signoff/pending`. Release
+1.0 has not been made.
 
 The RTL was frozen at commit f3a5af3; three changes have been made since, each
 with the report that called for it (specification, section RTL freeze).
 
 ## Targets and results
 
-Figures are from run 12 (`runs/runs.rst`) unless the row says otherwise.
+Figures are from run 15 (`runs/runs.rst`) unless the row names run 12.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS -1.53 ns, 21 endpoints, TNS -19.03 ns (sign-off, max RC) | run 12 |
-| core clock, fresh | as above without aging | setup WNS -1.01 ns, 16 endpoints | run 12 |
-| hold | fast corner, with and without aging | +0.048 ns aged, +0.070 ns fresh | run 12 |
-| link clock | 16.0 ns, asynchronous | sign-off setup and hold pass on `link_clk` paths | run 12 |
-| setup / hold uncertainty | 260 / 50 ps | in the SDC, sign-off `sdc` passes | run 12 |
-| port budgets | 3.5 ns in, 3.9 ns out, 8.0 ns link | sign-off `sdc` and `constrained` pass; port skew 0.098 ns | run 12 |
-| clock tree | port registers within the window, clock slew 150 ps at typical | sign-off `clocks` passes 32 of 32; clock slew 96.9 ps | run 12 |
-| transitions | 0.6 ns data, 0.3 ns clock | 134 data pins over at slow (worst 1.148 ns), 7 at typical; 2 clock pins over at slow (0.351 ns) | run 12, `scripts/check_transitions.tcl` |
-| SRAM output load | 64 fF (Liberty) | 1 pin over, 104.4 fF | run 12 |
-| fanout | 8 (Liberty) | 1 tree buffer with 16 loads | run 12 |
+| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS +0.469 ns (sign-off, max RC) | run 15 |
+| core clock, fresh | as above without aging | setup WNS +0.909 ns | run 15 |
+| hold | fast corner, with and without aging | +0.077 ns aged, +0.103 ns fresh | run 15 |
+| link clock | 16.0 ns, asynchronous | sign-off setup and hold pass on `link_clk` paths | run 15 |
+| setup / hold uncertainty | 260 / 50 ps | in the SDC | run 15 |
+| transitions | 0.6 ns data, 0.3 ns clock | none over at slow, typical or fast; worst 0.554 ns data, 0.186 ns clock at slow | run 15, `scripts/check_transitions.tcl` |
+| SRAM output load | 64 fF (Liberty) | none over | run 15 |
+| fanout | 8 (Liberty) | none over | run 15 |
 | outline | 5:1, 52% starting utilization | die 3,477.6 x 695.5 um (2.4187 mm2), core 3,437.3 x 688.0 um, 52.24% | run 12, `scripts/check_targets.py` |
-| routing | Metal1 to TopMetal1, no open or marker | sign-off `routing` passes | run 12 |
-| clock trunks | Metal4 and Metal5, double width | 137 pieces on 122 of 918 trunk nets below Metal4 away from pins | run 12, `scripts/check_clock_trunks.py` |
-| antennas | kit rules | sign-off `antenna` passes | run 12 |
-| static IR drop | 2% per rail, from the chip's feed points (75 um) | 1.59 mV, 0.13% worst rail | run 12 |
-| DRC, LVS | kit decks, no waiver | DRC passes (main and extra rules; density not checked); LVS passes | run 12 |
-| equivalence, netlist simulation | | `equiv`, `rtl` and `gatesim` pass | run 12 |
-| crossings | every crossing listed | `crossings` passes, 9 of 9 | run 12 |
-| power | workload activity | 69.6 mW at typical | run 12 |
+| clock trunks | Metal4 and Metal5, double width | 137 pieces on 131 of 1,031 trunk nets below Metal4 outside pin access | run 15, `scripts/check_clock_trunks.py` |
+| routing, antennas, DRC, LVS, IR, power, clocks, crossings, equivalence | see the specification | passed on run 12 (IR 1.59 mV, 0.13% worst rail; power 69.6 mW at typical; DRC main and extra rules, density not checked); not yet recorded for run 15 | run 12 |
 | drive samples per cycle | 1 | 1.0 | bench, workload run |
 | loop update | 128 cycles | 128 | bench, workload run |
 | phase to drive | at most 12 cycles, equal on every channel | 11 on every channel | bench; `scripts/check_targets.py` |
-| cells | about 33,000 (statement of work estimate) | 51,174 logic cells and 6,309 flip-flops at 3 channels | run 12 |
+| cells | about 33,000 (statement of work estimate) | 51,174 logic cells and 6,309 flip-flops at 3 channels | run 15 netlist, equal to run 12's |
 | coverage | 90% lines and branches | 99.83% lines, 98.69% branches | run 12 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 12 |
-| scan | 8 chains, one domain each | 7 chains of 852 or 853 on `core_clk`, 341 on `link_clk`; shift simulation of the final netlist passes | run 12, `scripts/scan_shift.sh` |
-| estimate against sign-off | | worst path -1.111 ns at global route, -1.532 ns at sign-off (run 8: -0.252 and -2.343) | `runs/correlation_run12.txt` |
+| scan | 8 chains, one domain each | 7 chains of 852 or 853 on `core_clk`, 341 on `link_clk` | run 12, `scripts/scan_shift.sh` |
+| estimate against sign-off | | worst path -0.048 ns at global route, +0.469 ns at sign-off | run 15 |
 
 The statement of work estimates about 33,000 cells. At 3 channels, the count
 nearest that estimate, the netlist measures 51,174 logic cells; the design is
 neither padded nor cut, and the locked `cells` figure is only the ceiling of the
-size check. `runs/signoff.csv` still holds run 8's row, which its `--record`
-wrote; run 12 ran without it. `bash .ci/run` in a clean clone of commit 52532c6
-with an empty HOME ended `5 passed, 0 failed` in 15 minutes.
+size check. `bash .ci/run` in a clean clone of commit 52532c6 with an empty
+HOME ended `5 passed, 0 failed` in 15 minutes.
 
 ## What is closed
 
+- Setup and hold at every corner and mode, slew, load and fanout: run 15.
+  The cause of run 12's misses was the tree stage's fence rule, which pulled
+  765 link-side cells down into the channel fences (specification, section
+  Floorplan; `runs/runs.rst`, Run 13).
+- Clock transitions: repeaters on long root wires (specification, section
+  Clock plan).
 - Correlation: the flow's wire estimates are fitted to the sign-off's
-  maximum-RC extraction (`flow/layer_rc.py`), with the sign-off's Liberty and
-  via resistance; the gap on the worst path fell from 2.09 ns to 0.42 ns.
-- Routing, LVS, DRC (main and extra rules), antennas, clock tree, IR drop,
-  power, equivalence, netlist simulation and crossings pass at sign-off.
+  maximum-RC extraction (`flow/layer_rc.py`); run 15's flow extraction reads the
+  sign-off's worst slack.
 - The hand-off views and their two checks are built by `make views` and
-  `make view-checks`.
+  `make view-checks` (last run on run 12).
 - The `swap_hold` mutant is killed by `+test=commit_hold`.
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figure and reason.
-
-- Setup at the slow corner: -1.53 ns aged, -1.01 ns fresh, channel 1's phase
-  add. Repair on the extracted corners is in the routing session, but in run 12
-  its legalizing failed at every bound and its rerouting did not converge in
-  time, so run 12 went to sign-off without it.
-- 134 data pins over 0.6 ns and 2 clock pins over 0.3 ns at slow; one SRAM
-  output at 104.4 fF; one tree buffer with 16 loads (the tree stage now splits
-  such loads, not yet run in a full flow).
-- 137 pieces of trunk nets on Metal2 and Metal3 away from pin access.
-- `runs/signoff.csv` holds run 8's row.
+- Clock trunk layers: 137 short pieces on Metal2 and Metal3 beside cells of
+  131 trunk nets (`signoff/pending`).
+- The repair round on the extracted corners, when it runs, still fails to
+  legalize with unchanged cells locked (DPL-0017) and may damage trunk wires
+  (run 14); the routing stage then keeps the routing the round started from.
+  Run 15 needed no round.
 - The kit's density rules are not part of the block's DRC; the block draws
   filler cells only, no metal fill.
 - One mutant survives and changes no port: the lost reset of `x_shift_count` in
