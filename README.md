@@ -67,7 +67,8 @@ HOME ended `5 passed, 0 failed` in 15 minutes.
   maximum-RC extraction (`flow/layer_rc.py`); run 15's flow extraction reads the
   sign-off's worst slack.
 - The hand-off views and their two checks are built by `make views` and
-  `make view-checks` (last run on run 12).
+  `make view-checks`; on run 15 the LEF check and the Liberty check pass
+  (models within 17.2 ps of flat timing, `runs/views_run15.txt`).
 - The `swap_hold` mutant is killed by `+test=commit_hold`.
 
 ## What is open
