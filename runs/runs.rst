@@ -146,7 +146,7 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - 52.24% start, 60% at global route
    * - 15
      - 3
-     - GDS, full sign-off, own checks; no repair round needed
+     - GDS, SIGNOFF PASS, own checks; no repair round needed
      - +0.469 (sign-off); -0.048 at global route; +0.469 flow extraction
      - 0.00 (sign-off)
      - +0.077 (sign-off, fast corner)
@@ -821,5 +821,13 @@ clock trunk check still fails: 137 pieces on 131 of 1,031 trunk nets, 0.7 to
      - 137 on 122 of 918
      - 137 on 131 of 1,031
 
-The whole ``make signoff`` of run 15 (DRC, LVS, IR, power and the rest) had not
-ended when this record was written; its verdict is not stated here.
+The whole ``make signoff`` of run 15, with ``--record``::
+
+   PASS  drc          3 of 3 items passed, 4942 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS miastko_llrf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Static IR drop 1.32 mV (0.11%) on the worst rail, power 70.2 mW at typical,
+clock slew 69.4 ps. The run is not one clean checkout of a single commit: the
+clone was fast-forwarded from 527a92e to 1c3d4b2 before routing and to 927f0ae
+(the pending list) before sign-off.

@@ -11,14 +11,14 @@ It is built with 3 channels and seven SRAMs, on a 5:1 strip.
 
 ![layout of run 15, metal layers](runs/layout.png)
 
-The design is **not signed off**. The newest layout, run 15, was built from a
-clean clone of commit 527a92e, fast-forwarded to 1c3d4b2 before its routing
-stage, and carried through `make signoff` after commit 927f0ae (which changed
-only the pending list). `signoff run --only electrical,slack` on it passes
-every timing and electrical item at every corner; the verdict of its whole
-`make signoff` is not yet recorded here. One own check,
-the clock trunk layers, still fails and stands in `signoff/pending`. Release
-1.0 has not been made.
+The sign-off command gives **SIGNOFF PASS** for `miastko_llrf` on run 15: 29
+checks pass, none is pending (frozen, rebuilt, levels and faults have nothing
+to judge; record wrote its 16 figures to `runs/signoff.csv`). Run 15 was built
+from a clean clone of commit 527a92e, fast-forwarded to 1c3d4b2 before its
+routing stage, and carried through `make signoff` after commit 927f0ae (which
+changed only the pending list), so it is not one clean checkout of a single
+commit. One own check, the clock trunk layers, still fails and stands in
+`signoff/pending`. Release 1.0 has not been made.
 
 The RTL was frozen at commit f3a5af3; three changes have been made since, each
 with the report that called for it (specification, section RTL freeze).
@@ -39,7 +39,10 @@ Figures are from run 15 (`runs/runs.rst`) unless the row names run 12.
 | fanout | 8 (Liberty) | none over | run 15 |
 | outline | 5:1, 52% starting utilization | die 3,477.6 x 695.5 um (2.4187 mm2), core 3,437.3 x 688.0 um, 52.24% | run 12, `scripts/check_targets.py` |
 | clock trunks | Metal4 and Metal5, double width | 137 pieces on 131 of 1,031 trunk nets below Metal4 outside pin access | run 15, `scripts/check_clock_trunks.py` |
-| routing, antennas, DRC, LVS, IR, power, clocks, crossings, equivalence | see the specification | passed on run 12 (IR 1.59 mV, 0.13% worst rail; power 69.6 mW at typical; DRC main and extra rules, density not checked); not yet recorded for run 15 | run 12 |
+| routing, antennas, DRC, LVS, clocks, crossings, equivalence, netlist simulation | kit decks, no waiver | sign-off passes each; DRC main and extra rules in 4,942 s (density not checked) | run 15 |
+| static IR drop | 2% per rail, from the chip's feed points | 1.32 mV, 0.11% worst rail | run 15 |
+| power | workload activity | 70.2 mW at typical | run 15 |
+| clock tree | clock slew 150 ps at typical | clock slew 69.4 ps, latency 1.62 ns at slow, port skew 0.084 ns | run 15 |
 | drive samples per cycle | 1 | 1.0 | bench, workload run |
 | loop update | 128 cycles | 128 | bench, workload run |
 | phase to drive | at most 12 cycles, equal on every channel | 11 on every channel | bench; `scripts/check_targets.py` |
