@@ -828,6 +828,9 @@ The whole ``make signoff`` of run 15, with ``--record``::
    SIGNOFF PASS miastko_llrf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Static IR drop 1.32 mV (0.11%) on the worst rail, power 70.2 mW at typical,
-clock slew 69.4 ps. The run is not one clean checkout of a single commit: the
+clock slew 69.4 ps. The own checks that ``make signoff`` runs after it ended
+``own checks: 4 passed, 1 failed``: the four-state check, the scan shift
+through all 8 chains of the final netlist, transitions and targets pass; the
+clock trunk check fails (137 pieces on 131 of 1,031 trunk nets). The run is not one clean checkout of a single commit: the
 clone was fast-forwarded from 527a92e to 1c3d4b2 before routing and to 927f0ae
 (the pending list) before sign-off.
