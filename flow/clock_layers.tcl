@@ -28,12 +28,73 @@ proc trunk_nets {block} {
   return $trunks
 }
 
-proc claimed {claims left right y} {
-  foreach claim $claims {
-    lassign $claim x0 x1 y0
-    if {$y0 == $y && $left < $x1 && $right > $x0} { return 1 }
+# Free row space for the trunk cells that are set side by side: {row y -> {x0 x1 ...}} of the rows, and the
+# intervals that fixed cells, trunk cells already set and placement blockages hold.
+proc trunk_rows {block} {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  return $rows
+}
+
+proc row_orient {rows x0 x1 y} {
+  if {![dict exists $rows $y]} { return "" }
+  foreach row [dict get $rows $y] {
+    lassign $row rx0 rx1 orient
+    if {$x0 >= $rx0 && $x1 <= $rx1} { return $orient }
+  }
+  return ""
+}
+
+proc held {claims x0 x1 y} {
+  if {![dict exists $claims $y]} { return 0 }
+  foreach claim [dict get $claims $y] {
+    lassign $claim c0 c1
+    if {$x0 < $c1 && $x1 > $c0} { return 1 }
   }
   return 0
+}
+
+proc hold_space {claims_name x0 x1 y0 y1 row_height} {
+  upvar 1 $claims_name claims
+  for {set y $y0} {$y < $y1} {incr y $row_height} { dict lappend claims $y [list $x0 $x1] }
+}
+
+# the channel fence whose box holds a point, or NULL
+proc fence_at {fences x y} {
+  foreach fence $fences {
+    lassign $fence group x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return $group }
+  }
+  return NULL
+}
+
+# Two cells touch when they abut in one row, or stand in neighbouring rows with overlapping extents: the link between
+# their pins then stays within one row height of one of them.
+proc touching {a b} {
+  set p [$a getBBox]
+  set q [$b getBBox]
+  if {[$p yMin] == [$q yMin]} { return [expr {[$p xMax] == [$q xMin] || [$q xMax] == [$p xMin]}] }
+  if {[$p yMax] == [$q yMin] || [$q yMax] == [$p yMin]} {
+    return [expr {[$p xMin] < [$q xMax] && [$q xMin] < [$p xMax]}]
+  }
+  return 0
+}
+
+# The cells of a trunk net that the clock trunk check follows: its driver and its onward loads.
+proc trunk_cells {net} {
+  set cells {}
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} { lappend cells [$driver getInst] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ([$master findMTerm GCLK] eq "NULL" && [$master isSequential])} continue
+    lappend cells [$iterm getInst]
+  }
+  return $cells
 }
 
 proc cell_centre {inst} {
@@ -41,17 +102,43 @@ proc cell_centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Groups of a trunk net's cells that stand within reach of one another (single linkage).
+proc close_groups {cells reach} {
+  set groups {}
+  foreach inst $cells {
+    lassign [cell_centre $inst] x y
+    set joined {}
+    set rest {}
+    foreach group $groups {
+      set close 0
+      foreach other $group {
+        lassign [cell_centre $other] ox oy
+        if {abs($x - $ox) + abs($y - $oy) < $reach} {
+          set close 1
+          break
+        }
+      }
+      if {$close} { lappend joined {*}$group } else { lappend rest $group }
+    }
+    set groups [linsert $rest end [linsert $joined end $inst]]
+  }
+  return $groups
+}
+
 # Every trunk net gets the trunk rule and the clock type, which also covers nets that timing repair added after the
-# tree was built. The detailed router still takes Metal2 and Metal3 between two cells of a trunk net that stand a
-# few gcells apart, because that is cheaper than two via stacks and a double-width run, and no per-net layer range
-# reaches it. Such cells are therefore set side by side, in the row of the driver or of the first cell, where the
-# link stays within pin access; cells further apart than the reach keep the trunk layers of their guides.
+# tree was built. The detailed router takes Metal2 and Metal3 between two cells of a trunk net whose pins stand in
+# the same or neighbouring gcells, since its guides there reach down to the pins, and that is cheaper than two via
+# stacks and a double-width run; no per-net layer range reaches it. The cells of each trunk net that stand within
+# reach of one another are therefore set touching: abutting in a row, or in a neighbouring row over one of their
+# net's cells, where the link stays within pin access. Nets are taken from the clock ports down, so that a buffer
+# is set among its siblings first and then gathers its own loads around it; a cell stays where it is set (FIRM),
+# so that later legalizing does not part a group again (run 15: the loads of one net set beside a buffer that
+# already had its own load there ended up with that load between them, 46 of the 143 lower-layer pieces).
 proc clock_trunk_layers {{reach_um 45}} {
   set block [ord::get_db_block]
   set ndr [$block findNonDefaultRule clock_trunk]
   if {$ndr eq "NULL"} { error "clock_trunk_layers: no clock_trunk rule in the block" }
   set reach [ord::microns_to_dbu $reach_um]
-  set access [ord::microns_to_dbu 3.78]
 
   # rule and type
   set trunks [trunk_nets $block]
@@ -64,65 +151,128 @@ proc clock_trunk_layers {{reach_um 45}} {
     }
   }
 
-  # close cells side by side
-  set moved {}
-  set next_x {}
+  # free space: rows, less fixed cells, macros and placement blockages
+  set rows [trunk_rows $block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set claims {}
   foreach inst [$block getInsts] {
-    if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend claims [list [$box xMin] [$box xMax] [$box yMin]]
-    }
+    if {![$inst isFixed]} continue
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] - ([$box yMin] % $row_height)}]
+    hold_space claims [$box xMin] [$box xMax] $y0 [$box yMax] $row_height
   }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set y0 [expr {[$box yMin] - ([$box yMin] % $row_height)}]
+    hold_space claims [$box xMin] [$box xMax] $y0 [$box yMax] $row_height
+  }
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set moved {}
+  set set_firm {}
+  set left_apart 0
   foreach net $trunks {
-    set driver [$net getFirstOutput]
-    set cells {}
-    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} { lappend cells [$driver getInst] }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ([$master findMTerm GCLK] eq "NULL" && [$master isSequential])} continue
-      lappend cells [$iterm getInst]
-    }
-    set placed {}
-    foreach inst $cells {
-      lassign [cell_centre $inst] x y
-      set anchor {}
-      foreach other $placed {
-        lassign [cell_centre $other] ox oy
-        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
-        if {$distance < $reach} {
-          set anchor $other
-          break
+    foreach group [close_groups [trunk_cells $net] $reach] {
+      if {[llength $group] < 2} continue
+      # a cell that is held already (the driver first), else the driver, else the first cell is the anchor
+      set driver [$net getFirstOutput]
+      set driver [expr {$driver ne "NULL" && [$driver getInst] in $group ? [$driver getInst] : ""}]
+      set anchor [expr {$driver ne "" ? $driver : [lindex $group 0]}]
+      if {![$anchor isFixed]} {
+        foreach inst $group {
+          if {[$inst isFixed]} {
+            set anchor $inst
+            break
+          }
         }
       }
-      if {$anchor eq "" || [$inst isFixed]} {
-        lappend placed $inst
-        continue
+      set placed [list $anchor]
+      set box [$anchor getBBox]
+      hold_space claims [$box xMin] [$box xMax] [$box yMin] [$box yMax] $row_height
+      set others {}
+      lassign [cell_centre $anchor] ax ay
+      foreach inst $group {
+        if {$inst eq $anchor} continue
+        lassign [cell_centre $inst] x y
+        lappend others [list [expr {abs($x - $ax) + abs($y - $ay)}] $inst]
       }
-      set near [expr {abs($y - $oy) <= $access && abs($x - $ox) <= [[$anchor getBBox] getDX] + $access}]
-      if {$near} continue
-      lassign [$anchor getLocation] ax ay
-      if {![dict exists $next_x $anchor]} { dict set next_x $anchor [expr {$ax + [[$anchor getBBox] getDX]}] }
-      set left [dict get $next_x $anchor]
-      set right [expr {$left + [[$inst getBBox] getDX]}]
-      if {[claimed $claims $left $right $ay]} {
+      foreach item [lsort -integer -index 0 $others] {
+        set inst [lindex $item 1]
+        set near 0
+        foreach other $placed {
+          if {[touching $inst $other]} { set near 1 }
+        }
+        if {$near || [$inst isFixed]} {
+          if {!$near} { incr left_apart }
+          lappend placed $inst
+          set box [$inst getBBox]
+          hold_space claims [$box xMin] [$box xMax] [$box yMin] [$box yMax] $row_height
+          continue
+        }
+        # slots beside and over the cells already set, nearest to where the cell stands
+        set width [[$inst getBBox] getDX]
+        lassign [$inst getLocation] x y
+        set fence [$inst getGroup]
+        set best {}
+        foreach other $placed {
+          set box [$other getBBox]
+          foreach {sx sy} [list [$box xMax] [$box yMin] [expr {[$box xMin] - $width}] [$box yMin] \
+                               [$box xMin] [expr {[$box yMin] + $row_height}] [$box xMin] [expr {[$box yMin] - $row_height}]] {
+            set orient [row_orient $rows $sx [expr {$sx + $width}] $sy]
+            if {$orient eq ""} continue
+            if {[held $claims $sx [expr {$sx + $width}] $sy]} continue
+            if {[fence_at $fences $sx $sy] ne $fence || [fence_at $fences [expr {$sx + $width - 1}] $sy] ne $fence} continue
+            set cost [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $sx $sy $orient] }
+          }
+        }
+        if {[llength $best]} {
+          lassign $best cost sx sy orient
+          $inst setOrient $orient
+          $inst setLocation $sx $sy
+          lappend moved $inst
+        } else {
+          incr left_apart
+        }
         lappend placed $inst
-        continue
+        set box [$inst getBBox]
+        hold_space claims [$box xMin] [$box xMax] [$box yMin] [$box yMax] $row_height
       }
-      $inst setOrient [$anchor getOrient]
-      $inst setLocation $left $ay
-      $inst setPlacementStatus FIRM
-      dict set next_x $anchor $right
-      lappend claims [list $left $right $ay]
-      lappend moved $inst
+      # the group holds its places from here on
+      foreach inst $placed {
+        if {[$inst isFixed]} continue
+        $inst setPlacementStatus FIRM
+        lappend set_firm $inst
+      }
     }
   }
-  puts "clock layers: [llength $trunks] trunk nets, $ruled given the trunk rule, [llength $moved] cells set beside a cell of their net"
+  puts "clock layers: [llength $trunks] trunk nets, $ruled given the trunk rule, [llength $moved] cells set touching a cell\
+    of their net, [llength $set_firm] held in place, $left_apart left apart (no free slot, or held already)"
 
-  # The moved cells hold their sites while the cells around them make room, and are free again afterwards.
+  # the cells around the set ones make room
   join_fences
   detailed_placement
-  foreach inst $moved { $inst setPlacementStatus PLACED }
-  return [llength $moved]
+
+  # pairs of cells of one trunk net within reach that do not touch
+  set apart 0
+  foreach net $trunks {
+    foreach group [close_groups [trunk_cells $net] $reach] {
+      if {[llength $group] < 2} continue
+      foreach inst $group {
+        set near 0
+        foreach other $group {
+          if {$other ne $inst && [touching $inst $other]} { set near 1 }
+        }
+        if {!$near} { incr apart }
+      }
+    }
+  }
+  puts "clock layers: $apart trunk cells stand within $reach_um um of a cell of their net without touching one"
+  return $apart
 }
