@@ -62,6 +62,56 @@ proc hold_space {claims_name x0 x1 y0 y1 row_height} {
   for {set y $y0} {$y < $y1} {incr y $row_height} { dict lappend claims $y [list $x0 $x1] }
 }
 
+proc box_held {claims box row_height} {
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    if {[held $claims [$box xMin] [$box xMax] $y]} { return 1 }
+  }
+  return 0
+}
+
+proc hold_box {claims_name box row_height} {
+  upvar 1 $claims_name claims
+  hold_space claims [$box xMin] [$box xMax] [$box yMin] [$box yMax] $row_height
+}
+
+# candidate places within reach sites of a cell's own, in its row and the two rows on either side
+proc slots_around {inst sites width row_height} {
+  lassign [$inst getLocation] x y
+  set site [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]}]
+  set candidates {}
+  foreach dy {0 1 -1 2 -2} {
+    for {set dx [expr {-$sites}]} {$dx <= $sites} {incr dx} {
+      lappend candidates [expr {$x + $dx * $site}] [expr {$y + $dy * $row_height}]
+    }
+  }
+  return $candidates
+}
+
+# The free candidate nearest to where a cell stands, in a row, outside the space held, in the cell's own fence (or
+# outside every fence): {x y orient}, or {} if there is none.
+proc free_slot {claims rows fences row_height inst candidates} {
+  set width [[$inst getBBox] getDX]
+  lassign [$inst getLocation] x y
+  set fence [$inst getGroup]
+  set best {}
+  foreach {sx sy} $candidates {
+    set cost [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {[llength $best] && $cost >= [lindex $best 0]} continue
+    set orient [row_orient $rows $sx [expr {$sx + $width}] $sy]
+    if {$orient eq ""} continue
+    if {[held $claims $sx [expr {$sx + $width}] $sy]} continue
+    if {[fence_at $fences $sx $sy] ne $fence || [fence_at $fences [expr {$sx + $width - 1}] $sy] ne $fence} continue
+    set best [list $cost $sx $sy $orient]
+  }
+  return [lrange $best 1 end]
+}
+
+proc place_at {inst slot} {
+  lassign $slot x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+}
+
 # the channel fence whose box holds a point, or NULL
 proc fence_at {fences x y} {
   foreach fence $fences {
@@ -192,9 +242,19 @@ proc clock_trunk_layers {{reach_um 45}} {
           }
         }
       }
+      # A cell keeps its place only where no cell that is held already stands (a cell of an earlier group may have
+      # been set there); otherwise it takes the nearest free slot.
+      if {![$anchor isFixed] && [box_held $claims [$anchor getBBox] $row_height]} {
+        set slot [free_slot $claims $rows $fences $row_height $anchor [slots_around $anchor 40 [[$anchor getBBox] getDX] $row_height]]
+        if {![llength $slot]} {
+          incr left_apart [llength $group]
+          continue
+        }
+        place_at $anchor $slot
+        lappend moved $anchor
+      }
       set placed [list $anchor]
-      set box [$anchor getBBox]
-      hold_space claims [$box xMin] [$box xMax] [$box yMin] [$box yMax] $row_height
+      hold_box claims [$anchor getBBox] $row_height
       set others {}
       lassign [cell_centre $anchor] ax ay
       foreach inst $group {
@@ -204,45 +264,46 @@ proc clock_trunk_layers {{reach_um 45}} {
       }
       foreach item [lsort -integer -index 0 $others] {
         set inst [lindex $item 1]
+        if {[$inst isFixed]} {
+          set near 0
+          foreach other $placed {
+            if {[touching $inst $other]} { set near 1 }
+          }
+          if {!$near} { incr left_apart }
+          lappend placed $inst
+          continue
+        }
+        set free [expr {![box_held $claims [$inst getBBox] $row_height]}]
         set near 0
         foreach other $placed {
           if {[touching $inst $other]} { set near 1 }
         }
-        if {$near || [$inst isFixed]} {
-          if {!$near} { incr left_apart }
+        if {$near && $free} {
           lappend placed $inst
-          set box [$inst getBBox]
-          hold_space claims [$box xMin] [$box xMax] [$box yMin] [$box yMax] $row_height
+          hold_box claims [$inst getBBox] $row_height
           continue
         }
         # slots beside and over the cells already set, nearest to where the cell stands
         set width [[$inst getBBox] getDX]
-        lassign [$inst getLocation] x y
-        set fence [$inst getGroup]
-        set best {}
+        set candidates {}
         foreach other $placed {
           set box [$other getBBox]
-          foreach {sx sy} [list [$box xMax] [$box yMin] [expr {[$box xMin] - $width}] [$box yMin] \
-                               [$box xMin] [expr {[$box yMin] + $row_height}] [$box xMin] [expr {[$box yMin] - $row_height}]] {
-            set orient [row_orient $rows $sx [expr {$sx + $width}] $sy]
-            if {$orient eq ""} continue
-            if {[held $claims $sx [expr {$sx + $width}] $sy]} continue
-            if {[fence_at $fences $sx $sy] ne $fence || [fence_at $fences [expr {$sx + $width - 1}] $sy] ne $fence} continue
-            set cost [expr {abs($sx - $x) + abs($sy - $y)}]
-            if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $sx $sy $orient] }
-          }
+          lappend candidates [$box xMax] [$box yMin] [expr {[$box xMin] - $width}] [$box yMin] \
+            [$box xMin] [expr {[$box yMin] + $row_height}] [$box xMin] [expr {[$box yMin] - $row_height}]
         }
-        if {[llength $best]} {
-          lassign $best cost sx sy orient
-          $inst setOrient $orient
-          $inst setLocation $sx $sy
+        set slot [free_slot $claims $rows $fences $row_height $inst $candidates]
+        if {[llength $slot]} {
+          place_at $inst $slot
           lappend moved $inst
-        } else {
+        } elseif {$free} {
           incr left_apart
+        } else {
+          # no room beside its group, and its own place is taken: legalizing finds it one
+          incr left_apart
+          continue
         }
         lappend placed $inst
-        set box [$inst getBBox]
-        hold_space claims [$box xMin] [$box xMax] [$box yMin] [$box yMax] $row_height
+        hold_box claims [$inst getBBox] $row_height
       }
       # the group holds its places from here on
       foreach inst $placed {
