@@ -819,6 +819,20 @@ on any layer. The net that feeds an SRAM clock pin also drives leaf buffers, so
 it is a trunk net and reaches the pin on Metal4. The report of the routed
 layers lists each trunk net with its layers and width.
 
+Pin access bounds the trunk layers from below: a trunk net may leave Metal4 and
+Metal5 only within one row height (3.78 um) of a cell on the net. The global
+router keeps trunk nets on Metal4 and Metal5, but its guides reach down to the
+pin layers in every gcell (7.2 um) that holds a pin, and the detailed router
+links two pins of a net in the same or neighbouring gcells on Metal2 or Metal3,
+which is cheaper than two via stacks and a double-width run. Cells of one trunk
+net within 45 um of each other are therefore set touching before global
+routing: abutting in a row, or in the neighbouring row over a cell of the net,
+so that such a link stays within pin access. Nets are taken from the clock
+ports down, so that a buffer is set among its siblings first and then gathers
+its own loads around it, each in the free slot nearest to where it stood (rows,
+fixed cells, blockages and channel fences respected), and the cells stay where
+they are set through later legalizing.
+
 SRAM read budget
 ----------------
 

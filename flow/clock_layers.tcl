@@ -81,29 +81,82 @@ proc slots_around {inst sites width row_height} {
   set candidates {}
   foreach dy {0 1 -1 2 -2} {
     for {set dx [expr {-$sites}]} {$dx <= $sites} {incr dx} {
-      lappend candidates [expr {$x + $dx * $site}] [expr {$y + $dy * $row_height}]
+      lappend candidates [expr {$x + $dx * $site}] [expr {$y + $dy * $row_height}] {}
     }
   }
   return $candidates
 }
 
+# The pin of a cell on a net, as a box.
+proc net_pin_box {inst net} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $net} { return [$iterm getBBox] }
+  }
+  return ""
+}
+
+# The link between two cells' pins on a net stays within pin access when the box spanning both pins lies within one
+# row height of one of the two cells.
+proc link_within_access {a b net} {
+  set p [net_pin_box $a $net]
+  set q [net_pin_box $b $net]
+  if {$p eq "" || $q eq ""} { return 1 }
+  set access [ord::microns_to_dbu 3.78]
+  set x0 [expr {min([$p xMin], [$q xMin])}]
+  set x1 [expr {max([$p xMax], [$q xMax])}]
+  set y0 [expr {min([$p yMin], [$q yMin])}]
+  set y1 [expr {max([$p yMax], [$q yMax])}]
+  foreach inst [list $a $b] {
+    set box [$inst getBBox]
+    if {$x0 >= [$box xMin] - $access && $x1 <= [$box xMax] + $access && $y0 >= [$box yMin] - $access
+        && $y1 <= [$box yMax] + $access} { return 1 }
+  }
+  return 0
+}
+
+proc mirrored {orient} {
+  return [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+}
+
 # The free candidate nearest to where a cell stands, in a row, outside the space held, in the cell's own fence (or
-# outside every fence): {x y orient}, or {} if there is none.
-proc free_slot {claims rows fences row_height inst candidates} {
+# outside every fence), and, for a candidate beside a cell of its net, with the link between their pins within pin
+# access in the row's orientation or its mirror (a load set west of its driver links its input, on its west side,
+# to the driver's output, on its east side, across both cells: run 18, 59 of 80 misses): {x y orient}, or {}.
+# Candidates are {x y cell} (cell empty for none).
+proc free_slot {claims rows fences row_height inst candidates {net ""}} {
   set width [[$inst getBBox] getDX]
   lassign [$inst getLocation] x y
+  set orient0 [$inst getOrient]
   set fence [$inst getGroup]
-  set best {}
-  foreach {sx sy} $candidates {
-    set cost [expr {abs($sx - $x) + abs($sy - $y)}]
-    if {[llength $best] && $cost >= [lindex $best 0]} continue
+  set ranked {}
+  foreach {sx sy other} $candidates {
+    lappend ranked [list [expr {abs($sx - $x) + abs($sy - $y)}] $sx $sy $other]
+  }
+  foreach item [lsort -integer -index 0 $ranked] {
+    lassign $item cost sx sy other
     set orient [row_orient $rows $sx [expr {$sx + $width}] $sy]
     if {$orient eq ""} continue
     if {[held $claims $sx [expr {$sx + $width}] $sy]} continue
     if {[fence_at $fences $sx $sy] ne $fence || [fence_at $fences [expr {$sx + $width - 1}] $sy] ne $fence} continue
-    set best [list $cost $sx $sy $orient]
+    if {$other eq "" || $net eq ""} {
+      $inst setLocation $x $y
+      return [list $sx $sy $orient]
+    }
+    set choices [list $orient]
+    if {[[$inst getMaster] getSymmetryY]} { lappend choices [mirrored $orient] }
+    foreach choice $choices {
+      $inst setOrient $choice
+      $inst setLocation $sx $sy
+      if {[link_within_access $inst $other $net]} {
+        $inst setOrient $orient0
+        $inst setLocation $x $y
+        return [list $sx $sy $choice]
+      }
+    }
   }
-  return [lrange $best 1 end]
+  $inst setOrient $orient0
+  $inst setLocation $x $y
+  return {}
 }
 
 proc place_at {inst slot} {
@@ -276,7 +329,23 @@ proc clock_trunk_layers {{reach_um 45}} {
         set free [expr {![box_held $claims [$inst getBBox] $row_height]}]
         set near 0
         foreach other $placed {
-          if {[touching $inst $other]} { set near 1 }
+          if {![touching $inst $other]} continue
+          if {[link_within_access $inst $other $net]} { set near 1 }
+          if {!$near && [[$inst getMaster] getSymmetryY]} {
+            # mirrored in place (the orientation turns about the cell's origin, so its place is set again)
+            set orient [$inst getOrient]
+            lassign [$inst getLocation] x y
+            $inst setOrient [mirrored $orient]
+            $inst setLocation $x $y
+            if {[link_within_access $inst $other $net]} {
+              set near 1
+              lappend moved $inst
+            } else {
+              $inst setOrient $orient
+              $inst setLocation $x $y
+            }
+          }
+          if {$near} break
         }
         if {$near && $free} {
           lappend placed $inst
@@ -288,10 +357,10 @@ proc clock_trunk_layers {{reach_um 45}} {
         set candidates {}
         foreach other $placed {
           set box [$other getBBox]
-          lappend candidates [$box xMax] [$box yMin] [expr {[$box xMin] - $width}] [$box yMin] \
-            [$box xMin] [expr {[$box yMin] + $row_height}] [$box xMin] [expr {[$box yMin] - $row_height}]
+          lappend candidates [$box xMax] [$box yMin] $other [expr {[$box xMin] - $width}] [$box yMin] $other \
+            [$box xMin] [expr {[$box yMin] + $row_height}] $other [$box xMin] [expr {[$box yMin] - $row_height}] $other
         }
-        set slot [free_slot $claims $rows $fences $row_height $inst $candidates]
+        set slot [free_slot $claims $rows $fences $row_height $inst $candidates $net]
         if {[llength $slot]} {
           place_at $inst $slot
           lappend moved $inst
@@ -328,12 +397,13 @@ proc clock_trunk_layers {{reach_um 45}} {
       foreach inst $group {
         set near 0
         foreach other $group {
-          if {$other ne $inst && [touching $inst $other]} { set near 1 }
+          if {$other ne $inst && [touching $inst $other] && [link_within_access $inst $other $net]} { set near 1 }
         }
         if {!$near} { incr apart }
       }
     }
   }
-  puts "clock layers: $apart trunk cells stand within $reach_um um of a cell of their net without touching one"
+  puts "clock layers: $apart trunk cells stand within $reach_um um of a cell of their net without touching one within pin\
+    access"
   return $apart
 }
