@@ -5,7 +5,7 @@ Integration notes
 converter front end, to its north, and the cavity-loop controller, to its
 south, with the link to the host at its west end. It is built with 3 harmonic
 channels and seven SRAMs. The outline, pins and scan chains below are those of
-run 12; run 15, the newest layout, has the same netlist, floorplan and pins.
+run 12; runs 15, 18 and 19 (the newest layout) have the same netlist, floorplan and pins.
 Figures that only sign-off measures name their run.
 
 .. list-table:: Outline (run 12)

@@ -831,7 +831,18 @@ so that such a link stays within pin access. Nets are taken from the clock
 ports down, so that a buffer is set among its siblings first and then gathers
 its own loads around it, each in the free slot nearest to where it stood (rows,
 fixed cells, blockages and channel fences respected), and the cells stay where
-they are set through later legalizing.
+they are set through later legalizing. A cell is set beside a cell of its net
+only where the box spanning their two pins lies within pin access of one of
+them: a buffer's input is on its west side and its output spread to its east
+side, so a load abutting its driver on the west is mirrored, or the link would
+cross both cells (run 18: 59 of 80 misses).
+
+What remains below the trunk layers in run 19 is 28 pieces on 25 of the 1,031
+trunk nets, 1.2 to 12.7 um long: 18 jogs from a pin to where the trunk comes
+down 3.6 to 8.8 um away; 9 links between two cells of one net, 4 of them in one
+row with another net's buffer between, 4 on Metal2 between cells two or three rows
+apart, across the rows between, and 1 between abutting cells; and
+one short piece at no cell. The trunk check fails on them; they stand in the pending list.
 
 SRAM read budget
 ----------------

@@ -153,6 +153,42 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - 0 at global route
      - 0 router markers
      - 52.24% start, 59% routed, 1,406,101 um2 of cells and macros
+   * - 16
+     - 3
+     - GDS; sign-off stopped by hand in its DRC step
+     - -0.048 at global route; +0.469 flow extraction
+     - 0.00 flow extraction
+     - +0.077 fast corner (flow extraction)
+     - 0 at global route
+     - 0 router markers
+     - as run 15
+   * - 17
+     - 3
+     - global route; stopped on the placement check (DPL-0033)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - as run 15 up to the tree
+   * - 18
+     - 3
+     - ``make signoff`` from a clean checkout: GDS, SIGNOFF PASS, own checks
+     - +0.566 (sign-off); +0.039 at global route; +0.565 flow extraction
+     - 0.00 (sign-off)
+     - +0.075 (sign-off, fast corner)
+     - 0 at global route
+     - 0 router markers
+     - 52.24% start, 59% routed, 1,405,746 um2 of cells and macros
+   * - 19
+     - 3
+     - ``make signoff`` from a clean checkout: GDS, SIGNOFF PASS, own checks, views
+     - +0.650 (sign-off); -0.045 at global route; +0.650 flow extraction
+     - 0.00 (sign-off)
+     - +0.081 (sign-off, fast corner)
+     - 0 at global route
+     - 0 router markers
+     - 52.24% start, 59% routed, 1,405,690 um2 of cells and macros
 
 Records: *Run 1, first placement*, *Run 2, first routed layout*, *Run 3,
 placement of the pipelined radial detector*, *Run 4, back end of run 3*, *Run
@@ -161,8 +197,10 @@ RTL*, *Run 7, ECO without locked neighbours*, *Run 8, the routed database
 without the ECO's rerouting*, *Run 9, correlation and repair trials on run 8's
 layout*, *Run 10, fitted estimates and repair in the routing session*, *Run 11,
 density 0.72*, *Run 12, the release candidate*, *Run 13, fences that keep
-their slices' link-side logic out*, *Run 14, clock root repeaters* and *Run
-15, closure of timing and transitions* below.
+their slices' link-side logic out*, *Run 14, clock root repeaters*, *Run
+15, closure of timing and transitions*, *Run 16, one clean checkout of run 15's
+flow*, *Run 17, close trunk cells set touching*, *Run 18, one clean checkout with
+close trunk cells touching* and *Run 19, links within pin access* below.
 
 Run 1, first placement
 ----------------------
@@ -834,3 +872,188 @@ through all 8 chains of the final netlist, transitions and targets pass; the
 clock trunk check fails (137 pieces on 131 of 1,031 trunk nets). The run is not one clean checkout of a single commit: the
 clone was fast-forwarded from 527a92e to 1c3d4b2 before routing and to 927f0ae
 (the pending list) before sign-off.
+
+Run 16, one clean checkout of run 15's flow
+-------------------------------------------
+
+A clean clone of commit 92debeb (run 15's flow and documents) with ``make
+signoff``. Every stage gave run 15's figures: global route -0.048 ns, the
+routing session's extraction +0.469 ns setup and +0.077 ns hold with no miss
+and no repair round, and ``scripts/check_clock_trunks.py`` on the routed
+database 137 pieces on 131 of 1,031 trunk nets, the same pieces as run 15.
+Sign-off passed its checks up to LVS and was stopped by hand in the DRC step
+(after 43 minutes of it), to free the cores for runs 18 and 19, whose flow
+supersedes it. Run 16 therefore gives no sign-off verdict.
+
+The pieces of runs 15 and 16 were read one by one (net, layer, the cells at
+each end, and what stands between them; on the routed database, with the
+guides of the global-route database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - pieces
+   * - Metal3 or Metal2 link between two cells of the net, same row, a cell of
+       another trunk net between them
+     - 46
+   * - the same, same row, nothing between (6 to 13 um apart)
+     - 16
+   * - the same, neighbouring rows, not over each other
+     - 43
+   * - jog from one cell's pin to where the trunk comes down (3.6 to 40 um)
+     - 35
+   * - short piece with no cell at either end
+     - 3
+
+Every link lies inside the global router's guides: a trunk net's guides reach
+Metal1 to Metal3 in each gcell (7.2 um) that holds one of its pins, and two
+pins in the same or neighbouring gcells make a continuous Metal3 guide, along
+which the detailed router links them rather than climbing twice to Metal5. The
+side-by-side step of run 12 moved each close cell to the right of its anchor,
+also where a load of another net already stood; legalizing then put that load
+between the two (for example the loads ``clkbuf_3_3_0`` and ``clkbuf_3_2_0`` of
+``clknet_0_clock_tap_core_3_out``, 12.5 um apart with ``clkbuf_5_13`` between
+them). In run 15's routed database 706 trunk cells stand within 45 um of a cell
+of their net without touching one.
+
+Run 17, close trunk cells set touching
+--------------------------------------
+
+A clean clone of commit b61676e: nets are taken from the clock ports down, the
+close cells of each net are set abutting in a row or in the neighbouring row
+over a cell of the net, in the free slot nearest to where they stood, and held
+FIRM. The global-route stage stopped on the placement check::
+
+   [WARNING DPL-0005] Overlap check failed (54).
+    clkbuf_0_u_outbound_fifo\/gen_row\[4\].row_clk (sg13g2_buf_8) overlaps clkbuf_0_u_outbound_fifo\/gen_row\[0\].row_clk_clone_1 (sg13g2_buf_8)
+   Error: global_route.tcl, 43 DPL-0033
+
+A cell set beside its group could land where a later group's anchor stood,
+and that anchor was then held where it was, on top of it. Commit 8f3950a keeps
+a cell in place only where no held cell stands and otherwise gives it the
+nearest free slot; on run 15's tree database the step then passes
+``check_placement`` and leaves 30 cells within 45 um of a cell of their net
+without touching one (706 in run 15).
+
+Run 18, one clean checkout with close trunk cells touching
+----------------------------------------------------------
+
+A clean clone of commit 8f3950a with ``make signoff``, nothing changed by hand.
+The clock layers step set 1,729 cells touching a cell of their net and left 30
+within 45 um of one without touching it; global route read +0.039 ns (run 16:
+-0.048 ns), with no overflow. The routing session routed with 0 markers and
+its extraction read::
+
+   5_2_eco_0: setup_wns_slow_ns 0.565
+   5_2_eco_0: hold_wns_fast_ns 0.075
+   5_2_eco_0: max_fanout_violations 1
+
+The fanout miss is ``wire32908``, a repair buffer driving six clock gates'
+enables from an SRAM output and the six antenna diodes that the macro nets get
+at each gate: the flow's report counts the diodes as loads (12 against 8), the
+sign-off's electrical check does not and passes. The repair round that the miss
+started did not legalize with the unchanged cells locked (DPL-0017 on
+``clkbuf_4_12__f_clock_tap_core_5_out``, a held trunk cell), placed its 52 cells
+with the wider bound, rerouted 369 nets and gave five trunk nets single-point
+paths, so the stage kept the routing it started from::
+
+   eco: round 1 not kept: eco: 5 trunk nets damaged: clock_rib_core_6_out has 2 new single-point paths; ...
+   eco: 5_2_eco_0.odb written as the routed database, with its figures
+
+The whole sign-off, with ``--record``::
+
+   PASS  slack        72 of 72 items passed, 229 s
+   PASS  drc          3 of 3 items passed, 4546 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS miastko_llrf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.566 ns aged and +1.000 ns fresh at slow, hold +0.075 ns aged and
++0.103 ns fresh at fast; IR drop 1.55 mV (0.13%) on VDD and 1.30 mV (0.11%) on
+VSS; 70.07 mW at typical; clock slew 75.4 ps; core clock port skew 0.080 ns at
+slow. Own checks: four-state, scan shift (8 chains, 6,309 flip-flops),
+transitions (worst 0.574 ns data, 0.187 ns clock, at slow) and targets pass;
+the clock trunk check fails with 80 misses on 78 of 1,031 trunk nets (run 16:
+137 on 131). Of its 67 two-cell links, 59 join a load abutting its driver on
+the west in the same orientation: the load's input lies on its west side and
+the driver's output on its east side, so the Metal3 link (10.8 um) crosses both
+cells and leaves the row-height window of each. Commit e8b0823 sets a cell
+beside a cell of its net only where the link between their pins stays within
+pin access, mirrored where that is needed.
+
+Run 19, links within pin access
+-------------------------------
+
+A clean clone of commit e8b0823 with ``make signoff``, then ``make views``,
+``make view-checks`` and ``make layout-picture`` in the same clone; nothing
+changed by hand. The clock layers step set 1,766 cells touching a cell of their
+net within pin access and left 30 without such a link; global route read
+-0.045 ns with no overflow. The routing session routed with 0 markers and one
+antenna round, and its extraction read::
+
+   5_2_eco_0: setup_wns_slow_ns 0.650
+   5_2_eco_0: hold_wns_fast_ns 0.081
+   5_2_eco_0: max_fanout_violations 1
+
+The fanout miss is ``fanout28696`` (9 loads counted by the flow, diodes
+included); the sign-off's electrical check passes it. The repair round that it
+started did not legalize with the unchanged cells locked (DPL-0017 on the held
+trunk cell ``clkbuf_4_12__f_clock_tap_core_5_out``, then on a channel 1
+register within the wider bound), and after rerouting 365 nets it gave one
+trunk net four single-point paths, so the stage kept the routing it started
+from, as in run 18.
+
+The whole sign-off, with ``--record`` (``runs/signoff.csv`` is its record)::
+
+   PASS  electrical   37 of 37 items passed, 202 s
+   PASS  slack        72 of 72 items passed, 204 s
+   PASS  ir           2 of 2 items passed, 553 s
+   PASS  lvs          11 of 11 items passed, 614 s
+   PASS  drc          3 of 3 items passed, 4531 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS miastko_llrf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.650 ns aged and +1.115 ns fresh at slow (worst path ``u_cfg_regs``
+``table_code[1]`` to a frequency-program bank's ``A_ADDR[2]``), hold +0.081 ns
+aged and +0.103 ns fresh at fast; no slew, load or fanout miss at sign-off; IR
+drop 1.68 mV (0.14%) on VDD and 1.29 mV (0.11%) on VSS; 70.04 mW at typical;
+clock slew 68.1 ps at typical; core clock latency 1.62 ns mean at slow with
+port skew 0.088 ns. The flow's extraction read the sign-off's worst setup slack
+to the picosecond. Own checks::
+
+   scan_shift: PASS 8 chains, 6309 flip-flops, lengths 853 853 852 853 852 853 852 341, netlist build/flow/6_final.v
+   slow     data worst 0.587 ns (u_freq_program/wire25712/A), 0 over 0.6; clock worst 0.198 ns (clock_spine_core_0_1/A), 0 over 0.3
+   check_transitions: PASS no pin over 0.6 ns on data or 0.3 ns on clocks at slow, typical, fast
+   check_clock_trunks: FAIL 27 misses on 25 of 1031 trunks
+   check_targets: PASS utilization, outline, derates in every mode and phase-to-drive latency
+   own checks: 4 passed, 1 failed
+
+The four-state check passes as well. The trunk misses are 28 pieces, 1.2 to
+12.7 um long (median 6.2 um): 18 jogs of 3.6 to 8.8 um from a pin to where the
+trunk comes down, 9 links between two cells of one net (4 in one row with
+another net's buffer between, 4 on Metal2 between cells two or three rows
+apart, 1 between abutting cells) and one 1.2 um piece at no cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk check (own), routed
+     - pieces
+     - misses, nets
+   * - run 8
+     - 293
+     - on 243 of 1,090
+   * - run 15 and run 16 (side by side, run 12's step)
+     - 143
+     - 137 on 131 of 1,031
+   * - run 18 (close cells touching, from the ports down)
+     - 84
+     - 80 on 78 of 1,031
+   * - run 19 (links within pin access, mirrored loads)
+     - 28
+     - 27 on 25 of 1,031
+
+Views (``runs/views_run19.txt``): the LEF check and the Liberty check pass,
+every model within 17.5 ps of flat timing; the views' own trunk report fails
+with the same 27 misses.
+

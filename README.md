@@ -9,48 +9,48 @@ vectoring unit, and phase, synchro and radial loops correct the frequency every
 128 cycles. The host reaches it over a 32-bit valid/ready link on its own clock.
 It is built with 3 channels and seven SRAMs, on a 5:1 strip.
 
-![layout of run 15, metal layers](runs/layout.png)
+![layout of run 19, metal layers](runs/layout.png)
 
-The sign-off command gives **SIGNOFF PASS** for `miastko_llrf` on run 15: 29
+The sign-off command gives **SIGNOFF PASS** for `miastko_llrf` on run 19: 29
 checks pass, none is pending (frozen, rebuilt, levels and faults have nothing
-to judge; record wrote its 16 figures to `runs/signoff.csv`). Run 15 was built
-from a clean clone of commit 527a92e, fast-forwarded to 1c3d4b2 before its
-routing stage, and carried through `make signoff` after commit 927f0ae (which
-changed only the pending list), so it is not one clean checkout of a single
-commit. One own check, the clock trunk layers, still fails and stands in
-`signoff/pending`. Release 1.0 has not been made.
+to judge; record wrote its 16 figures to `runs/signoff.csv`). Run 19 is one
+`make signoff` from a clean clone of commit e8b0823, with nothing changed by
+hand; the commits after it change only documents, records and the pending
+list. One own check, the clock trunk layers, fails with 27 misses on 25 of
+1,031 trunk nets (run 15: 137 on 131) and stands in `signoff/pending` with its
+cause. Release 1.0 has not been made.
 
 The RTL was frozen at commit f3a5af3; three changes have been made since, each
 with the report that called for it (specification, section RTL freeze).
 
 ## Targets and results
 
-Figures are from run 15 (`runs/runs.rst`) unless the row names run 12.
+Figures are from run 19 (`runs/runs.rst`) unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS +0.469 ns (sign-off, max RC) | run 15 |
-| core clock, fresh | as above without aging | setup WNS +0.909 ns | run 15 |
-| hold | fast corner, with and without aging | +0.077 ns aged, +0.103 ns fresh | run 15 |
-| link clock | 16.0 ns, asynchronous | sign-off setup and hold pass on `link_clk` paths | run 15 |
-| setup / hold uncertainty | 260 / 50 ps | in the SDC | run 15 |
-| transitions | 0.6 ns data, 0.3 ns clock | none over at slow, typical or fast; worst 0.554 ns data, 0.186 ns clock at slow | run 15, `scripts/check_transitions.tcl` |
-| SRAM output load | 64 fF (Liberty) | none over | run 15 |
-| fanout | 8 (Liberty) | none over | run 15 |
+| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS +0.650 ns (sign-off, max RC) | run 19 |
+| core clock, fresh | as above without aging | setup WNS +1.115 ns | run 19 |
+| hold | fast corner, with and without aging | +0.081 ns aged, +0.103 ns fresh | run 19 |
+| link clock | 16.0 ns, asynchronous | sign-off setup and hold pass on `link_clk` paths | run 19 |
+| setup / hold uncertainty | 260 / 50 ps | in the SDC | run 19 |
+| transitions | 0.6 ns data, 0.3 ns clock | none over at slow, typical or fast; worst 0.587 ns data, 0.198 ns clock at slow | run 19, `scripts/check_transitions.tcl` |
+| SRAM output load | 64 fF (Liberty) | none over | run 19 |
+| fanout | 8 (Liberty) | none over at sign-off (the flow's own report counts antenna diodes and reads one buffer at 9) | run 19 |
 | outline | 5:1, 52% starting utilization | die 3,477.6 x 695.5 um (2.4187 mm2), core 3,437.3 x 688.0 um, 52.24% | run 12, `scripts/check_targets.py` |
-| clock trunks | Metal4 and Metal5, double width | 137 pieces on 131 of 1,031 trunk nets below Metal4 outside pin access | run 15, `scripts/check_clock_trunks.py` |
-| routing, antennas, DRC, LVS, clocks, crossings, equivalence, netlist simulation | kit decks, no waiver | sign-off passes each; DRC main and extra rules in 4,942 s (density not checked) | run 15 |
-| static IR drop | 2% per rail, from the chip's feed points | 1.32 mV, 0.11% worst rail | run 15 |
-| power | workload activity | 70.2 mW at typical | run 15 |
-| clock tree | clock slew 150 ps at typical | clock slew 69.4 ps, latency 1.62 ns at slow, port skew 0.084 ns | run 15 |
+| clock trunks | Metal4 and Metal5, double width | 28 pieces (27 misses) on 25 of 1,031 trunk nets below Metal4 outside pin access (run 15: 137 misses on 131) | run 19, `scripts/check_clock_trunks.py` |
+| routing, antennas, DRC, LVS, clocks, crossings, equivalence, netlist simulation | kit decks, no waiver | sign-off passes each; DRC main and extra rules in 4,531 s (density not checked) | run 19 |
+| static IR drop | 2% per rail, from the chip's feed points | 1.68 mV (0.14%) on VDD, 1.29 mV (0.11%) on VSS | run 19 |
+| power | workload activity | 70.04 mW at typical | run 19 |
+| clock tree | clock slew 150 ps at typical | clock slew 68.1 ps, latency 1.62 ns mean at slow, port skew 0.088 ns | run 19 |
 | drive samples per cycle | 1 | 1.0 | bench, workload run |
 | loop update | 128 cycles | 128 | bench, workload run |
 | phase to drive | at most 12 cycles, equal on every channel | 11 on every channel | bench; `scripts/check_targets.py` |
-| cells | about 33,000 (statement of work estimate) | 51,174 logic cells and 6,309 flip-flops at 3 channels | run 15 netlist, equal to run 12's |
-| coverage | 90% lines and branches | 99.83% lines, 98.69% branches | run 12 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 12 |
-| scan | 8 chains, one domain each | 7 chains of 852 or 853 on `core_clk`, 341 on `link_clk` | run 12, `scripts/scan_shift.sh` |
-| estimate against sign-off | | worst path -0.048 ns at global route, +0.469 ns at sign-off | run 15 |
+| cells | about 33,000 (statement of work estimate) | 51,174 logic cells and 6,309 flip-flops at 3 channels | run 19 netlist, equal to run 12's |
+| coverage | 90% lines and branches | 99.83% lines, 98.69% branches | run 19 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 19 |
+| scan | 8 chains, one domain each | 7 chains of 852 or 853 on `core_clk`, 341 on `link_clk`; shift through all 8 passes on the final netlist | run 19, `scripts/scan_shift.sh` |
+| estimate against sign-off | | worst path -0.045 ns at global route, +0.650 ns at the flow's extraction and at sign-off | run 19 |
 
 The statement of work estimates about 33,000 cells. At 3 channels, the count
 nearest that estimate, the netlist measures 51,174 logic cells; the design is
@@ -60,28 +60,38 @@ HOME ended `5 passed, 0 failed` in 15 minutes.
 
 ## What is closed
 
-- Setup and hold at every corner and mode, slew, load and fanout: run 15.
-  The cause of run 12's misses was the tree stage's fence rule, which pulled
+- Setup and hold at every corner and mode, slew, load and fanout: runs 15,
+  18 and 19 (runs 18 and 19 each from one clean checkout). The cause of run 12's misses was the tree stage's fence rule, which pulled
   765 link-side cells down into the channel fences (specification, section
   Floorplan; `runs/runs.rst`, Run 13).
 - Clock transitions: repeaters on long root wires (specification, section
   Clock plan).
 - Correlation: the flow's wire estimates are fitted to the sign-off's
-  maximum-RC extraction (`flow/layer_rc.py`); run 15's flow extraction reads the
-  sign-off's worst slack.
+  maximum-RC extraction (`flow/layer_rc.py`); run 19's flow extraction reads the
+  sign-off's worst slack (+0.650 ns both).
 - The hand-off views and their two checks are built by `make views` and
-  `make view-checks`; on run 15 the LEF check and the Liberty check pass
-  (models within 17.2 ps of flat timing, `runs/views_run15.txt`).
+  `make view-checks`; on run 19 the LEF check and the Liberty check pass
+  (models within 17.5 ps of flat timing, `runs/views_run19.txt`).
 - The `swap_hold` mutant is killed by `+test=commit_hold`.
 
 ## What is open
 
-- Clock trunk layers: 137 short pieces on Metal2 and Metal3 beside cells of
-  131 trunk nets (`signoff/pending`).
+- Clock trunk layers: 28 short pieces (1.2 to 12.7 um) on Metal2 and Metal3
+  on 25 of 1,031 trunk nets (`signoff/pending`): 18 jogs from a pin to where
+  the trunk comes down, 9 links between two cells of one net that the router
+  draws on the pin layers, one short piece. The miss stands after five
+  attempts, each recorded with its figure: the trunk layers as the clock layer
+  range of global routing, the trunk rule restored after global routing, close
+  cells side by side (137 misses), close cells touching from the clock ports
+  down (run 18, 80), and links within pin access with mirrored loads (run 19,
+  27). The cause of what remains is stated in the specification, section Clock
+  plan.
 - The repair round on the extracted corners, when it runs, still fails to
   legalize with unchanged cells locked (DPL-0017) and may damage trunk wires
-  (run 14); the routing stage then keeps the routing the round started from.
-  Run 15 needed no round.
+  (runs 14, 18 and 19); the routing stage then keeps the routing the round
+  started from. In runs 18 and 19 the round was started by a fanout miss that
+  only the flow's report sees (it counts the antenna diodes as loads) and was
+  not kept.
 - The kit's density rules are not part of the block's DRC; the block draws
   filler cells only, no metal fill.
 - One mutant survives and changes no port: the lost reset of `x_shift_count` in
