@@ -55,14 +55,14 @@ Figures are from run 19 (`runs/runs.rst`) unless the row names another run.
 The statement of work estimates about 33,000 cells. At 3 channels, the count
 nearest that estimate, the netlist measures 51,174 logic cells; the design is
 neither padded nor cut, and the locked `cells` figure is only the ceiling of the
-size check. `bash .ci/run` in a clean clone of commit 52532c6 with an empty
-HOME ended `5 passed, 0 failed` in 15 minutes.
+size check. `bash .ci/run` in a clean clone of commit 0e63c00 with an empty
+HOME ended `5 passed, 0 failed` in 23 minutes (beside no other run).
 
 ## What is closed
 
 - Setup and hold at every corner and mode, slew, load and fanout: runs 15,
-  18 and 19 (runs 18 and 19 each from one clean checkout). The cause of run 12's misses was the tree stage's fence rule, which pulled
-  765 link-side cells down into the channel fences (specification, section
+  18 and 19 (runs 18 and 19 each from one clean checkout). The cause of run
+  12's misses was the tree stage's fence rule, which pulled 765 link-side cells down into the channel fences (specification, section
   Floorplan; `runs/runs.rst`, Run 13).
 - Clock transitions: repeaters on long root wires (specification, section
   Clock plan).
