@@ -8,8 +8,8 @@ revised plan. Every case was held, and the fix stands in *MIASTKO-LLRF
 specification* and *Interface and programming model*. F1 to F4 were found
 later, in testing, synthesis, layout and sign-off. Each case names the
 testbench run or flow run that covers it. The testbench runs named below pass
-on the RTL and on the synthesized and final netlists in the sign-off of run 8,
-unless a row says otherwise, and a case that nothing covers is marked open.
+on the RTL and on the synthesized and final netlists in the sign-off of run 19,
+and a case that nothing covers is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +52,9 @@ unless a row says otherwise, and a case that nothing covers is marked open.
        CORDIC turns one pair a channel, about 90 cycles at 5 channels, loop
        channel first. The estimates are restated per unit and the count is set
        at the first synthesis.
-     - run 1, the first synthesis, and run 6, the frozen netlist, with the
-       cell count per unit in *MIASTKO-LLRF specification*, section Units;
+     - run 1, the first synthesis, and run 6, the frozen netlist. The cell
+       count per unit in *MIASTKO-LLRF specification*, section Units, was
+       measured again in run 19 (51,174 logic cells);
        testbench run ``+test=workload``, figure ``loop_update_cycles`` = 128.
        Open: the vectoring schedule at 5 channels rests on the hand figure in
        the specification, section Operation, because the block is built and
@@ -102,7 +103,7 @@ unless a row says otherwise, and a case that nothing covers is marked open.
      - In test mode the synchronizers and the reset copies pass the pin reset
        straight through, and the tester holds the resets inactive in shift.
      - scan shift simulation through all 8 chains of the final netlist (run
-       8); sign-off crossing check in ``func`` and ``func_fresh`` (run 8)
+       19); sign-off crossing check in ``func`` and ``func_fresh`` (run 19)
    * - R8
      - A 9-bit index gave 512 intervals where 512 breakpoints bound 511. Index
        511 with fraction 0.5 read entry 0 as its neighbour, and a 1.4 MHz
@@ -151,7 +152,7 @@ unless a row says otherwise, and a case that nothing covers is marked open.
        counted in the minimum reset length.
      - testbench runs ``+test=reset_link`` and ``+test=reset_both``: resets
        at 256 ns in every cycle of a FIFO transfer, from random start states;
-       sign-off crossing check (run 8)
+       sign-off crossing check (run 19)
    * - S4
      - The sequencer did not restart when a machine cycle was repeated without
        a new phase table.
@@ -183,8 +184,8 @@ unless a row says otherwise, and a case that nothing covers is marked open.
      - high
      - A local copy of the samples beside the detector, and both products in
        two halves of the sum, one cycle later inside the loop schedule.
-     - run 3, placed worst slack -0.224 ns; sign-off of run 8, the radial
-       detector's worst setup slack +0.73 ns
+     - run 3, placed worst slack -0.224 ns; sign-off of run 19, the radial
+       detector's worst setup slack +0.99 ns at the slow corner with aging
    * - F3
      - Found at the first synthesis. No accepted channel count comes near the
        33,000 cells of the statement of work: 51,361 at 3 and 60,552 at 4.
@@ -203,8 +204,10 @@ unless a row says otherwise, and a case that nothing covers is marked open.
      - ``channel_phase_next`` is one carry-save sum of the product, the
        selected phase and the shifted offset step, then one 32-bit add. The
        value modulo 2^32, the cycles and the ports are unchanged.
-     - testbench run ``+test=switch`` on the changed RTL, outside a sign-off
-       run. Open: the timing of the change, until the next layout run
+     - testbench run ``+test=switch``; setup slack of run 19 at the slow
+       corner with aging, on the sign-off's parasitics: +4.28 ns from
+       ``offset_step`` to ``channel_phase`` of channel 0, and +0.89 ns on the
+       worst path into ``channel_phase`` (channel 1, from ``switch_stage[5]``)
 
 Checked and found sound
 -----------------------
@@ -220,40 +223,45 @@ then measured as the table gives.
      - measured
    * - latency from master phase to drive
      - 11 cycles, limit 12, equal on every channel
-     - 11 on every channel, ``+test=workload`` (run 8)
+     - 11 on every channel, ``+test=workload`` (run 19)
    * - switch cycle
      - equal on every channel
-     - ``+test=switch`` (run 8)
+     - ``+test=switch`` (run 19)
    * - harmonic product and quadrant mapping
      - exact modulo 2^32, no mirrored address
      - every drive sample checked against the reference model in
-       ``+test=switch`` and ``+test=workload`` (run 8)
+       ``+test=switch`` and ``+test=workload`` (run 19)
    * - interpolation error
      - about 0.6 LSB
      - not measured, because the testbench compares with the model's
        arithmetic rather than with an exact sine
    * - 512x32 read at about 7.1 ns
      - 1.1 to 1.3 ns left
-     - setup slack +1.79 ns at the slow corner with aging (run 8 sign-off)
+     - setup slack +1.52 ns at the slow corner with aging, from program bank
+       0 to ``bank0_word`` (run 19 sign-off)
    * - 48-bit accumulator
      - about 3.5 ns
-     - setup slack +1.82 ns (run 8 sign-off)
+     - setup slack +2.56 ns at the slow corner with aging, ``master_phase``
+       bit 1 to bit 47 (run 19 sign-off)
    * - broadcast hop
      - about 1.5 mm
-     - 1,541 um between slice middles, at most 1,482 um as placed (run 8)
+     - 1,542.5 um between slice middles. As placed, 2,041 um from the root
+       register of master phase bit 21 to channel 2's input register, and
+       every broadcast path meets setup with at least 6.38 ns to spare (run 19)
    * - port budgets
      - as in the specification
-     - sign-off ``sdc``, ``constrained`` and port skew pass (run 8)
+     - sign-off ``sdc``, ``constrained`` and port skew pass (run 19)
    * - pins per edge
      - 29 north, 67 south, 70 west and 18 east at 4 channels
      - 29 north, 51 south, 70 west and 18 east at 3 channels, 168 in all
-       (run 8)
+       (run 19)
    * - SRAM orientation towards the logic
      - pins facing the logic they serve
-     - tables and phase tables R0, program banks MX (run 8)
+     - tables and phase tables R0, program banks MX (run 19)
    * - clock spine slew
      - within 0.3 ns
-     - no clock pin over 0.3 ns, worst 0.172 ns (run 8, transitions check)
+     - no clock pin over 0.3 ns, worst 0.198 ns at the slow corner (run 19,
+       transitions check)
    * - IR drop in the rails at a 75 um TopMetal1 pitch
      - within half the limit
-     - 0.085% worst, on ``VSS`` (run 8 sign-off)
+     - 0.14% (1.68 mV) worst, on ``VDD`` (run 19 sign-off)

@@ -5,10 +5,10 @@ Integration notes
 converter front end, to its north, and the cavity-loop controller, to its
 south, with the link to the host at its west end. It is built with 3 harmonic
 channels and seven SRAMs. The outline, pins and scan chains below are those of
-run 12; runs 15, 18 and 19 (the newest layout) have the same netlist, floorplan and pins.
-Figures that only sign-off measures name their run.
+run 19, the newest layout, and have not changed since run 12. Figures that
+only sign-off measures name their run.
 
-.. list-table:: Outline (run 12)
+.. list-table:: Outline (run 19)
    :header-rows: 1
 
    * - item
@@ -37,7 +37,7 @@ Within a group the pins run in the order listed, bit 0 first, from west to east
 on the north and south edges and from south to north on the west and east
 edges.
 
-.. list-table:: Signal pins (run 12)
+.. list-table:: Signal pins (run 19)
    :header-rows: 1
 
    * - edge
@@ -119,54 +119,72 @@ Clocks and resets
 Metal4 to the block's Metal5 spine at y = 384.04 um. ``link_clk`` enters on the
 west edge at y = 346.50 um into a short Metal5 trunk in the link slice. The
 insertion delay below runs from the clock pin, driven by a ``sg13g2_buf_2``,
-to the clock pins of the registers (5,884 on ``core_clk`` and 341 on
-``link_clk`` in run 8), in ``func`` on the extracted parasitics of each
-corner.
+to the clock pins of the registers (5,968 on ``core_clk`` and 341 on
+``link_clk`` in run 19), on the extracted parasitics of each corner. A
+register's delay is taken midway between its early and late arrival.
 
-.. list-table:: Clock insertion delay, sign-off of run 8, ``func`` (ns)
+.. list-table:: Clock insertion delay, sign-off of run 19 (ns)
    :header-rows: 1
 
    * - clock
      - corner
+     - mode
      - least
      - mean
      - most
    * - ``core_clk``
      - slow, 1.08 V, 125 C
-     - 1.522
-     - 1.741
-     - 2.029
+     - ``func``
+     - 1.519
+     - 1.620
+     - 1.783
+   * - ``core_clk``
+     - slow
+     - ``func_fresh``
+     - 1.481
+     - 1.580
+     - 1.737
    * - ``core_clk``
      - typical, 1.20 V, 25 C
-     - 0.993
-     - 1.115
-     - 1.284
+     - ``func``
+     - 0.971
+     - 1.045
+     - 1.149
    * - ``core_clk``
      - fast, 1.32 V, -40 C
-     - 0.683
-     - 0.760
-     - 0.871
+     - ``func``
+     - 0.652
+     - 0.716
+     - 0.788
    * - ``link_clk``
      - slow
-     - 0.883
-     - 0.927
-     - 0.990
+     - ``func``
+     - 0.866
+     - 0.916
+     - 0.969
+   * - ``link_clk``
+     - slow
+     - ``func_fresh``
+     - 0.843
+     - 0.892
+     - 0.943
    * - ``link_clk``
      - typical
-     - 0.564
-     - 0.592
-     - 0.626
+     - ``func``
+     - 0.554
+     - 0.586
+     - 0.614
    * - ``link_clk``
      - fast
-     - 0.385
-     - 0.404
-     - 0.427
+     - ``func``
+     - 0.379
+     - 0.402
+     - 0.420
 
-Without the aging derate (``func_fresh``) the means at the slow corner in run 8
-are 1.697 ns on ``core_clk`` and 0.902 ns on ``link_clk``. The port registers
-lie within 0.245 ns (``core_clk``, 91 registers) and 0.062 ns (``link_clk``, 313
-registers) of their clock's mean at the slow corner. The SRAM clock pins hang
-on earlier taps and are not counted above.
+The port registers lie within 0.088 ns (``core_clk``, 91 registers) and
+0.053 ns (``link_clk``, 311 registers) of their clock's mean at the slow
+corner in ``func``. The SRAM clock pins hang on earlier taps and are not
+counted above.
 
 The two resets can be asserted and released in any order, alone or together,
 provided each is held for at least 256 ns with both clocks running. The
@@ -192,29 +210,27 @@ net, with a feed point at every crossing. The chip's ``VDD`` straps are taken
 at 18.75 um plus a multiple of 75 um from the block's south edge and its
 ``VSS`` straps 37.5 um above them. That gives 9 rows of crossings, 405
 feed points on ``VDD`` and 414 on ``VSS``, which are generated from the
-floorplan (``make power-sources``). In run 8 the easternmost ``VSS`` strap had
-no feed point, because that list predated the final outline. The present list
-feeds every strap of the held outline.
+floorplan (``make power-sources``). The sign-off of run 19 fed its IR
+analysis at exactly these points.
 
-.. list-table:: Static IR drop, sign-off of run 8, workload power at the typical corner (69.5 mW)
+.. list-table:: Static IR drop, sign-off of run 19, workload power at the typical corner (70.04 mW)
    :header-rows: 1
 
    * - rail
+     - feed points
      - worst drop from the feed points
-     - limit
+     - at (um)
+     - block's share of 2%
    * - ``VDD``
-     - 0.94 mV (0.078%)
-     - 2% (24 mV)
+     - 405, on the 45 straps at y = 18.75 to 618.75 um
+     - 1.68 mV (0.140%)
+     - (932.6, 597.7), a clock balance buffer
+     - 0.5% (6 mV)
    * - ``VSS``
-     - 1.02 mV (0.085%)
-     - 2% (24 mV)
-
-The static IR limit is 2% per rail. The drops of the two levels add, so the
-limit is shared out between them. The block's share is its drop from the feed
-points down to its cells, held to 2% and measured above. The chip's own drop
-from its supply to those points comes on top, and must fit within the chip's
-share. With a sparser chip grid the block's analysis must be run again at the
-chip's pitch.
+     - 414, on the 46 straps at y = 56.25 to 656.25 um
+     - 1.29 mV (0.108%)
+     - (2,693.7, 117.5), a buffer of ``u_vector_unit``
+     - 0.5% (6 mV)
 
 Timing
 ------
@@ -330,7 +346,7 @@ pass the pin resets straight through, so a reset pulse during shift would clear
 the chains. Clock gates pass the clock while ``test_mode`` is high. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains (run 12)
+.. list-table:: Scan chains (run 19)
    :header-rows: 1
 
    * - chain
@@ -379,26 +395,55 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
      - 647.64
      - 650.16
 
-The chains hold all 6,309 flip-flops of run 12. The scan shift simulation of
-the final netlist passed through all eight chains in run 8, whose chains held
-6,225.
+The chains hold all 6,309 flip-flops. The scan shift simulation of the final
+netlist passed through all eight chains in run 19.
 
 Antennas, fill and density
 --------------------------
 
-The block meets the kit's antenna rules on its own routing, with 1,296
-``sg13g2_antennanp`` diodes (run 8 sign-off, no net over a rule). The LEF
-gives, for every signal pin, the gate area and the diffusion area that its net
-reaches inside the block, so the chip's antenna check covers the wires that the
-chip adds to each net crossing the block's edge.
+The block meets the kit's antenna rules on its own routing, with 1,300
+``sg13g2_antennanp`` diodes (run 19 sign-off, no net or pin over a rule). The
+LEF gives, for every signal pin, the gate area and the diffusion area that its
+net reaches inside the block, so the chip's antenna check covers the wires that
+the chip adds to each net crossing the block's edge. No diode of the block is
+on the net of a signal pin in run 19, so an input pin presents gate area alone
+(0.109 to 1.451 um2, the most on the two clock pins) and an output pin the
+0.709 um2 diffusion area of its driver. A diode that the chip's check asks for goes
+on the chip's side of the pin.
 
 The only fill that the block draws is filler cells, ``sg13g2_fill_1`` and
-``sg13g2_fill_2`` (16,294 and 197,346 in run 8), in the rows that logic leaves
+``sg13g2_fill_2`` (17,338 and 194,331 in run 19), in the rows that logic leaves
 free. It draws no decap cells and no metal, active or poly fill. The kit's
-density rules are not part of the block's DRC run, which in run 8 passes the
+density rules are not part of the block's DRC run, which in run 19 passes the
 kit's main and extra rules with density left out and with the SRAMs, the kit's
-own macros, not checked inside. Density, and any fill that it needs, are left
-to the chip.
+own macros, not checked inside.
+
+Requirements on the chip over the block
+---------------------------------------
+
+The chip must meet the following over the block's outline.
+
+* The chip must run the kit's density rules (Activ, GatPoly, Metal1 to Metal5,
+  TopMetal1 and TopMetal2, over the whole chip and in windows) across the
+  block's area, and add the metal, active and poly fill that they need there.
+  Fill inside the outline adds capacitance that the block's SPEF does not
+  hold, so the chip's flat timing of the block must use parasitics extracted
+  with that fill.
+* The specification's IR limit of 2% per rail (24 mV at 1.20 V) covers the
+  drops of both levels, which add. The block's share is 0.5% (6 mV) per rail,
+  its drop from the feed points to its cells, which the block's sign-off holds
+  as a goal. In run 19 it is 1.68 mV (0.14%) on ``VDD`` and 1.29 mV (0.11%) on
+  ``VSS``. The chip's share is the other 1.5% (18 mV) per rail, and the
+  chip's own drop from its supply to the feed points must stay within it.
+* The block's figures assume a chip strap on TopMetal2 at every feed point of
+  section Power, joined to the block's TopMetal1 strap by a via at each
+  crossing. With fewer or sparser chip straps the block's IR analysis must be
+  run again at the chip's pitch.
+* The block draws Metal1 to TopMetal1 and nothing above. TopMetal1 carries its
+  supply straps and 726 um of signal wire (run 19), and the LEF blocks TopMetal1
+  over the whole outline except at the straps. The GDS and the LEF hold no
+  shape on TopVia2 or TopMetal2, so TopMetal2 over the block is free to the
+  chip for its grid and its own routing.
 
 Left to the chip
 ----------------

@@ -50,9 +50,9 @@ Units
 Each unit is one module and keeps its own hierarchy in synthesis. The
 estimates count each multiplier as an array of gates, because the kit has no
 adder cell, and are before scan. The measured counts are those of the netlist
-of run 12, which carries the three changes made since the freeze (section RTL
-freeze). They are logic cells and flip-flops with buffers and ties aside, as
-the flow's synthesis report gives them by unit.
+of run 19, which carries the three changes made since the freeze (section RTL
+freeze), and are the same as in run 12. They are logic cells and flip-flops
+with buffers and ties aside, as the flow's synthesis report gives them by unit.
 
 .. list-table::
    :header-rows: 1
@@ -183,17 +183,17 @@ channels and seven SRAMs. The floorplan, pin list and scan chains follow
 ``NUM_CHANNELS``.
 
 The planned size of the block is the measured count of the frozen netlist,
-51,178 logic cells and 6,225 flip-flops. The netlist of run 12, with the three
+51,178 logic cells and 6,225 flip-flops. The netlist of run 19, with the three
 changes since the freeze, measures 51,174 logic cells and 6,309 flip-flops. The
 statement of work's figures of about 33,000 cells and 6,000 cells a channel
 were estimates. The design is neither padded nor cut to meet them. The
 ``cells`` figure of the locked sign-off limits (66,000) only sets the ceiling
 of the size check, at 1.5 times that figure. It is not a target.
 
-In run 12 the cell area is 723,839 um2 as synthesized, 828,399 um2 with the
-scan flip-flops in place at the floorplan and 1,000,744 um2 at global routing.
-After detailed routing and repair, run 8 measured 989,839 um2, filler cells
-aside.
+In run 19 the cell area is 723,839 um2 as synthesized, 828,399 um2 with the
+scan flip-flops in place at the floorplan and 998,775 um2 at global routing.
+After detailed routing it is 998,807 um2 with filler cells aside, and
+1,735,454 um2 with them.
 
 Channel pipeline
 ----------------
@@ -529,6 +529,12 @@ cycle long and about 1.5 mm (section Floorplan). The long
 broadcast nets carry about 50 common bits and 24 bits a channel, and the data
 transition limit of 0.6 ns fills them with buffers.
 
+In the sign-off of run 19, setup is met with 0.650 ns to spare at the slow
+corner in ``func`` and 1.115 ns in ``func_fresh``, and hold with 0.081 ns in
+``func`` and 0.103 ns in ``func_fresh`` at the fast corner. The worst setup
+path runs from ``table_code[1]`` in ``cfg_regs`` to ``A_ADDR[2]`` of phase-table
+bank 0.
+
 Transitions
 -----------
 
@@ -576,7 +582,7 @@ counted as cell area plus macro area over core area, as
 ``initialize_floorplan -utilization`` counts it. The cell area is taken as the
 floorplan sees it, with scan flip-flops in place and ties split to their loads.
 
-.. list-table:: Outline (floorplan of run 6, carried by run 8)
+.. list-table:: Outline (floorplan of run 6, held in run 19)
    :header-rows: 1
 
    * - item
@@ -604,9 +610,9 @@ floorplan sees it, with scan flip-flops in place and ties split to their loads.
 The outline is now held at these figures. The flow takes the core size as
 given rather than deriving it from utilization, and a locked sign-off goal
 holds the die area between 2.40e6 and 2.42e6 um2. A later change of the netlist
-therefore changes the utilization, not the outline. The netlist of run 12 covers
-828,399 um2 with its scan flip-flops, which gives a starting utilization of
-52.24% in the held core.
+therefore changes the utilization, not the outline. Run 19 has the core and die
+of the table. Its netlist covers 828,399 um2 with its scan flip-flops, which
+gives a starting utilization of 52.24% in the held core.
 
 From west to east the strip holds the link slice, channels 0 and 1, the centre
 slice and channel 2. Every slice fills the rows that its logic may use to the
@@ -617,18 +623,19 @@ four macros with their halos, 953.28 x 390.12 um. The link slice keeps its
 whole height.
 
 The rows beside each table, above its channel's fence, are open to any cell,
-and global placement puts link-side logic there (run 12: 765 cells of
-``cfg_regs``, ``loop_ctrl``, ``sequencer`` and ``phase_bus``). A cell that the
-back end adds joins a fence only where it stands inside the fence's box, or in
-the cut rows of the table's halo just above it, where no row outside is near.
-Antenna diodes follow the same rule: the fences are inclusive while antenna
-repair places them, and each new diode then joins the fence it stands in. Run
-12's tree stage tested the slice's width alone and pulled those 765 cells down
-into the fences, which spread channel 1's phase add and left it at -1.53 ns at
-sign-off; with the rule, runs 13 and 14 read +0.53 and +0.60 ns on the
-extracted routing before repair.
+and global placement puts link-side logic there (run 19, as in run 12: 765
+cells, 595 of them from ``cfg_regs``, ``loop_ctrl``, ``sequencer`` and
+``phase_bus`` and 170 repair buffers on their nets). A cell
+that the back end adds joins a fence only where it stands inside the fence's
+box, or in the cut rows of the table's halo just above it, where no row outside
+is near. Antenna diodes follow the same rule: the fences are inclusive while
+antenna repair places them, and each new diode then joins the fence it stands
+in. Run 12's tree stage tested the slice's width alone and pulled those 765
+cells down into the fences, which spread channel 1's phase add and left it at
+-1.53 ns at sign-off; with the rule, runs 13 and 14 read +0.53 and +0.60 ns on
+the extracted routing before repair.
 
-.. list-table:: Slices (floorplan of run 12)
+.. list-table:: Slices (floorplan of run 19, unchanged since run 12)
    :header-rows: 1
 
    * - slice
@@ -664,13 +671,13 @@ extracted routing before repair.
      - 148,391
      - its ``harmonic_channel`` and quarter-wave table
 
-In run 12 the channels fill 48.6% of their free rows, and the centre and link
-slices 48.7%. For a channel the free area is (596.64 - 20) x 529.18 =
-305,146 um2, and 148,391 / 305,146 is 48.6%. For the centre it is
-1,295.04 x 687.96 - 953.28 x 390.12 = 519,042 um2, which its 252,534 um2 fill
-to 48.7%.
+In run 19, as in run 12, the channels fill 48.6% of their free rows, and the
+centre and link slices 48.7%. For a channel the free area is
+(596.64 - 20) x 529.18 = 305,146 um2, and 148,391 / 305,146 is 48.6%. For the
+centre it is 1,295.04 x 687.96 - 953.28 x 390.12 = 519,042 um2, which its
+252,534 um2 fill to 48.7%.
 
-.. list-table:: Macros (run 12)
+.. list-table:: Macros (routed database of run 19, unchanged since run 12)
    :header-rows: 1
 
    * - macro
@@ -716,11 +723,11 @@ for routing.
 
 Each harmonic channel is kept in its slice by an exclusive region, 10 um inside
 each edge of the slice, from the south edge of the core up to 40 um below its
-table (y = 3.78 to 529.20 um, 139 rows). In run 12 the regions lie at
+table (y = 3.78 to 529.20 um, 139 rows). In run 19 the regions lie at
 x = 382.56 to 959.04, 979.20 to 1,555.68 and 2,870.88 to 3,447.36 um. The 20 um
 between neighbouring regions is left to the router and the clock ribs.
 
-.. list-table:: Heights and distances (run 12)
+.. list-table:: Heights and distances (run 19, unchanged since run 12)
    :header-rows: 1
 
    * - item
@@ -768,38 +775,42 @@ Clock plan
 
 The core clock enters at the south edge in the 40 um gap between the
 frequency-program banks, at the middle of the centre slice (x = 2,211.84 um,
-473.0 um east of the core's middle in run 12). The entry runs north on Metal4
+473.0 um east of the core's middle in run 19). The entry runs north on Metal4
 to the spine.
 
 The spine is a horizontal Metal5 trunk along the middle of the logic band, at
-y = 384.04 um in run 12. It runs west into the link slice,
-whose ``cfg_regs`` and FIFO core sides are on the core clock, and east to the
-last channel. Vertical Metal4 ribs leave it into the slices:
-
-* one in each channel slice, on the column of its table's ``A_CLK``, from the
-  table's pin edge down to the drive registers;
-* two in the centre slice, each on the ``A_CLK`` column of a phase table and the
-  frequency-program bank below it, across the band;
-* one in the link slice.
+y = 384.04 um in run 19. It runs west into the link slice, whose ``cfg_regs`` and
+FIFO core sides are on the core clock, and east to the last channel. Vertical
+Metal4 ribs leave it into the slices. The taps, SRAM taps and clock gates of
+each slice are split in x order into groups of at most seven, and each group
+gets one rib at its mean x. In run 19 the core clock has 21 ribs: 4 in the link
+slice, 5, 4 and 2 in the slices of channels 0, 1 and 2, and 6 in the centre
+slice.
 
 The spine and ribs are built at double width and double spacing and repeated so
 that no segment exceeds the clock transition limit of 0.3 ns. A wire from the
 root to a spine buffer longer than 1,200 um gets repeaters on the spine's
 line: run 12 read 0.351 ns at a spine buffer 2,035 um from the root and under
-0.3 ns at one 1,177 um away. Each trunk buffer drives at most 7 loads, one
-under the kit's limit of 8, since antenna repair may add a diode to a long rib
-(run 14: a rib with 8 taps and a diode read fanout 9). The two arms of
-the spine are balanced in delay by their repeaters. The spine lies between two
-rows' rails, and the ribs between the TopMetal1 strap columns, to keep clear of
-the power via stacks.
+0.3 ns at one 1,177 um away. In run 19 the root drives three spine buffers, and
+the wire to the westernmost, 1,991 um away at x = 372 um, has one repeater at
+x = 1,290 um. The worst clock transition of run 19 at the slow corner is
+0.198 ns, at the spine buffer 1,171 um from the root. Each trunk buffer drives
+at most 7 loads, one under the kit's limit of 8, since antenna repair may add a
+diode to a long rib (run 14: a rib with 8 taps and a diode read fanout 9). The
+balance buffers below the taps even out the delay that the repeater adds. The
+spine runs between two rows' rails. The ribs stand at the mean x of their loads
+and are not aligned to the TopMetal1 strap columns, so the router takes them
+round the power via stacks.
 
 The tree builder builds local trees below taps along the ribs and spine, within
 the kit's fanout limit of 8 on clock nets too. Clock gates hang on the ribs
 beside the taps, and the tree below each gate is a local tree too. Each SRAM
 clock pin hangs on a tap of its own at a rib, so the SRAM clock
-arrives earlier than the table-data register's clock (from 0.38 ns against up
-to 2.01 ns at the slow corner after the tree of run 12) and the read gains that
-difference. The address side has ample slack to give.
+arrives earlier than the table-data register's clock (from 0.37 ns against up
+to 2.09 ns at the slow corner after the tree of run 19) and the read gains that
+difference. The address side gives up the same difference. In run 19 the
+block's worst setup path ends at a phase table's address pin, with 0.650 ns to
+spare.
 
 A clock gate whose registers lie in more than one slice, or spread over more
 than 400 um within one, is copied once for each group of them, and each copy
@@ -809,8 +820,17 @@ slow corner, and buffers are added at the root of the early trees (ahead of the
 clock pin of a gate) until every tree lies within 0.15 ns of its clock's
 latest. The SRAM taps are left early.
 
+At the sign-off of run 19, at the slow corner with aging, the core clock
+reaches its registers 1.52 to 1.78 ns after the pin (mean 1.62 ns), and the
+link clock 0.87 to 0.97 ns (mean 0.92 ns). The port registers lie within
+0.088 ns of the mean on the core clock and 0.053 ns on the link clock. The
+core registers' spread of 0.26 ns is wider than the 0.15 ns to which the tree
+stage balances the trees before routing and repair. It is no limit of the
+specification, and setup and hold are met with it.
+
 The link clock has a short trunk of its own at the west end under the same rule, a
-Metal5 segment from its pin into the link slice and one Metal4 rib there.
+Metal5 segment from its pin into the link slice and Metal4 ribs there (three in
+run 19).
 
 A trunk net is a clock net that drives clock buffers or clock gates rather than
 registers alone. By this rule every net of a local tree above its leaf level is
@@ -876,8 +896,9 @@ Every SRAM output is registered beside its pins with no logic in between.
 
 The frequency-program read has about 1.0 ns, which the earlier SRAM clock
 increases. The quarter-wave tables have more than twice that. In the sign-off
-of run 8, at the slow corner with aging, the program banks' reads meet setup
-with 1.79 ns to spare and the quarter-wave tables' with 2.33 ns.
+of run 19, at the slow corner with aging, the program banks' reads meet setup
+with 1.52 ns to spare, the phase tables' with 2.34 ns and the quarter-wave
+tables' with 2.38 ns.
 
 Power plan
 ----------
@@ -901,56 +922,58 @@ Power plan
      - vertical
      - VDD and VSS straps over the whole core, 2.2 um wide, 75.6 um a net and
        the two nets 37.8 um apart, which carry the block's supply pins (45 VDD
-       and 46 VSS straps in run 12)
+       and 46 VSS straps in run 19)
    * - TopMetal2
      - horizontal
      - free, for the chip grid
 
 The rails join the TopMetal1 straps through via stacks at each crossing.
 ``VDDARRAY!`` is joined to ``VDD``. Signal routing uses Metal2 to TopMetal1
-and the clock trunks Metal4 and Metal5. In run 8 TopMetal1 carries 2,657 um of
+and the clock trunks Metal4 and Metal5. In run 19 TopMetal1 carries 726 um of
 signal wire between the straps.
 
 The static IR drop limit is 2% per rail (24 mV at 1.20 V). In a hierarchy the
 drops of the levels add, so the limit is shared out between the block and the
-chip. The block's share is its drop from the points where the chip's TopMetal2
-straps, assumed at a 75 um pitch for each net, cross its TopMetal1 straps, down
-to its cells, and it is held to 2%. The analysis feeds ``VDD`` at 405 such
-points, 9 rows of 45, and ``VSS`` at 414, 9 rows of 46. The chip's own drop to
-those points is the chip's share and comes on top, as *Integration notes*
-states in section Power.
+chip. The block's share is 0.5% (6 mV) per rail, its drop from the points where
+the chip's TopMetal2 straps, assumed at a 75 um pitch for each net, cross its
+TopMetal1 straps, down to its cells. The sign-off configuration holds the share
+as a goal on the IR figure, beside the limit of 2%. The analysis feeds ``VDD``
+at 405 such points, 9 rows of 45, and ``VSS`` at 414, 9 rows of 46. The chip's
+share is the other 1.5% (18 mV), from its supply to those points, as
+*Integration notes* states in section Requirements on the chip over the block.
 
 The farthest cell on a rail is 37.8 um from a strap of its net. With 0.307
 ohm/um of rail, the drop at the middle is i x 0.307 x 37.8^2 / 2, where i is
-the rail current per um. The rails alone stay within half the limit up to i =
-55 uA/um, about 9 W/mm2 of cell power with a VDD rail every two rows, far above
-what logic at this clock draws. The straps and their feed from the chip
-therefore set the drop.
+the rail current per um. The rails alone stay within half the block's share
+(3 mV) up to i = 14 uA/um, about 2 W/mm2 of cell power with a VDD rail every
+two rows, far above what logic at this clock draws. The straps and their feed
+from the chip therefore set the drop.
 
-.. list-table:: Static IR drop, sign-off of run 8, workload power at the typical corner (69.5 mW)
+.. list-table:: Static IR drop, sign-off of run 19, workload power at the typical corner (70.04 mW)
    :header-rows: 1
 
    * - rail
      - worst drop
      - of 1.20 V
-     - limit
+     - block's share
      - at
    * - ``VDD``
-     - 0.94 mV
-     - 0.078%
-     - 2% (24 mV)
-     - a clock balance buffer of ``u_loop_ctrl`` at (2,075.0, 362.4) um
+     - 1.68 mV
+     - 0.14%
+     - 0.5% (6 mV)
+     - a clock balance buffer beside channel 0's table at (932.6, 597.7) um
    * - ``VSS``
-     - 1.02 mV
-     - 0.085%
-     - 2% (24 mV)
-     - ``product_sum[29]`` of channel 0 at (910.0, 389.6) um
+     - 1.29 mV
+     - 0.11%
+     - 0.5% (6 mV)
+     - a wire buffer of ``u_vector_unit`` east of program bank 1 at (2,693.7, 117.5) um
 
-The worst drop of either rail is 0.085% of the supply, less than a twentieth
-of the limit. In run 8 the easternmost ``VSS`` strap (x = 3,435.76 um) had no
+The worst drop of either rail is 0.14% of the supply, under a third of the
+block's share. In run 8 the easternmost ``VSS`` strap (x = 3,435.76 um) had no
 feed point of its own, because the list of points was generated before the
 outline was final. A missing feed point can only raise the drop. The present
-list is generated from the held outline and feeds that strap as well.
+list is generated from the held outline and feeds that strap as well (9 points
+in run 19).
 
 Scan
 ----
@@ -958,7 +981,7 @@ Scan
 Scan is full, with muxed scan flops and chains stitched by placement. There
 are eight chains, each on one clock, so no chain needs a lockup latch. Chains
 0 to 6 on ``core_clk`` are of about equal length, and chain 7 on ``link_clk``
-is shorter because the link domain is small. In run 12 the core chains hold
+is shorter because the link domain is small. In run 19 the core chains hold
 852 or 853 flip-flops each and the link chain 341, 6,309 in all. The scan ports
 sit on the east edge.
 

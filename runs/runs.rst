@@ -1014,7 +1014,7 @@ The whole sign-off, with ``--record`` (``runs/signoff.csv`` is its record)::
    SIGNOFF PASS miastko_llrf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Setup +0.650 ns aged and +1.115 ns fresh at slow (worst path ``u_cfg_regs``
-``table_code[1]`` to a frequency-program bank's ``A_ADDR[2]``), hold +0.081 ns
+``table_code[1]`` to ``A_ADDR[2]`` of the sequencer's phase-table bank 0), hold +0.081 ns
 aged and +0.103 ns fresh at fast; no slew, load or fanout miss at sign-off; IR
 drop 1.68 mV (0.14%) on VDD and 1.29 mV (0.11%) on VSS; 70.04 mW at typical;
 clock slew 68.1 ps at typical; core clock latency 1.62 ns mean at slow with

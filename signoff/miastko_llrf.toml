@@ -76,3 +76,8 @@ reason = "Gray-coded FIFO pointers, one bit changing a push or pop, each through
 scheme = "qualified"
 from = ["u_inbound_fifo.gen_row[*].row_word", "u_outbound_fifo.gen_row[*].row_word"]
 reason = "FIFO words are written a cycle before the write pointer moves and read only where the synchronized write pointer shows them"
+
+# the block's share of the 2% IR limit per rail; the chip takes the rest, from its supply to the feed points
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.5
