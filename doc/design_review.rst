@@ -9,7 +9,8 @@ specification* and *Interface and programming model*. F1 to F4 were found
 later, in testing, synthesis, layout and sign-off. Each case names the
 testbench run or flow run that covers it. The testbench runs named below pass
 on the RTL and on the synthesized and final netlists in the sign-off of run 19,
-and a case that nothing covers is marked open.
+and again in run 20, the release run, which reproduced every figure of run 19.
+A case that nothing covers is marked open.
 
 .. list-table::
    :header-rows: 1

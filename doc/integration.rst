@@ -5,8 +5,9 @@ Integration notes
 converter front end, to its north, and the cavity-loop controller, to its
 south, with the link to the host at its west end. It is built with 3 harmonic
 channels and seven SRAMs. The outline, pins and scan chains below are those of
-run 19, the newest layout, and have not changed since run 12. Figures that
-only sign-off measures name their run.
+run 19, and have not changed since run 12. Figures that only sign-off
+measures name their run. Run 20, the release run of release 1.0, reproduced
+run 19's layout and every figure given here.
 
 .. list-table:: Outline (run 19)
    :header-rows: 1

@@ -533,7 +533,8 @@ In the sign-off of run 19, setup is met with 0.650 ns to spare at the slow
 corner in ``func`` and 1.115 ns in ``func_fresh``, and hold with 0.081 ns in
 ``func`` and 0.103 ns in ``func_fresh`` at the fast corner. The worst setup
 path runs from ``table_code[1]`` in ``cfg_regs`` to ``A_ADDR[2]`` of phase-table
-bank 0.
+bank 0. Run 20, the release run of release 1.0, reproduced run 19's layout and
+every figure of its sign-off.
 
 Transitions
 -----------

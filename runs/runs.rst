@@ -189,6 +189,15 @@ Each row is one build of the block. Timing is at the slow corner in ``func``
      - 0 at global route
      - 0 router markers
      - 52.24% start, 59% routed, 1,405,690 um2 of cells and macros
+   * - 20 (release 1.0)
+     - 3
+     - ``make signoff`` from a clean checkout of 39de0ee: GDS, SIGNOFF PASS, own checks, views
+     - +0.650 (sign-off); -0.045 at global route; +0.650 flow extraction
+     - 0.00 (sign-off)
+     - +0.081 (sign-off, fast corner)
+     - 0 at global route
+     - 0 router markers
+     - 52.24% start, 59% routed, 1,405,690 um2 of cells and macros
 
 Records: *Run 1, first placement*, *Run 2, first routed layout*, *Run 3,
 placement of the pipelined radial detector*, *Run 4, back end of run 3*, *Run
@@ -200,7 +209,8 @@ density 0.72*, *Run 12, the release candidate*, *Run 13, fences that keep
 their slices' link-side logic out*, *Run 14, clock root repeaters*, *Run
 15, closure of timing and transitions*, *Run 16, one clean checkout of run 15's
 flow*, *Run 17, close trunk cells set touching*, *Run 18, one clean checkout with
-close trunk cells touching* and *Run 19, links within pin access* below.
+close trunk cells touching*, *Run 19, links within pin access* and *Release
+1.0* (run 20) below.
 
 Run 1, first placement
 ----------------------
@@ -1057,3 +1067,82 @@ Views (``runs/views_run19.txt``): the LEF check and the Liberty check pass,
 every model within 17.5 ps of flat timing; the views' own trunk report fails
 with the same 27 misses.
 
+Release 1.0
+-----------
+
+Run 20 is the release run. A clean clone of commit 39de0ee with an empty
+``build/`` ran ``make signoff``, then ``make views``, ``make view-checks`` and
+``make layout-picture``, once each, with nothing changed by hand. As in run 19,
+``make views`` started once the sign-off's timing checks had written the
+extracted corners, and ran beside its DRC. Commit 39de0ee holds the RTL,
+constraints, flow and settings of run 19 (e8b0823). Since then only documents,
+records and the sign-off configuration changed, and the configuration only by a
+goal that holds the IR drop to the block's share of 0.5% per rail
+(specification, section Power plan). The tag ``v1.0`` is on the commit that
+adds this record and the README of the release. The commits between 39de0ee and
+the tag change only the README, ``runs/`` and ``doc/``.
+
+The run reproduced run 19. The flow's log is the same line for line up to the
+sign-off, ``6_final.def`` is byte for byte the same, and the GDS holds the same
+cells and shapes (KLayout's layout comparison, the time stamps aside). Of the
+sign-off's 117 figures only ``rtl_simulation_s`` differs (1.247 against
+1.267 s). Every item of every check is the same except for folder names and for
+the new goal. The picture from ``make layout-picture`` and ``runs/signoff.csv``
+from ``--record`` are byte for byte the files committed from run 19. The views
+and their summary are the same files as run 19's (``runs/views_run20.txt``).
+
+The sign-off (``runs/signoff.csv`` is its record)::
+
+   PASS  electrical   37 of 37 items passed, 200 s
+   PASS  slack        72 of 72 items passed, 203 s
+   PASS  ir           2 of 2 items passed, 573 s
+   PASS  lvs          11 of 11 items passed, 650 s
+   PASS  drc          3 of 3 items passed, 4247 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS miastko_llrf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.650 ns aged and +1.115 ns fresh at slow, hold +0.081 ns aged and
++0.103 ns fresh at fast; IR drop 1.68 mV (0.14%) on VDD and 1.29 mV (0.11%) on
+VSS, within the goal of 0.5%; 70.04 mW at typical; clock slew 68.1 ps. Own
+checks::
+
+   XCHECK PASS
+   scan_shift: PASS 8 chains, 6309 flip-flops, lengths 853 853 852 853 852 853 852 341, netlist build/flow/6_final.v
+   slow     data worst 0.587 ns (u_freq_program/wire25712/A), 0 over 0.6; clock worst 0.198 ns (clock_spine_core_0_1/A), 0 over 0.3
+   typical  data worst 0.346 ns (u_freq_program/wire25712/A), 0 over 0.6; clock worst 0.161 ns (clock_spine_core_0_1/A), 0 over 0.3
+   fast     data worst 0.207 ns (u_freq_program/bank0/memory/A_ADDR[0]), 0 over 0.6; clock worst 0.139 ns (clock_spine_core_0_1/A), 0 over 0.3
+   check_transitions: PASS no pin over 0.6 ns on data or 0.3 ns on clocks at slow, typical, fast
+   check_clock_trunks: FAIL 27 misses on 25 of 1031 trunks
+   check_targets: PASS utilization, outline, derates in every mode and phase-to-drive latency
+   own checks: 4 passed, 1 failed
+
+View checks::
+
+   views: written, but 1 recorded checks failed: clock_trunks.log
+   check_lef: PASS the LEF agrees with the GDS and the pin order
+   check_liberty: PASS every setup and hold figure of 4 models within 20 ps of flat timing
+   view checks: 2 passed, 0 failed
+
+The worst Liberty difference from flat timing is +17.5 ps, at ``link_in_valid``
+setup in the slow aged model.
+
+What failed or went unchecked:
+
+* The clock trunk check fails with 27 misses (28 pieces, 1.2 to 12.7 um) on 25
+  of the 1,031 trunk nets, in the own checks and in the views' trunk report. It
+  stands in ``signoff/pending``. The specification's trunk rule, Metal4 and
+  Metal5 only, is therefore not met, and the block is not signed off at every
+  target.
+* The kit's density rules are not part of the block's DRC (the sign-off notes
+  ``density was not checked``). The SRAMs, the kit's own macros, are not
+  checked inside by DRC or LVS.
+* The repair round on the extracted corners was started by the flow's fanout
+  count, which counts antenna diodes as loads (``fanout28696``, 9 loads; the
+  sign-off's electrical check passes it). It failed to legalize with the
+  unchanged cells locked (DPL-0017), and after rerouting 365 nets it gave the
+  trunk net ``clknet_0_clock_tap_core_0_out`` four single-point paths, so the
+  routing stage kept the routing that the round started from, as in runs 18
+  and 19.
+* One mutant survives: the lost reset of ``x_shift_count`` in the vector unit,
+  which changes no port.

@@ -9,94 +9,145 @@ vectoring unit, and phase, synchro and radial loops correct the frequency every
 128 cycles. The host reaches it over a 32-bit valid/ready link on its own clock.
 It is built with 3 channels and seven SRAMs, on a 5:1 strip.
 
-![layout of run 19, metal layers](runs/layout.png)
+![layout of the release run, metal layers](runs/layout.png)
 
-The sign-off command gives **SIGNOFF PASS** for `miastko_llrf` on run 19: 29
-checks pass, none is pending (frozen, rebuilt, levels and faults have nothing
-to judge; record wrote its 16 figures to `runs/signoff.csv`). Run 19 is one
-`make signoff` from a clean clone of commit e8b0823, with nothing changed by
-hand; the commits after it change only documents, records and the pending
-list. One own check, the clock trunk layers, fails with 27 misses on 25 of
-1,031 trunk nets (run 15: 137 on 131) and stands in `signoff/pending` with its
-cause. Release 1.0 has not been made.
+## Release 1.0
 
-The RTL was frozen at commit f3a5af3; three changes have been made since, each
-with the report that called for it (specification, section RTL freeze).
+Release 1.0 is the tag `v1.0`. It was built by the release run (run 20), one
+`make signoff`, `make views`, `make view-checks` and `make layout-picture` from
+a clean checkout of commit 39de0ee with an empty `build/`, with nothing changed
+by hand. The run's record (`runs/runs.rst`, Release 1.0) and this README are in
+the tagged commit; the commits between 39de0ee and the tag change only this
+README, `runs/` and `doc/`.
+
+The sign-off command gives **SIGNOFF PASS** for `miastko_llrf` on the release
+run: 29 checks pass, none is pending (frozen, rebuilt, levels and faults have
+nothing to judge; record wrote its 16 figures to `runs/signoff.csv`). One target
+of the specification is still open: the clock trunks must run on Metal4 and
+Metal5 only, and the own check finds 28 pieces of Metal2 or Metal3 (27 misses,
+1.2 to 12.7 um long) on 25 of the 1,031 trunk nets. The block is therefore not
+yet signed off at every target.
+
+The release run reproduced run 19, the previous clean build of the same RTL,
+constraints and flow: the same routed design and every sign-off figure the
+same. The specification, the integration notes and the review table quote run
+19 for the figures that were measured on its database.
 
 ## Targets and results
 
-Figures are from run 19 (`runs/runs.rst`) unless the row names another run.
+Every figure is from the release run; the last column names the check that
+gives it.
 
-| target | specification | measured | run |
+| target | specification | release run | source |
 |---|---|---|---|
-| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS +0.650 ns (sign-off, max RC) | run 19 |
-| core clock, fresh | as above without aging | setup WNS +1.115 ns | run 19 |
-| hold | fast corner, with and without aging | +0.081 ns aged, +0.103 ns fresh | run 19 |
-| link clock | 16.0 ns, asynchronous | sign-off setup and hold pass on `link_clk` paths | run 19 |
-| setup / hold uncertainty | 260 / 50 ps | in the SDC | run 19 |
-| transitions | 0.6 ns data, 0.3 ns clock | none over at slow, typical or fast; worst 0.587 ns data, 0.198 ns clock at slow | run 19, `scripts/check_transitions.tcl` |
-| SRAM output load | 64 fF (Liberty) | none over | run 19 |
-| fanout | 8 (Liberty) | none over at sign-off (the flow's own report counts antenna diodes and reads one buffer at 9) | run 19 |
-| outline | 5:1, 52% starting utilization | die 3,477.6 x 695.5 um (2.4187 mm2), core 3,437.3 x 688.0 um, 52.24% | run 12, `scripts/check_targets.py` |
-| clock trunks | Metal4 and Metal5, double width | 28 pieces (27 misses) on 25 of 1,031 trunk nets below Metal4 outside pin access (run 15: 137 misses on 131) | run 19, `scripts/check_clock_trunks.py` |
-| routing, antennas, DRC, LVS, clocks, crossings, equivalence, netlist simulation | kit decks, no waiver | sign-off passes each; DRC main and extra rules in 4,531 s (density not checked) | run 19 |
-| static IR drop | 2% per rail, from the chip's feed points | 1.68 mV (0.14%) on VDD, 1.29 mV (0.11%) on VSS | run 19 |
-| power | workload activity | 70.04 mW at typical | run 19 |
-| clock tree | clock slew 150 ps at typical | clock slew 68.1 ps, latency 1.62 ns mean at slow, port skew 0.088 ns | run 19 |
-| drive samples per cycle | 1 | 1.0 | bench, workload run |
-| loop update | 128 cycles | 128 | bench, workload run |
-| phase to drive | at most 12 cycles, equal on every channel | 11 on every channel | bench; `scripts/check_targets.py` |
-| cells | about 33,000 (statement of work estimate) | 51,174 logic cells and 6,309 flip-flops at 3 channels | run 19 netlist, equal to run 12's |
-| coverage | 90% lines and branches | 99.83% lines, 98.69% branches | run 19 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 19 |
-| scan | 8 chains, one domain each | 7 chains of 852 or 853 on `core_clk`, 341 on `link_clk`; shift through all 8 passes on the final netlist | run 19, `scripts/scan_shift.sh` |
-| estimate against sign-off | | worst path -0.045 ns at global route, +0.650 ns at the flow's extraction and at sign-off | run 19 |
+| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS +0.650 ns (sign-off, max RC) | sign-off `slack` |
+| core clock, fresh | as above without aging | setup WNS +1.115 ns | sign-off `slack` |
+| hold | fast corner, with and without aging | +0.081 ns aged, +0.103 ns fresh | sign-off `slack` |
+| link clock | 16.0 ns, asynchronous | setup and hold met on every `link_clk` path | sign-off `slack`, `crossings` |
+| scan shift | 25 MHz | setup WNS +5.008 ns, hold +0.081 ns | sign-off `slack`, modes `shift` and `shift_fresh` |
+| setup / hold uncertainty | 260 / 50 ps | in the SDC, checked against the limits | sign-off `sdc` |
+| port delays | 3.5 ns front end, 3.9 ns drive, 8.0 ns link | in the SDC, checked against the limits | sign-off `sdc`, `constrained` |
+| transitions | 0.6 ns data, 0.3 ns clock | none over at slow, typical or fast; worst 0.587 ns data, 0.198 ns clock at slow | own check `scripts/check_transitions.tcl` |
+| SRAM output load | 64 fF (Liberty) | none over | sign-off `electrical` |
+| fanout | 8 (Liberty) | none over (the flow's own report counts antenna diodes and reads one buffer at 9) | sign-off `electrical` |
+| outline | 5:1, long edges north and south, 52% starting utilization | die 3,477.6 x 695.52 um (5.000:1), core 3,437.28 x 687.96 um (4.996:1), 52.24% | own check `scripts/check_targets.py` |
+| layers | Metal1 to TopMetal1; TopMetal2 to the chip | signal wire on Metal2 to TopMetal1, none on TopMetal2 | sign-off `routing` |
+| clock trunks | Metal4 and Metal5 only, double width and spacing | **open**: 28 pieces (27 misses) below Metal4 outside pin access on 25 of 1,031 trunk nets | own check `scripts/check_clock_trunks.py` |
+| routing, antennas, DRC, LVS, clocks, crossings, equivalence, netlist simulation | kit decks, no waiver | each passes; DRC main and extra rules in 4,247 s (density not run) | sign-off |
+| static IR drop | 2% per rail; block's share 0.5% | 1.68 mV (0.14%) on VDD, 1.29 mV (0.11%) on VSS | sign-off `ir`, `goals` |
+| power | workload activity | 70.04 mW at typical | sign-off `power` |
+| clock tree | clock slew 150 ps at typical | clock slew 68.1 ps, latency 1.62 ns mean at slow, port skew 0.088 ns | sign-off `clocks` |
+| drive samples per cycle | 1 | 1.0 | testbench, `+test=workload` |
+| loop update | 128 cycles | 128 (mean; intervals between polled updates 127 to 129) | testbench, `+test=workload` |
+| phase to drive | at most 12 cycles, equal on every channel | 11 on every channel | testbench; own check `scripts/check_targets.py` |
+| scan | full scan, 8 chains, one clock each | 7 chains of 852 or 853 on `core_clk`, 341 on `link_clk`; shift through all 8 passes on the final netlist | own check `scripts/scan_shift.sh` |
+| cells | about 33,000 (statement of work estimate) | 51,174 logic cells and 6,309 flip-flops at 3 channels | sign-off `size` |
+| coverage | 90% lines and branches | 99.83% lines, 98.69% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | sign-off `mutants` |
+| estimate against sign-off | | worst path -0.045 ns at global route, +0.650 ns at the flow's extraction and at sign-off | flow reports |
 
 The statement of work estimates about 33,000 cells. At 3 channels, the count
 nearest that estimate, the netlist measures 51,174 logic cells; the design is
 neither padded nor cut, and the locked `cells` figure is only the ceiling of the
-size check. `bash .ci/run` in a clean clone of commit 0e63c00 with an empty
-HOME ended `5 passed, 0 failed` in 23 minutes (beside no other run).
+size check. The RTL was frozen at commit f3a5af3; three changes have been made
+since, each with the report that called for it (specification, section RTL
+freeze).
+
+## Deliverables
+
+`make signoff` builds everything up to the GDS and signs it off; `make views`
+then writes the hand-off views into `build/flow/views/` from the routed database
+and the sign-off's extracted corners.
+
+| deliverable | make target | file |
+|---|---|---|
+| RTL | (source) | `rtl/*.sv`, top `rtl/miastko_llrf.sv` |
+| scan-inserted netlist | `make views` | `build/flow/views/netlist/miastko_llrf_scan.v` |
+| constraints by mode | (source); `make views` | `sdc/func.sdc`, `sdc/shift.sdc`, `sdc/crossings.sdc`; as the chip applies them: `build/flow/views/sdc/{func,func_fresh,shift,shift_fresh}.sdc` |
+| tightening script | `make synth` (its first step) | `flow/tighten.py`, written to `build/flow/tighten/` (`limits.tcl`, `derate_aged.tcl`, `derate_fresh.tcl`, `clock_trunk.tcl`, `tighten.json`) |
+| routed GDS | `make gds`; `make views` | `build/flow/6_final.gds`; `build/flow/views/miastko_llrf.gds` |
+| pin order | `make pin-order` (committed); `make views` | `flow/pin_order.csv`; from the routed pins: `build/flow/views/pin_order_north.csv`, `pin_order_south.csv`, `pin_order.csv`, compared in `pin_order.log` |
+| LEF abstract | `make views` | `build/flow/views/miastko_llrf.lef` |
+| Liberty | `make views` | `build/flow/views/lib/miastko_llrf_{slow_1p08V_125C_aged,slow_1p08V_125C_fresh,typ_1p20V_25C,fast_1p32V_m40C}.lib` |
+| netlists | `make views` | `build/flow/views/netlist/miastko_llrf_scan.v`, `miastko_llrf_final.v` |
+| SPEF | `make views` | `build/flow/views/spef/miastko_llrf_slow_1p08V_125C_max_rc.spef`, `miastko_llrf_fast_1p32V_m40C_min_rc.spef` |
+| clock trunk report | `make views` | `build/flow/views/clock_trunks.rpt` (fails, see What is open) |
+| transition results | `make views` | `build/flow/views/transitions.rpt` |
+| sign-off record | `make signoff` | `build/signoff/full/report.json`; `runs/signoff.csv` |
+
+`make views` writes every view and then exits with an error while one of its
+recorded checks fails; in the release run that is the clock trunk report.
+`make view-checks` compares the LEF with the GDS and the pin order, and each
+Liberty model with flat timing of the routed netlist.
 
 ## What is closed
 
-- Setup and hold at every corner and mode, slew, load and fanout: runs 15,
-  18 and 19 (runs 18 and 19 each from one clean checkout). The cause of run
-  12's misses was the tree stage's fence rule, which pulled 765 link-side cells down into the channel fences (specification, section
-  Floorplan; `runs/runs.rst`, Run 13).
+- Setup and hold at every corner and mode, slew, load and fanout: the release
+  run, as runs 15, 18 and 19 before it. The cause of run 12's misses was the
+  tree stage's fence rule, which pulled 765 link-side cells down into the
+  channel fences (specification, section Floorplan; `runs/runs.rst`, Run 13).
 - Clock transitions: repeaters on long root wires (specification, section
   Clock plan).
 - Correlation: the flow's wire estimates are fitted to the sign-off's
-  maximum-RC extraction (`flow/layer_rc.py`); run 19's flow extraction reads the
+  maximum-RC extraction (`flow/layer_rc.py`); the flow's extraction reads the
   sign-off's worst slack (+0.650 ns both).
-- The hand-off views and their two checks are built by `make views` and
-  `make view-checks`; on run 19 the LEF check and the Liberty check pass
-  (models within 17.5 ps of flat timing, `runs/views_run19.txt`).
+- IR drop: the block's share of the 2% limit is 0.5% per rail, a goal of the
+  sign-off configuration; the chip's share is the other 1.5% (integration
+  notes, section Requirements on the chip over the block).
+- The hand-off views and their two checks: `make views` and `make view-checks`
+  pass on the release run (Liberty models within 17.5 ps of flat timing).
 - The `swap_hold` mutant is killed by `+test=commit_hold`.
 
 ## What is open
 
-- Clock trunk layers: 28 short pieces (1.2 to 12.7 um) on Metal2 and Metal3
-  on 25 of 1,031 trunk nets (`signoff/pending`): 18 jogs from a pin to where
-  the trunk comes down, 9 links between two cells of one net that the router
-  draws on the pin layers, one short piece. The miss stands after five
-  attempts, each recorded with its figure: the trunk layers as the clock layer
-  range of global routing, the trunk rule restored after global routing, close
-  cells side by side (137 misses), close cells touching from the clock ports
-  down (run 18, 80), and links within pin access with mirrored loads (run 19,
-  27). The cause of what remains is stated in the specification, section Clock
-  plan.
+- Clock trunk layers, the one target not met. `signoff/pending` holds one row,
+  `clock_trunks`: `scripts/check_clock_trunks.py` fails with 27 misses (28
+  pieces) on 25 of 1,031 trunk nets. The pieces run on Metal2 or Metal3
+  outside the one-row pin-access window: 18 jogs from a pin to where the trunk
+  comes down, 9 links between two cells of one net that the router draws on
+  the pin layers, one short piece. The row
+  lists five attempts, each recorded with its figure: the trunk layers as the
+  clock layer range of global routing, the trunk rule restored after global
+  routing, close cells side by side (137 misses), close cells touching from
+  the clock ports down (run 18, 80), and links within pin access with mirrored
+  loads (run 19, 27). The cause of what remains is stated in the
+  specification, section Clock plan. The views' trunk report
+  (`build/flow/views/clock_trunks.rpt`) fails with the same misses.
 - The repair round on the extracted corners, when it runs, still fails to
   legalize with unchanged cells locked (DPL-0017) and may damage trunk wires
-  (runs 14, 18 and 19); the routing stage then keeps the routing the round
-  started from. In runs 18 and 19 the round was started by a fanout miss that
-  only the flow's report sees (it counts the antenna diodes as loads) and was
-  not kept.
-- The kit's density rules are not part of the block's DRC; the block draws
-  filler cells only, no metal fill.
+  (runs 14, 18, 19 and the release run); the routing stage then keeps the
+  routing the round started from. The round is started by a fanout miss that
+  only the flow's report sees (it counts the antenna diodes as loads; the
+  sign-off's `electrical` check passes) and is not kept.
+- The kit's density rules are not part of the block's DRC (the sign-off notes
+  `density was not checked`); the block draws filler cells only, no metal
+  fill, and leaves density and fill to the chip (integration notes).
+- The SRAMs are the kit's and are not checked inside by DRC or LVS.
 - One mutant survives and changes no port: the lost reset of `x_shift_count` in
   the vector unit (specification, section Verification, gives the reason).
-- Release 1.0 is not made.
+- The interpolation error of the quarter-wave tables (about 0.6 LSB in the
+  plan) is not measured: the testbench compares with the reference model's
+  arithmetic, not with an exact sine (review table).
 
 ## Using it
 
@@ -122,9 +173,9 @@ Make targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching |
 | `make gds` | clock trunk and trees, repair, global and detailed routing with repair on the extracted corners, fill, final database and GDS |
-| `make signoff` | every stage to GDS, then `signoff run signoff/miastko_llrf.toml --out build/signoff/full` and the own checks |
+| `make signoff` | every stage to GDS, then `signoff run signoff/miastko_llrf.toml --record --out build/signoff/full` and the own checks |
 | `make own-checks` | scan shift through every chain, four-state check, transitions at every corner, clock trunk layers, outline, derates and latency |
-| `make views` | the hand-off views in `build/flow/views`: GDS, LEF abstract with antenna figures, Liberty at slow aged and fresh, typical and fast, scan-inserted and final netlists, SPEF at max and min RC, SDC of the four modes, scan chains, pin order, trunk report, transition results |
+| `make views` | the hand-off views in `build/flow/views` (see Deliverables), after `make signoff` |
 | `make view-checks` | the LEF against the GDS and the pin order, the Liberty models against flat timing |
 | `make layout-picture` | `runs/layout.png` from the GDS |
 | `make pin-order`, `make power-sources`, `make layer-rc` | regenerate the committed pin order, IR feed points and wire estimates |
@@ -138,6 +189,7 @@ Build results go to `build/`, which is not part of the repository.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, four-state check bench, scan shift bench |
 | `model/` | reference model and the generator of `tests/cases/` |
+| `tests/cases/` | test inputs that the model writes |
 | `sdc/` | constraints by mode |
 | `flow/` | Tcl stages, OpenDB scripts, tightening script, settings, view generators |
 | `scripts/` | the project's own checks and reports |
