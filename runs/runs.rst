@@ -1146,3 +1146,8 @@ What failed or went unchecked:
   and 19.
 * One mutant survives: the lost reset of ``x_shift_count`` in the vector unit,
   which changes no port.
+
+CI on the tagged commit: ``bash .ci/run`` in a clean clone of 372c90d, with an
+empty HOME and only the kit and tool variables set, ended ``5 passed, 0
+failed`` in about 17 minutes, beside no other run. The tag ``v1.0`` was set on
+372c90d after it passed.
