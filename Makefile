@@ -104,9 +104,13 @@ ci-flow: $(FLOW)/3_place.odb
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory early
 
+# interpolation error bound, in LSB
+INTERPOLATION_BOUND_LSB = 2.2
+
 # continuous integration: each step is run, then the count is printed
 CI_STEPS = "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
   "bash scripts/xcheck.sh" \
+  "python3 model/interpolation_error.py --bound $(INTERPOLATION_BOUND_LSB)" \
   "$(MAKE) --no-print-directory place" \
   "$(MAKE) --no-print-directory check-floorplan" \
   "$(MAKE) --no-print-directory early"

@@ -234,8 +234,11 @@ then measured as the table gives.
        ``+test=switch`` and ``+test=workload`` (run 19)
    * - interpolation error
      - about 0.6 LSB
-     - not measured, because the testbench compares with the model's
-       arithmetic rather than with an exact sine
+     - worst +2.05 LSB, root mean square 0.69 LSB, over every address and
+       fraction of the model's arithmetic, which the testbench holds the RTL
+       to (``model/interpolation_error.py``, bound 2.2 LSB). The hand figure
+       is the curvature term alone. The truncated product and the table's
+       rounding add up to 1.5 LSB more
    * - 512x32 read at about 7.1 ns
      - 1.1 to 1.3 ns left
      - setup slack +1.52 ns at the slow corner with aging, from program bank

@@ -1015,6 +1015,32 @@ against the model. Its runs cover:
   (``+test=commit_hold``), where the decoder's hold until both table pairs
   answer costs one visible cycle of master-phase travel.
 
+The testbench compares each drive sample with the model's arithmetic, not with
+an exact sine. The interpolation error is therefore measured on the model, at
+every table address and fraction of every quadrant, for sine and cosine, by
+``model/interpolation_error.py``, which CI runs. Against the exact function at
+an amplitude of 32,767, with the 12 phase bits below the fraction taken as 0,
+an interpolated value can be off by at most the following, 2.18 LSB in all,
+and the check fails above 2.2 LSB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - at most (LSB)
+   * - rounding of the table entry
+     - 0.5
+   * - product truncated to whole LSB (``>> 27``)
+     - 1.0
+   * - curvature, 32,767 x (2 pi / 1,024)^2 / 2
+     - 0.62
+   * - slope constant 804 for 804.25
+     - 0.06
+
+The measured worst error is +2.050 LSB (cosine at phase 0x08bf0000), and the
+root mean square over all 2,097,152 values is 0.685 LSB. A table built at an
+amplitude of 32,760 instead of 32,767 fails the check at -8.4 LSB.
+
 One mutant of the mutation check survives and changes no port: the lost reset
 of ``x_shift_count`` in the vector unit. The count is read only through the
 shifted operand in the update of the rotation registers, which are clocked only

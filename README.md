@@ -16,9 +16,10 @@ It is built with 3 channels and seven SRAMs, on a 5:1 strip.
 Release 1.0 is the tag `v1.0`. It was built by the release run (run 20), one
 `make signoff`, `make views`, `make view-checks` and `make layout-picture` from
 a clean checkout of commit 39de0ee with an empty `build/`, with nothing changed
-by hand. The run's record (`runs/runs.rst`, Release 1.0) and this README are in
-the tagged commit; the commits between 39de0ee and the tag change only this
-README, `runs/` and `doc/`.
+by hand. The run's record (`runs/runs.rst`, Release 1.0) and the README of the
+release are in the tagged commit, 372c90d; the commits between 39de0ee and the
+tag change only the README, `runs/` and `doc/`. This README adds what changed
+after the tag (section Since release 1.0).
 
 The sign-off command gives **SIGNOFF PASS** for `miastko_llrf` on the release
 run: 29 checks pass, none is pending (frozen, rebuilt, levels and faults have
@@ -145,9 +146,16 @@ Liberty model with flat timing of the routed netlist.
 - The SRAMs are the kit's and are not checked inside by DRC or LVS.
 - One mutant survives and changes no port: the lost reset of `x_shift_count` in
   the vector unit (specification, section Verification, gives the reason).
-- The interpolation error of the quarter-wave tables (about 0.6 LSB in the
-  plan) is not measured: the testbench compares with the reference model's
-  arithmetic, not with an exact sine (review table).
+
+## Since release 1.0
+
+- The interpolation error of the channel arithmetic, listed as unmeasured in
+  the release, is measured by `model/interpolation_error.py`, which CI runs:
+  worst +2.050 LSB, root mean square 0.685 LSB over every table address and
+  fraction of every quadrant, against a bound of 2.2 LSB derived in the
+  specification, section Verification. The review's figure of about 0.6 LSB
+  counted the curvature alone. The RTL, constraints, flow and layout are those
+  of the release.
 
 ## Using it
 
@@ -163,7 +171,8 @@ Test command (CI runs it through `.ci/run`):
     make ci
 
 It runs `signoff run signoff/miastko_llrf.toml --only lock,design,bench,coverage,mutants`,
-the four-state check `scripts/xcheck.sh`, the flow through detailed placement,
+the four-state check `scripts/xcheck.sh`, the interpolation error check
+`model/interpolation_error.py`, the flow through detailed placement,
 `scripts/check_floorplan.py` on the placed design and `signoff run --early` on
 it, and ends with a `N passed, N failed` line.
 
@@ -188,7 +197,7 @@ Build results go to `build/`, which is not part of the repository.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, four-state check bench, scan shift bench |
-| `model/` | reference model and the generator of `tests/cases/` |
+| `model/` | reference model, the generator of `tests/cases/`, the interpolation error check |
 | `tests/cases/` | test inputs that the model writes |
 | `sdc/` | constraints by mode |
 | `flow/` | Tcl stages, OpenDB scripts, tightening script, settings, view generators |
