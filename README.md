@@ -30,8 +30,8 @@ Metal5 only, and the own check finds 28 pieces of Metal2 or Metal3 (27 misses,
 yet signed off at every target.
 
 The release run reproduced run 19, the previous clean build of the same RTL,
-constraints and flow: the same routed design and every sign-off figure the
-same. The specification, the integration notes and the review table quote run
+constraints and flow: the same routed design, and every sign-off figure the
+same but the RTL simulation's run time. The specification, the integration notes and the review table quote run
 19 for the figures that were measured on its database.
 
 ## Targets and results
