@@ -11,6 +11,9 @@ TIGHTEN = $(FLOW)/tighten
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+# the final database, stream and netlist that the sign-off, the own checks and the views read: the clock trunk
+# ECO's (eco/eco.mk) on the released routed database
+FINAL = build/eco
 
 # rtl as the design description lists it
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
@@ -109,6 +112,7 @@ INTERPOLATION_BOUND_LSB = 2.2
 
 # continuous integration: each step is run, then the count is printed
 CI_STEPS = "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
+  "signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock --out build/signoff/ci_eco" \
   "bash scripts/xcheck.sh" \
   "python3 model/interpolation_error.py --bound $(INTERPOLATION_BOUND_LSB)" \
   "$(MAKE) --no-print-directory place" \
@@ -124,15 +128,15 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# own checks on the routed design, beside the sign-off command, with its extracted corners; each is run, then the
+# own checks on the final design, beside the sign-off command, with its extracted corners; each is run, then the
 # count is printed
 OWN_CHECKS = "bash scripts/xcheck.sh" \
-  "bash scripts/scan_shift.sh $(FLOW)/6_final.v $(REPORTS)/scan_chains.json build/own_checks/scan_shift_final" \
-  "SPEF_DIR=build/signoff/full/parasitics DATABASE=$(FLOW)/6_final.odb openroad -no_init -no_splash -exit scripts/check_transitions.tcl" \
-  "$(OPENROAD_PYTHON) scripts/check_clock_trunks.py $(FLOW)/6_final.odb --design design.json" \
+  "bash scripts/scan_shift.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.json build/own_checks/scan_shift_final" \
+  "SPEF_DIR=build/signoff/full/parasitics DATABASE=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_transitions.tcl" \
+  "$(OPENROAD_PYTHON) scripts/check_clock_trunks.py $(FINAL)/6_final.odb --design design.json" \
   "$(OPENROAD_PYTHON) scripts/check_targets.py"
 
-own-checks: $(FLOW)/6_final.odb
+own-checks: $(FINAL)/6_final.odb
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; \
@@ -141,13 +145,13 @@ own-checks: $(FLOW)/6_final.odb
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# every stage from the checkout to the stream, then the whole sign-off and the own checks
+# every stage from the checkout to the released stream, the clock trunk ECO on it, then the ECO's whole sign-off and
+# the own checks on the ECO database
 signoff: $(FLOW)/6_final.gds
-	-signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full
-	-$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-signoff
 
-layout-picture: $(FLOW)/6_final.gds
-	klayout -zz -r flow/layout_picture.py -rd gds=$(FLOW)/6_final.gds -rd picture=runs/layout.png -rd width=1200
+layout-picture: $(FINAL)/6_final.gds
+	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL)/6_final.gds -rd picture=runs/layout.png -rd width=1200
 
 # pin order for the neighbours, regenerated from the floorplan and committed
 pin-order: $(FLOW)/2_floorplan.odb
@@ -168,6 +172,7 @@ clean-flow:
 	rm -rf $(FLOW)
 
 include flow/back_end.mk
+include eco/eco.mk
 include flow/views.mk
 
 FORCE:

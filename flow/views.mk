@@ -1,6 +1,6 @@
-# hand-off views, from the routed database and the sign-off's extracted corners
+# hand-off views, from the final database (FINAL, the clock trunk ECO's) and the sign-off's extracted corners
 
-VIEWS = $(FLOW)/views
+VIEWS = $(FINAL)/views
 VIEWS_SPEF_DIR ?= build/signoff/full/parasitics
 VIEWS_THREADS ?= 1
 VIEWS_OPENROAD = THREADS=$(VIEWS_THREADS) openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
@@ -32,23 +32,23 @@ define view_record
 endef
 
 # stream
-$(VIEWS)/$(DESIGN).gds: $(FLOW)/6_final.gds
+$(VIEWS)/$(DESIGN).gds: $(FINAL)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 # abstract
-$(VIEWS)/work/abstract_raw.lef: $(FLOW)/6_final.odb flow/views/abstract.tcl
+$(VIEWS)/work/abstract_raw.lef: $(FINAL)/6_final.odb flow/views/abstract.tcl
 	@mkdir -p $(VIEWS)/work $(VIEWS)/logs
 	VIEW_DATABASE=$< VIEW_OUT=$@ $(VIEWS_OPENROAD) flow/views/abstract.tcl > $(VIEWS)/logs/abstract.log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/abstract.log; exit 1; }
 
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/work/abstract_raw.lef flow/views/abstract_lef.py
-	$(VIEWS_PYTHON) flow/views/abstract_lef.py $(FLOW)/6_final.odb $< $@ > $(VIEWS)/logs/abstract_lef.log 2>&1 \
+	$(VIEWS_PYTHON) flow/views/abstract_lef.py $(FINAL)/6_final.odb $< $@ > $(VIEWS)/logs/abstract_lef.log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/abstract_lef.log; exit 1; }
 	@grep "^abstract:" $(VIEWS)/logs/abstract_lef.log
 
 # constraints of each mode as the chip applies them, written at the slow corner
-$(VIEWS)/sdc/%.sdc: $(FLOW)/6_final.odb $(VIEWS_SPEF) $(SDC_FILES) $(TIGHTEN)/tighten.json flow/views/sdc.tcl $(VIEWS_SCRIPTS)
+$(VIEWS)/sdc/%.sdc: $(FINAL)/6_final.odb $(VIEWS_SPEF) $(SDC_FILES) $(TIGHTEN)/tighten.json flow/views/sdc.tcl $(VIEWS_SCRIPTS)
 	@mkdir -p $(VIEWS)/sdc $(VIEWS)/logs
 	VIEW_DATABASE=$< VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VIEW_CORNER=slow_1p08V_125C VIEW_MODE=$(firstword $(subst _, ,$*)) \
 	  VIEW_AGING=$(if $(findstring _fresh,$*),0,1) VIEW_OUT=$@ $(VIEWS_OPENROAD) flow/views/sdc.tcl \
@@ -63,9 +63,9 @@ $(VIEWS)/lib/%_model.sdc: $(VIEWS)/sdc/%.sdc
 	mv $@.tmp $@
 
 define view_liberty
-$(VIEWS)/lib/$(DESIGN)_$(1).lib: $(VIEWS)/lib/$(3)_model.sdc $(FLOW)/6_final.odb $(VIEWS_SPEF) flow/views/liberty.tcl $(VIEWS_SCRIPTS)
+$(VIEWS)/lib/$(DESIGN)_$(1).lib: $(VIEWS)/lib/$(3)_model.sdc $(FINAL)/6_final.odb $(VIEWS_SPEF) flow/views/liberty.tcl $(VIEWS_SCRIPTS)
 	@mkdir -p $(VIEWS)/logs
-	VIEW_DATABASE=$(FLOW)/6_final.odb VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VIEW_CORNER=$(2) VIEW_SDC=$$< VIEW_OUT=$$@ \
+	VIEW_DATABASE=$(FINAL)/6_final.odb VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VIEW_CORNER=$(2) VIEW_SDC=$$< VIEW_OUT=$$@ \
 	  $(VIEWS_OPENROAD) flow/views/liberty.tcl > $(VIEWS)/logs/liberty_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/liberty_$(1).log; exit 1; }
 endef
@@ -80,7 +80,7 @@ $(VIEWS)/netlist/$(DESIGN)_scan.v: $(FLOW)/3_2_stitched.odb flow/views/netlist.t
 	VIEW_DATABASE=$< VIEW_OUT=$@ $(VIEWS_OPENROAD) flow/views/netlist.tcl > $(VIEWS)/logs/netlist_scan.log 2>&1 \
 	  || { tail -20 $(VIEWS)/logs/netlist_scan.log; exit 1; }
 
-$(VIEWS)/netlist/$(DESIGN)_final.v: $(FLOW)/6_final.v
+$(VIEWS)/netlist/$(DESIGN)_final.v: $(FINAL)/6_final.v
 	@mkdir -p $(VIEWS)/netlist
 	cp $< $@
 
@@ -94,22 +94,22 @@ $(VIEWS)/spef/$(DESIGN)_fast_1p32V_m40C_min_rc.spef: $(VIEWS_SPEF_DIR)/fast_1p32
 	cp $< $@
 
 # pin order for the neighbours from the routed pins, against the committed file
-$(VIEWS)/pin_order.log: $(FLOW)/6_final.odb flow/pin_order.csv flow/views/pin_order.py
-	$(call view_record,$@,$(VIEWS_PYTHON) flow/views/pin_order.py $(FLOW)/6_final.odb flow/pin_order.csv $(VIEWS))
+$(VIEWS)/pin_order.log: $(FINAL)/6_final.odb flow/pin_order.csv flow/views/pin_order.py
+	$(call view_record,$@,$(VIEWS_PYTHON) flow/views/pin_order.py $(FINAL)/6_final.odb flow/pin_order.csv $(VIEWS))
 
 # scan chains as stitched, traced through the routed database
-$(VIEWS)/scan_chains.log: $(FLOW)/6_final.odb $(REPORTS)/scan_chains.json flow/views/scan_chains.py
-	$(call view_record,$@,$(VIEWS_PYTHON) flow/views/scan_chains.py $(FLOW)/6_final.odb $(REPORTS)/scan_chains.json \
+$(VIEWS)/scan_chains.log: $(FINAL)/6_final.odb $(REPORTS)/scan_chains.json flow/views/scan_chains.py
+	$(call view_record,$@,$(VIEWS_PYTHON) flow/views/scan_chains.py $(FINAL)/6_final.odb $(REPORTS)/scan_chains.json \
 	  $(VIEWS)/scan_chains.txt)
 
 # clock trunk report and transition results, measured on the routed design
-$(VIEWS)/clock_trunks.log: $(FLOW)/6_final.odb scripts/check_clock_trunks.py
-	$(call view_record,$@,$(VIEWS_PYTHON) scripts/check_clock_trunks.py $(FLOW)/6_final.odb --design design.json \
+$(VIEWS)/clock_trunks.log: $(FINAL)/6_final.odb scripts/check_clock_trunks.py
+	$(call view_record,$@,$(VIEWS_PYTHON) scripts/check_clock_trunks.py $(FINAL)/6_final.odb --design design.json \
 	  --report $(abspath $(VIEWS))/clock_trunks.rpt)
 
 # the check runs its three corners side by side, one thread each
-$(VIEWS)/transitions.log: $(FLOW)/6_final.odb $(VIEWS_SPEF) scripts/check_transitions.tcl
-	$(call view_record,$@,SPEF_DIR=$(abspath $(VIEWS_SPEF_DIR)) DATABASE=$(abspath $(FLOW))/6_final.odb \
+$(VIEWS)/transitions.log: $(FINAL)/6_final.odb $(VIEWS_SPEF) scripts/check_transitions.tcl
+	$(call view_record,$@,SPEF_DIR=$(abspath $(VIEWS_SPEF_DIR)) DATABASE=$(abspath $(FINAL))/6_final.odb \
 	  REPORT=$(abspath $(VIEWS))/transitions.rpt openroad -no_init -no_splash -exit scripts/check_transitions.tcl)
 
 # own checks of the views
@@ -118,7 +118,7 @@ view-checks: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(VIEWS_LIBERTY) $(VI
 	@passed=0; failed=0; \
 	for check in "$(PYTHON_EXE) scripts/check_lef.py $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds flow/pin_order.csv \
 	    --map $(KLAYOUT_MAP)" \
-	  "python3 scripts/check_liberty.py --views $(VIEWS) --netlist $(FLOW)/6_final.v --spef-dir $(VIEWS_SPEF_DIR) \
+	  "python3 scripts/check_liberty.py --views $(VIEWS) --netlist $(FINAL)/6_final.v --spef-dir $(VIEWS_SPEF_DIR) \
 	    --threads $(VIEWS_THREADS)"; do \
 	  echo "== $$check"; \
 	  if bash -c "$$check"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "check failed: $$check"; fi; \

@@ -1,0 +1,173 @@
+"""Splice the ECO's routing of the changed nets into a copy of the released database.
+
+Usage: openroad -python eco/splice.py RELEASED.odb SCRATCH.odb CHANGED.txt --out ECO.odb
+The changed nets' wiring in the released database is destroyed and rewritten, opcode by opcode, from the routed
+scratch database (eco/scratch_route.py), with layers, vias and rules found by name. Nothing else is touched: cells,
+places, pins, fill, the power grid and every other net's wiring stay as released.
+"""
+import argparse
+import sys
+from pathlib import Path
+
+import odb
+
+D = odb.dbWireDecoder
+# raw wire opcodes (OpenDB's dbWireOpcodes): a patch is RECT with its first offset, then three OPERAND entries
+WOP_OPCODE_MASK, WOP_RECT, WOP_OPERAND = 0x1F, 14, 11
+
+
+def raw_rects(wire):
+    """The wire's patches in order, as offsets from the point before them (the decoder's getRect has no Python
+    binding)."""
+    rects = []
+    for index in range(wire.length()):
+        if wire.getOpcode(index) & WOP_OPCODE_MASK == WOP_RECT:
+            operands = [wire.getData(index + step) for step in range(4)]
+            if any(wire.getOpcode(index + step) & WOP_OPCODE_MASK != WOP_OPERAND for step in (1, 2, 3)):
+                sys.exit("splice: FAIL a patch without its three operands")
+            rects.append(operands)
+    return rects
+
+
+def shapes(block, wire):
+    """A wire's geometry as sorted (layer or via, box) in dbu, for the copy's comparison."""
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            box = shape.getBox()
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                name = via.getName()
+            else:
+                name = shape.getTechLayer().getName()
+            found.append((name, box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    return sorted(found)
+
+
+def copy_wire(source, target_net, tech, block):
+    decoder = D()
+    decoder.begin(source)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(odb.dbWire_create(target_net))
+    junctions = {}
+    rects = raw_rects(source)
+    pending = None  # a path waits for its rule, which the decoder gives as the next opcode
+
+    def layer_of(layer):
+        found = tech.findLayer(layer.getName())
+        if found is None:
+            sys.exit(f"splice: FAIL no layer {layer.getName()}")
+        return found
+
+    def rule_of(rule):
+        ndr = block.findNonDefaultRule(rule.getNonDefaultRule().getName()) if rule.getNonDefaultRule() else None
+        found = ndr.getLayerRule(layer_of(rule.getLayer())) if ndr else None
+        if found is None:
+            sys.exit(f"splice: FAIL no rule for {rule.getLayer().getName()}")
+        return found
+
+    def flush(rule=None):
+        nonlocal pending
+        if pending is None:
+            return
+        kind, layer, wire_type, junction = pending
+        pending = None
+        if kind == D.PATH:
+            encoder.newPath(layer, wire_type, rule) if rule else encoder.newPath(layer, wire_type)
+        elif kind == D.JUNCTION:
+            encoder.newPath(junctions[junction], wire_type, rule) if rule else encoder.newPath(junctions[junction], wire_type)
+        elif kind == D.SHORT:
+            encoder.newPathShort(junctions[junction], layer, wire_type, rule) if rule else \
+                encoder.newPathShort(junctions[junction], layer, wire_type)
+        elif kind == D.VWIRE:
+            encoder.newPathVirtualWire(junctions[junction], layer, wire_type, rule) if rule else \
+                encoder.newPathVirtualWire(junctions[junction], layer, wire_type)
+
+    counts = {}
+    while True:
+        code = decoder.next()
+        if code == D.END_DECODE:
+            flush()
+            break
+        counts[code] = counts.get(code, 0) + 1
+        if code == D.RULE:
+            flush(rule_of(decoder.getRule()))
+            continue
+        flush()
+        if code == D.PATH:
+            pending = (code, layer_of(decoder.getLayer()), decoder.getWireType(), None)
+        elif code in (D.JUNCTION, D.SHORT, D.VWIRE):
+            layer = layer_of(decoder.getLayer()) if code != D.JUNCTION else None
+            pending = (code, layer, decoder.getWireType(), decoder.getJunctionValue())
+        elif code == D.POINT:
+            x, y = decoder.getPoint()[:2]
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif code == D.POINT_EXT:
+            x, y, ext = decoder.getPoint_ext()[:3]
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, ext)
+        elif code == D.TECH_VIA:
+            via = tech.findVia(decoder.getTechVia().getName())
+            if via is None:
+                sys.exit(f"splice: FAIL no technology via {decoder.getTechVia().getName()}")
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(via)
+        elif code == D.VIA:
+            via = block.findVia(decoder.getVia().getName())
+            if via is None:
+                sys.exit(f"splice: FAIL no via {decoder.getVia().getName()} in the released block")
+            junctions[decoder.getJunctionId()] = encoder.addVia(via)
+        elif code == D.RECT:
+            if not rects:
+                sys.exit("splice: FAIL more patches decoded than stored")
+            encoder.addRect(*rects.pop(0))
+        elif code == D.ITERM:
+            iterm = decoder.getITerm()
+            target = block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName())
+            encoder.addITerm(target)
+        elif code == D.BTERM:
+            encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
+        else:
+            sys.exit(f"splice: FAIL opcode {code} is not handled")
+    encoder.end()
+    return counts
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("released")
+    parser.add_argument("scratch")
+    parser.add_argument("changed")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    released = odb.dbDatabase.create()
+    odb.read_db(released, args.released)
+    scratch = odb.dbDatabase.create()
+    odb.read_db(scratch, args.scratch)
+    if released.getChip() is None or scratch.getChip() is None:
+        sys.exit("splice: FAIL cannot read the databases")
+    block = released.getChip().getBlock()
+    tech = released.getTech()
+    routed = scratch.getChip().getBlock()
+    names = [line.strip() for line in Path(args.changed).read_text().splitlines() if line.strip()]
+    for name in names:
+        net, source = block.findNet(name), routed.findNet(name)
+        if net is None or source is None:
+            sys.exit(f"splice: FAIL net {name} is missing")
+        if source.getWire() is None:
+            sys.exit(f"splice: FAIL net {name} is not routed in {args.scratch}")
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        copy_wire(source.getWire(), net, tech, block)
+        if shapes(block, net.getWire()) != shapes(routed, source.getWire()):
+            sys.exit(f"splice: FAIL net {name}: the copy's shapes differ from the routed scratch wiring")
+    odb.write_db(released, args.out)
+    print(f"splice: {len(names)} nets rewired from {args.scratch} into {args.out}")
+
+
+if __name__ == "__main__":
+    main()
