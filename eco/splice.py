@@ -29,6 +29,34 @@ def raw_rects(wire):
     return rects
 
 
+WOP_RULE, WOP_VIA, WOP_TECH_VIA, WOP_ITERM, WOP_BTERM, WOP_BLOCK_RULE = 3, 7, 8, 9, 10, 0x80
+
+
+def raw_entries(block, wire):
+    """A wire's stored entries, opcode byte and operand, with the operands that are object ids (vias, terminals,
+    rules) replaced by the objects' names, so that wires of two databases compare entry by entry. Patches, which
+    the path iterator of shapes() leaves out, are compared here."""
+    tech = block.getDb().getTech()
+    entries = []
+    for index in range(wire.length()):
+        opcode, data = wire.getOpcode(index), wire.getData(index)
+        kind = opcode & WOP_OPCODE_MASK
+        if kind == WOP_VIA:
+            data = odb.dbVia_getVia(block, data).getName()
+        elif kind == WOP_TECH_VIA:
+            data = odb.dbTechVia_getTechVia(tech, data).getName()
+        elif kind == WOP_ITERM:
+            iterm = odb.dbITerm_getITerm(block, data)
+            data = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+        elif kind == WOP_BTERM:
+            data = odb.dbBTerm_getBTerm(block, data).getName()
+        elif kind == WOP_RULE:
+            rule = odb.dbTechLayerRule_getTechLayerRule(block if opcode & WOP_BLOCK_RULE else tech, data)
+            data = f"{rule.getNonDefaultRule().getName()}/{rule.getLayer().getName()}"
+        entries.append((opcode, data))
+    return entries
+
+
 def shapes(block, wire):
     """A wire's geometry as sorted (layer or via, box) in dbu, for the copy's comparison."""
     found = []
@@ -165,6 +193,11 @@ def main():
         copy_wire(source.getWire(), net, tech, block)
         if shapes(block, net.getWire()) != shapes(routed, source.getWire()):
             sys.exit(f"splice: FAIL net {name}: the copy's shapes differ from the routed scratch wiring")
+        copied, stored = raw_entries(block, net.getWire()), raw_entries(routed, source.getWire())
+        if copied != stored:
+            where = next((index for index, pair in enumerate(zip(copied, stored)) if pair[0] != pair[1]), min(len(copied), len(stored)))
+            sys.exit(f"splice: FAIL net {name}: the copy's entry {where} differs from the routed scratch wiring "
+                     f"({copied[where] if where < len(copied) else 'none'} against {stored[where] if where < len(stored) else 'none'})")
     odb.write_db(released, args.out)
     print(f"splice: {len(names)} nets rewired from {args.scratch} into {args.out}")
 
