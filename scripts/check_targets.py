@@ -57,9 +57,18 @@ def outline(floorplan):
               f"{width:.2f} x {height:.2f} um, {width / height:.3f}:1, limit within {100 * ASPECT_TOLERANCE:g}%")
 
 
+def config_modes(config):
+    """The modes of a sign-off configuration, its included files' among them (paths from the repository's root)."""
+    settings = tomllib.loads(Path(config).read_text())
+    modes = list(settings.get("mode", []))
+    for included in settings.get("include", []):
+        modes += config_modes(included)
+    return modes
+
+
 def derates(config, netlist):
     """Global derates as OpenSTA holds them after reading each mode's constraints, from its own write_sdc."""
-    modes = tomllib.loads(Path(config).read_text()).get("mode", [])
+    modes = config_modes(config)
     names = [mode["name"] for mode in modes]
     check(sorted(names) == sorted(LATE_CELL_DERATE), "modes", f"{', '.join(names)} in {config}")
     libraries = [setting("SLOW_LIB")] + setting("MACRO_SLOW_LIBS").split()
@@ -227,7 +236,7 @@ def main():
     parser.add_argument("--floorplan", default="build/flow/2_floorplan.odb")
     parser.add_argument("--netlist", default="build/flow/1_synth.v")
     parser.add_argument("--units", default="build/flow/reports/synth_units.json")
-    parser.add_argument("--signoff", default="signoff/miastko_llrf.toml")
+    parser.add_argument("--signoff", default="signoff/eco/miastko_llrf.toml")
     args = parser.parse_args()
     os.chdir(Path(__file__).resolve().parent.parent)
     for path in (args.floorplan, args.netlist, args.units, args.signoff):

@@ -7,7 +7,8 @@ Usage: compare_signoff.py BEFORE/report.json AFTER/report.json [--transitions BE
 Compares, from the sign-off command's report.json: setup and hold slack of every mode and corner, clock arrival of
 each clock in every mode and corner, clock latency, skew, port skew and clock slew, and every item of the slack,
 clocks, electrical, antenna, routing, drc and lvs checks; with --transitions, the worst data and clock transitions
-at each corner from the transition check's reports (scripts/check_transitions.tcl). A slack that falls, or a
+at each corner from the transition check's reports (scripts/check_transitions.tcl). Wire length, vias, power, IR
+drop and wire capacitance are listed for information. A slack that falls, or a
 latency, skew or slew that changes, by more than the margin is marked EXPLAIN; a check or item that passed before
 and does not pass after is marked FAIL and makes the exit status 1. A figure or check missing from either report
 also fails.
@@ -81,6 +82,16 @@ def main():
         failures += flag == "FAIL"
         explain += flag == "EXPLAIN"
         row(name, old, new, unit, flag)
+
+    lines.append("")
+    lines.append(f"{'figure, for information':58} {'before':>10} {'after':>10} {'change':>9}")
+    for name in sorted(name for name in before["figures"]
+                       if re.match(r"^(wire_length|vias$|power_mw|clock_power_mw|ir_drop|drc_violations|router_violations|wire_capacitance)", name)):
+        if name in after["figures"]:
+            old, new = before["figures"][name], after["figures"][name]
+            lines.append(f"{name:58} {old:10.4f} {new:10.4f} {new - old:+9.4f}")
+        else:
+            lines.append(f"{name:58} missing after")
 
     lines.append("")
     lines.append(f"{'check item':58} {'before':>10} {'after':>10}")
