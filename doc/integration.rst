@@ -303,8 +303,9 @@ places to the GDS and to the pin-order file.
 Hand-off views
 --------------
 
-``make views`` builds the views into ``build/flow/views`` from the final
-database and the sign-off's extracted corners.
+``make views`` builds the views into ``build/eco/views`` from the final
+database, which from release 1.1 is the clock trunk ECO's (specification,
+section Clock trunk ECO), and the sign-off's extracted corners.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ Usage: compare_signoff.py BEFORE/report.json AFTER/report.json [--transitions BE
 
 Compares, from the sign-off command's report.json: setup and hold slack of every mode and corner, clock arrival of
 each clock in every mode and corner, clock latency, skew, port skew and clock slew, and every item of the slack,
-clocks, electrical, antenna, routing, drc and lvs checks; with --transitions, the worst data and clock transitions
+clocks, electrical, antenna, routing, drc, lvs, parasitics, ir, frozen and goals checks; with --transitions, the worst data and clock transitions
 at each corner from the transition check's reports (scripts/check_transitions.tcl). Wire length, vias, power, IR
 drop and wire capacitance are listed for information. A slack that falls, or a
 latency, skew or slew that changes, by more than the margin is marked EXPLAIN; a check or item that passed before
@@ -19,7 +19,7 @@ import re
 import sys
 from pathlib import Path
 
-CHECKS = ["slack", "clocks", "electrical", "antenna", "routing", "drc", "lvs", "parasitics", "ir", "frozen"]
+CHECKS = ["slack", "clocks", "electrical", "antenna", "routing", "drc", "lvs", "parasitics", "ir", "frozen", "goals"]
 ITEM_VALUE = re.compile(r"^([-\d.e+]+) (ns|ps|fF|%)")
 
 
