@@ -863,7 +863,97 @@ trunk nets, 1.2 to 12.7 um long: 18 jogs from a pin to where the trunk comes
 down 3.6 to 8.8 um away; 9 links between two cells of one net, 4 of them in one
 row with another net's buffer between, 4 on Metal2 between cells two or three rows
 apart, across the rows between, and 1 between abutting cells; and
-one short piece at no cell. The trunk check fails on them; they stand in the pending list.
+one short piece at no cell. The trunk check fails on them in release 1.0. The
+clock trunk ECO of release 1.1 (next section) reroutes those nets.
+
+Clock trunk ECO
+---------------
+
+Why. Release 1.0 met every target but the trunk layers (previous section): 28
+pieces below Metal4 outside pin access on 25 of the 1,031 trunk nets. Five
+changes inside the flow brought the count from 293 to 28 but not to zero,
+since the detailed router draws a link on the pin layers wherever its guides
+reach down to them. A metal-only ECO on the released routed database closes
+the rest without touching the frozen design: the RTL, constraints, flow and
+settings of release 1.0 stay as they are, ``make`` rebuilds the released
+``6_final`` database, and the ECO starts from it.
+
+What it changes. Only wiring, on Metal1 to Metal5 and the vias between. No
+cell is added, removed, moved or resized; pins, outline, rows, fill and the
+power grid are as released.
+
+How (``eco/``, run by make into ``build/eco``):
+
+1. ``eco/misses.py`` lists the trunk check's misses on the released database,
+   by net, piece, layer and class, with the check's own rule and window
+   (``scripts/check_clock_trunks.py``).
+2. ``eco/route_rounds.py`` routes the nets with misses in a scratch session
+   read from the released DEF (``eco/scratch_route.py``). Every other net is
+   made special, each of its wire shapes kept as a special wire, so that the
+   router holds it: on a routed database the detailed router otherwise moves
+   neighbours and trunk wires whatever their wire type or dont_touch. Metal2
+   and Metal3 are blocked everywhere except in openings of 1.2 um around each
+   pin of a changed net. Two overlapping openings then span at most three
+   times that from either pin, 3.6 um, inside the check's one-row window of
+   3.78 um; openings round whole cells let the router link two cells of a net
+   through them (a trial left 8 misses so). Global and detailed routing run on
+   Metal2 to Metal5 under the trunk rule. Where a round ends with a violation
+   against a held wire, the next round frees that net too and reroutes it
+   under the same blockage; the rounds stop at the first that ends clean.
+3. ``eco/splice.py`` destroys the changed nets' wiring in a copy of the
+   released database and writes the scratch routing in, opcode by opcode, and
+   compares each copied wire with the scratch wire entry by entry.
+   ``eco/finish.tcl`` writes the DEF, the netlist (which must equal the
+   released netlist line for line) and the constraints, and the GDS is
+   streamed from the DEF as in the flow.
+
+Targets. On the ECO database the trunk check passes on all 1,031 trunk nets.
+The ECO's sign-off configuration (``signoff/eco/miastko_llrf.toml``) includes
+the same locked limits, power file and shared settings as release 1.0 and adds
+a frozen comparison with the released database (netlist, placement, clock
+tree, pins, pin order, outline, base layers, and TopMetal1, TopMetal2 and their
+vias kept) with goals of no cell added, removed, moved or resized and at most
+36 nets rerouted. Nothing that passed in release 1.0 may fail, and a margin
+lost by more than 10 ps is explained in the run's record.
+
+Figures (run 22, the release run of 1.1, whose release database is byte for
+byte run 20's; run 21 gave the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 20)
+     - ECO (run 22)
+   * - trunk pieces outside the rule
+     - 28 on 25 of 1,031 nets: 17 pin jogs, 9 two-cell links, 2 short
+       pieces (classes as ``eco/misses.py`` sorts them)
+     - 0
+   * - nets rerouted
+     - not applicable
+     - 36: the 25 trunk nets and 11 held nets in their way (3 rounds)
+   * - cells added, removed, moved, resized
+     - not applicable
+     - 0, 0, 0, 0
+   * - setup WNS at slow, ``func`` aged / fresh
+     - +0.650 / +1.115 ns
+     - +0.650 / +1.115 ns (0.2 ps less)
+   * - hold WNS at fast, ``func`` aged / fresh
+     - +0.081 / +0.103 ns
+     - +0.083 / +0.103 ns
+   * - largest loss of any slack, any mode and corner
+     - not applicable
+     - 4.9 ps, setup in ``shift`` at slow
+   * - core clock latency at slow, mean; port skew
+     - 1.620 ns; 0.088 ns
+     - 1.620 ns; 0.087 ns
+   * - wire on Metal2 and Metal3 / Metal4 and Metal5
+     - 2,102,505 / 1,337,276 um
+     - 2,101,216 / 1,338,633 um
+
+Nothing that passed in release 1.0 fails after the ECO, and no slack, clock
+arrival, skew, slew or worst transition moved by more than 10 ps (runs record,
+Release 1.1, from ``scripts/compare_signoff.py``).
 
 SRAM read budget
 ----------------

@@ -7,11 +7,11 @@ miastko_llrf,core_area_um2,2.36471e+06
 miastko_llrf,die_area_um2,2.41874e+06
 miastko_llrf,excepted_endpoints,704
 miastko_llrf,exceptions,11
-miastko_llrf,hold_slack_ns,0.080824
+miastko_llrf,hold_slack_ns,0.083029
 miastko_llrf,max_delays_ns,8.695
 miastko_llrf,period_ns,8.695
-miastko_llrf,power_mw,70.0412
-miastko_llrf,setup_slack_ns,0.650094
+miastko_llrf,power_mw,70.0386
+miastko_llrf,setup_slack_ns,0.649888
 miastko_llrf,synth_cells,55127
 miastko_llrf,timed_endpoints,63134
-miastko_llrf,wire_length_um,3.44051e+06
+miastko_llrf,wire_length_um,3.44058e+06

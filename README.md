@@ -9,43 +9,57 @@ vectoring unit, and phase, synchro and radial loops correct the frequency every
 128 cycles. The host reaches it over a 32-bit valid/ready link on its own clock.
 It is built with 3 channels and seven SRAMs, on a 5:1 strip.
 
-![layout of the release run, metal layers](runs/layout.png)
+![layout of the release run of release 1.1, metal layers](runs/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the tag `v1.0`. It was built by the release run (run 20), one
+Release 1.1 is the tag `v1.1`. It was built by the release run (run 22), one
 `make signoff`, `make views`, `make view-checks` and `make layout-picture` from
-a clean checkout of commit 39de0ee with an empty `build/`, with nothing changed
-by hand. The run's record (`runs/runs.rst`, Release 1.0) and the README of the
-release are in the tagged commit, 372c90d; the commits between 39de0ee and the
-tag change only the README, `runs/` and `doc/`. This README adds what changed
-after the tag (section Since release 1.0).
+a clean checkout of commit aaecb24 with an empty `build/`, with nothing changed
+by hand. The run's record (`runs/runs.rst`, Release 1.1) and this README are in
+the tagged commit; the commits between aaecb24 and the tag change only the
+README, `runs/`, `doc/`, `signoff/pending` and the report script
+`scripts/compare_signoff.py`, which no make target runs. Release 1.0 is the tag
+`v1.0`, built by run 20 from commit 39de0ee.
 
-The sign-off command gives **SIGNOFF PASS** for `miastko_llrf` on the release
-run: 29 checks pass, none is pending (frozen, rebuilt, levels and faults have
-nothing to judge; record wrote its 16 figures to `runs/signoff.csv`). One target
-of the specification is still open: the clock trunks must run on Metal4 and
-Metal5 only, and the own check finds 28 pieces of Metal2 or Metal3 (27 misses,
-1.2 to 12.7 um long) on 25 of the 1,031 trunk nets. The block is therefore not
-yet signed off at every target.
+What changed since release 1.0, and why: release 1.0 met every target but one,
+the clock trunk layers (28 pieces below Metal4 outside pin access on 25 of the
+1,031 trunk nets). Release 1.1 adds the clock trunk ECO (`eco/`), a metal-only
+change on the released routed database: `make` rebuilds the release 1.0
+database unchanged (the RTL, constraints, flow and settings are release 1.0's),
+reroutes the 25 trunk nets on Metal4 and Metal5 with a via stack at each pin,
+holding every other wire, and reroutes 11 neighbouring nets that stood in the
+way, 36 nets in all. No cell is added, removed, moved or resized. The ECO has
+its own sign-off configuration, `signoff/eco/miastko_llrf.toml`, with a frozen
+comparison against the released database; the settings that both
+configurations share moved to `signoff/miastko_llrf.common.toml`. `make
+signoff`, the own checks, the views and the layout picture now read the ECO's
+database in `build/eco`. The specification describes the ECO in section Clock
+trunk ECO.
 
-The release run reproduced run 19, the previous clean build of the same RTL,
-constraints and flow: the same routed design, and every sign-off figure the
-same but the RTL simulation's run time. The specification, the integration notes and the review table quote run
-19 for the figures that were measured on its database.
+The sign-off command gives **SIGNOFF PASS** for `miastko_llrf` on the ECO's
+configuration in the release run: 30 checks pass, none is pending
+(rebuilt, levels and faults have nothing to judge; record wrote its 16 figures
+to `runs/signoff.csv`). The frozen check shows a
+metal-only change (11 of 11 items; no cell added, removed, moved or resized;
+36 nets rerouted, at most 36 allowed). Every own check passes, the clock trunk
+check among them (0 misses on 1,031 trunk nets), and so do the views and their
+checks. Every target of the specification that the block's checks measure is
+met, the clock trunk layers now among them; what is still open is listed
+below.
 
 ## Targets and results
 
-Every figure is from the release run; the last column names the check that
-gives it.
+Every figure is from the release run of release 1.1 (run 22); the last column
+names the check that gives it.
 
 | target | specification | release run | source |
 |---|---|---|---|
-| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS +0.650 ns (sign-off, max RC) | sign-off `slack` |
+| core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS +0.650 ns (sign-off, max RC; +0.64989, 0.2 ps below release 1.0) | sign-off `slack` |
 | core clock, fresh | as above without aging | setup WNS +1.115 ns | sign-off `slack` |
-| hold | fast corner, with and without aging | +0.081 ns aged, +0.103 ns fresh | sign-off `slack` |
+| hold | fast corner, with and without aging | +0.083 ns aged, +0.103 ns fresh | sign-off `slack` |
 | link clock | 16.0 ns, asynchronous | setup and hold met on every `link_clk` path | sign-off `slack`, `crossings` |
-| scan shift | 25 MHz | setup WNS +5.008 ns, hold +0.081 ns | sign-off `slack`, modes `shift` and `shift_fresh` |
+| scan shift | 25 MHz | setup WNS +5.003 ns, hold +0.083 ns | sign-off `slack`, modes `shift` and `shift_fresh` |
 | setup / hold uncertainty | 260 / 50 ps | in the SDC, checked against the limits | sign-off `sdc` |
 | port delays | 3.5 ns front end, 3.9 ns drive, 8.0 ns link | in the SDC, checked against the limits | sign-off `sdc`, `constrained` |
 | transitions | 0.6 ns data, 0.3 ns clock | none over at slow, typical or fast; worst 0.587 ns data, 0.198 ns clock at slow | own check `scripts/check_transitions.tcl` |
@@ -53,11 +67,11 @@ gives it.
 | fanout | 8 (Liberty) | none over (the flow's own report counts antenna diodes and reads one buffer at 9) | sign-off `electrical` |
 | outline | 5:1, long edges north and south, 52% starting utilization | die 3,477.6 x 695.52 um (5.000:1), core 3,437.28 x 687.96 um (4.996:1), 52.24% | own check `scripts/check_targets.py` |
 | layers | Metal1 to TopMetal1; TopMetal2 to the chip | signal wire on Metal2 to TopMetal1, none on TopMetal2 | sign-off `routing` |
-| clock trunks | Metal4 and Metal5 only, double width and spacing | **open**: 28 pieces (27 misses) below Metal4 outside pin access on 25 of 1,031 trunk nets | own check `scripts/check_clock_trunks.py` |
-| routing, antennas, DRC, LVS, clocks, crossings, equivalence, netlist simulation | kit decks, no waiver | each passes; DRC main and extra rules in 4,247 s (density not run) | sign-off |
+| clock trunks | Metal4 and Metal5 only, double width and spacing | met on all 1,031 trunk nets, by the clock trunk ECO (28 pieces on 25 nets in release 1.0) | own check `scripts/check_clock_trunks.py` |
+| routing, antennas, DRC, LVS, clocks, crossings, equivalence, netlist simulation | kit decks, no waiver | each passes; DRC main and extra rules in 4,242 s (density not run) | sign-off |
 | static IR drop | 2% per rail; block's share 0.5% | 1.68 mV (0.14%) on VDD, 1.29 mV (0.11%) on VSS | sign-off `ir`, `goals` |
 | power | workload activity | 70.04 mW at typical | sign-off `power` |
-| clock tree | clock slew 150 ps at typical | clock slew 68.1 ps, latency 1.62 ns mean at slow, port skew 0.088 ns | sign-off `clocks` |
+| clock tree | clock slew 150 ps at typical | clock slew 68.1 ps, latency 1.62 ns mean at slow, port skew 0.087 ns | sign-off `clocks` |
 | drive samples per cycle | 1 | 1.0 | testbench, `+test=workload` |
 | loop update | 128 cycles | 128 (mean; intervals between polled updates 127 to 129) | testbench, `+test=workload` |
 | phase to drive | at most 12 cycles, equal on every channel | 11 on every channel | testbench; own check `scripts/check_targets.py` |
@@ -66,6 +80,8 @@ gives it.
 | coverage | 90% lines and branches | 99.83% lines, 98.69% branches | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic | 29 of 30, 20 of 20 | sign-off `mutants` |
 | estimate against sign-off | | worst path -0.045 ns at global route, +0.650 ns at the flow's extraction and at sign-off | flow reports |
+| ECO: metal-only | no cell added, removed, moved or resized; nets rerouted as listed | 0, 0, 0, 0; 36 nets rerouted (at most 36); netlist, placement, clock tree, pins, pin order, outline, base layers and top metals unchanged | sign-off `frozen`, `goals` |
+| ECO: no margin lost | nothing that passed fails; a loss over 10 ps explained | none fails; largest slack loss 4.9 ps (setup in `shift` at slow) | `scripts/compare_signoff.py`, `runs/eco_compare_run22.txt` |
 
 The statement of work estimates about 33,000 cells. At 3 channels, the count
 nearest that estimate, the netlist measures 51,174 logic cells; the design is
@@ -76,35 +92,42 @@ freeze).
 
 ## Deliverables
 
-`make signoff` builds everything up to the GDS and signs it off; `make views`
-then writes the hand-off views into `build/flow/views/` from the routed database
-and the sign-off's extracted corners.
+`make signoff` builds everything up to the released GDS, applies the clock
+trunk ECO and signs the ECO's database off; `make views` then writes the
+hand-off views into `build/eco/views/` from the ECO's database and the
+sign-off's extracted corners.
 
 | deliverable | make target | file |
 |---|---|---|
 | RTL | (source) | `rtl/*.sv`, top `rtl/miastko_llrf.sv` |
-| scan-inserted netlist | `make views` | `build/flow/views/netlist/miastko_llrf_scan.v` |
-| constraints by mode | (source); `make views` | `sdc/func.sdc`, `sdc/shift.sdc`, `sdc/crossings.sdc`; as the chip applies them: `build/flow/views/sdc/{func,func_fresh,shift,shift_fresh}.sdc` |
+| scan-inserted netlist | `make views` | `build/eco/views/netlist/miastko_llrf_scan.v` |
+| constraints by mode | (source); `make views` | `sdc/func.sdc`, `sdc/shift.sdc`, `sdc/crossings.sdc`; as the chip applies them: `build/eco/views/sdc/{func,func_fresh,shift,shift_fresh}.sdc` |
 | tightening script | `make synth` (its first step) | `flow/tighten.py`, written to `build/flow/tighten/` (`limits.tcl`, `derate_aged.tcl`, `derate_fresh.tcl`, `clock_trunk.tcl`, `tighten.json`) |
-| routed GDS | `make gds`; `make views` | `build/flow/6_final.gds`; `build/flow/views/miastko_llrf.gds` |
-| pin order | `make pin-order` (committed); `make views` | `flow/pin_order.csv`; from the routed pins: `build/flow/views/pin_order_north.csv`, `pin_order_south.csv`, `pin_order.csv`, compared in `pin_order.log` |
-| LEF abstract | `make views` | `build/flow/views/miastko_llrf.lef` |
-| Liberty | `make views` | `build/flow/views/lib/miastko_llrf_{slow_1p08V_125C_aged,slow_1p08V_125C_fresh,typ_1p20V_25C,fast_1p32V_m40C}.lib` |
-| netlists | `make views` | `build/flow/views/netlist/miastko_llrf_scan.v`, `miastko_llrf_final.v` |
-| SPEF | `make views` | `build/flow/views/spef/miastko_llrf_slow_1p08V_125C_max_rc.spef`, `miastko_llrf_fast_1p32V_m40C_min_rc.spef` |
-| clock trunk report | `make views` | `build/flow/views/clock_trunks.rpt` (fails, see What is open) |
-| transition results | `make views` | `build/flow/views/transitions.rpt` |
+| routed GDS | `make eco-build`; `make views` | `build/eco/6_final.gds` (release 1.0's, before the ECO: `build/flow/6_final.gds`); `build/eco/views/miastko_llrf.gds` |
+| routed database, DEF | `make eco-build` | `build/eco/6_final.odb`, `build/eco/6_final.def` |
+| clock trunk ECO record | `make eco-build` | `build/eco/misses_before.json`, `misses_after.json`, `scratch.rounds.json` (rounds, rerouted neighbours with the violation that freed each), `scratch.changed.txt` (the 36 nets), `logs/` |
+| pin order | `make pin-order` (committed); `make views` | `flow/pin_order.csv`; from the routed pins: `build/eco/views/pin_order_north.csv`, `pin_order_south.csv`, `pin_order.csv`, compared in `pin_order.log` |
+| LEF abstract | `make views` | `build/eco/views/miastko_llrf.lef` |
+| Liberty | `make views` | `build/eco/views/lib/miastko_llrf_{slow_1p08V_125C_aged,slow_1p08V_125C_fresh,typ_1p20V_25C,fast_1p32V_m40C}.lib` |
+| netlists | `make views` | `build/eco/views/netlist/miastko_llrf_scan.v`, `miastko_llrf_final.v` |
+| SPEF | `make views` | `build/eco/views/spef/miastko_llrf_slow_1p08V_125C_max_rc.spef`, `miastko_llrf_fast_1p32V_m40C_min_rc.spef` |
+| clock trunk report | `make views` | `build/eco/views/clock_trunks.rpt` |
+| transition results | `make views` | `build/eco/views/transitions.rpt` |
 | sign-off record | `make signoff` | `build/signoff/full/report.json`; `runs/signoff.csv` |
 
-`make views` writes every view and then exits with an error while one of its
-recorded checks fails; in the release run that is the clock trunk report.
+`make views` writes every view and then exits with an error if one of its
+recorded checks (pin order, scan chains, clock trunks, transitions) fails.
 `make view-checks` compares the LEF with the GDS and the pin order, and each
 Liberty model with flat timing of the routed netlist.
 
 ## What is closed
 
+- Clock trunk layers: every trunk net runs on Metal4 and Metal5 at double
+  width outside the one-row pin access at its cells, by the clock trunk ECO
+  (release 1.1). Before it, five changes inside the flow had brought the
+  misses from 293 to 27 (`runs/runs.rst`, runs 11 to 19).
 - Setup and hold at every corner and mode, slew, load and fanout: the release
-  run, as runs 15, 18 and 19 before it. The cause of run 12's misses was the
+  run, as runs 15 and 18 to 21 before it. The cause of run 12's misses was the
   tree stage's fence rule, which pulled 765 link-side cells down into the
   channel fences (specification, section Floorplan; `runs/runs.rst`, Run 13).
 - Clock transitions: repeaters on long root wires (specification, section
@@ -116,27 +139,15 @@ Liberty model with flat timing of the routed netlist.
   sign-off configuration; the chip's share is the other 1.5% (integration
   notes, section Requirements on the chip over the block).
 - The hand-off views and their two checks: `make views` and `make view-checks`
-  pass on the release run (Liberty models within 17.5 ps of flat timing).
+  pass on the release run, from the ECO's database (Liberty models within
+  17.5 ps of flat timing; `runs/views_run22.txt`).
 - The `swap_hold` mutant is killed by `+test=commit_hold`.
 
 ## What is open
 
-- Clock trunk layers, the one target not met. `signoff/pending` holds one row,
-  `clock_trunks`: `scripts/check_clock_trunks.py` fails with 27 misses (28
-  pieces) on 25 of 1,031 trunk nets. The pieces run on Metal2 or Metal3
-  outside the one-row pin-access window: 18 jogs from a pin to where the trunk
-  comes down, 9 links between two cells of one net that the router draws on
-  the pin layers, one short piece. The row
-  lists five attempts, each recorded with its figure: the trunk layers as the
-  clock layer range of global routing, the trunk rule restored after global
-  routing, close cells side by side (137 misses), close cells touching from
-  the clock ports down (run 18, 80), and links within pin access with mirrored
-  loads (run 19, 27). The cause of what remains is stated in the
-  specification, section Clock plan. The views' trunk report
-  (`build/flow/views/clock_trunks.rpt`) fails with the same misses.
 - The repair round on the extracted corners, when it runs, still fails to
   legalize with unchanged cells locked (DPL-0017) and may damage trunk wires
-  (runs 14, 18, 19 and the release run); the routing stage then keeps the
+  (runs 14 and 18 to 22); the routing stage then keeps the
   routing the round started from. The round is started by a fanout miss that
   only the flow's report sees (it counts the antenna diodes as loads; the
   sign-off's `electrical` check passes) and is not kept.
@@ -147,15 +158,14 @@ Liberty model with flat timing of the routed netlist.
 - One mutant survives and changes no port: the lost reset of `x_shift_count` in
   the vector unit (specification, section Verification, gives the reason).
 
-## Since release 1.0
+## Since release 1.0, besides the ECO
 
 - The interpolation error of the channel arithmetic, listed as unmeasured in
-  the release, is measured by `model/interpolation_error.py`, which CI runs:
+  release 1.0, is measured by `model/interpolation_error.py`, which CI runs:
   worst +2.050 LSB, root mean square 0.685 LSB over every table address and
   fraction of every quadrant, against a bound of 2.2 LSB derived in the
   specification, section Verification. The review's figure of about 0.6 LSB
-  counted the curvature alone. The RTL, constraints, flow and layout are those
-  of the release.
+  counted the curvature alone.
 
 ## Using it
 
@@ -171,6 +181,7 @@ Test command (CI runs it through `.ci/run`):
     make ci
 
 It runs `signoff run signoff/miastko_llrf.toml --only lock,design,bench,coverage,mutants`,
+the lock check on the ECO's configuration (`signoff run signoff/eco/miastko_llrf.toml --only lock`),
 the four-state check `scripts/xcheck.sh`, the interpolation error check
 `model/interpolation_error.py`, the flow through detailed placement,
 `scripts/check_floorplan.py` on the placed design and `signoff run --early` on
@@ -182,11 +193,13 @@ Make targets:
 |---|---|
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching |
 | `make gds` | clock trunk and trees, repair, global and detailed routing with repair on the extracted corners, fill, final database and GDS |
-| `make signoff` | every stage to GDS, then `signoff run signoff/miastko_llrf.toml --record --out build/signoff/full` and the own checks |
+| `make signoff` | every stage to the released GDS, the clock trunk ECO, then `signoff run signoff/eco/miastko_llrf.toml --record --out build/signoff/full` and the own checks on the ECO's database |
+| `make eco-build` | the clock trunk ECO from an existing released database (`build/flow/6_final.*`) into `build/eco` |
+| `make eco-signoff` | `make eco-build`, the ECO's sign-off and the own checks, without rebuilding the release |
 | `make own-checks` | scan shift through every chain, four-state check, transitions at every corner, clock trunk layers, outline, derates and latency |
-| `make views` | the hand-off views in `build/flow/views` (see Deliverables), after `make signoff` |
+| `make views` | the hand-off views in `build/eco/views` (see Deliverables), after `make signoff` |
 | `make view-checks` | the LEF against the GDS and the pin order, the Liberty models against flat timing |
-| `make layout-picture` | `runs/layout.png` from the GDS |
+| `make layout-picture` | `runs/layout.png` from the ECO's GDS |
 | `make pin-order`, `make power-sources`, `make layer-rc` | regenerate the committed pin order, IR feed points and wire estimates |
 
 Build results go to `build/`, which is not part of the repository.
@@ -201,7 +214,8 @@ Build results go to `build/`, which is not part of the repository.
 | `tests/cases/` | test inputs that the model writes |
 | `sdc/` | constraints by mode |
 | `flow/` | Tcl stages, OpenDB scripts, tightening script, settings, view generators |
+| `eco/` | the clock trunk ECO: misses, scratch routing rounds, splice, finish, its make stages |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits, IR feed points, open items |
+| `signoff/` | sign-off configurations (release 1.0's, and the ECO's in `signoff/eco/`) and their shared settings, locked limits, IR feed points, open items |
 | `doc/` | specification, interface, unit interfaces, review table, integration notes |
 | `runs/` | run table, run records, correlation tables, layout picture, sign-off record |
