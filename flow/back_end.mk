@@ -118,7 +118,7 @@ $(FLOW)/5_3_eco.odb: $(FLOW)/.eco.stamp
 	@grep -E "^(eco|5_3_eco)" $(LOGS)/5_3_eco.log
 
 $(FLOW)/.finish.stamp: $(FLOW)/5_3_eco.odb FORCE
-	@$(STAMP) $@ --files flow/finish.tcl $(FLOW)/5_3_eco.odb $(BACK_END_FILES)
+	@$(STAMP) $@ --files flow/finish.tcl flow/extract.tcl $(FLOW)/5_3_eco.odb $(BACK_END_FILES)
 
 $(FLOW)/6_final.odb: $(FLOW)/.finish.stamp
 	$(OPENROAD_BACK_END) flow/finish.tcl > $(LOGS)/6_finish.log 2>&1 || { tail -30 $(LOGS)/6_finish.log; exit 1; }

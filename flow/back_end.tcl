@@ -17,6 +17,35 @@ proc slack {corner side} {
   format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
 }
 
+# Fanout as the sign-off counts it: an antenna diode is a capacitance on its net, and not a load. The timer counts
+# it, and one net with a diode among its loads started a repair round in the routing stage of every build from run 14
+# to run 22.
+proc fanout_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_fanout -violators
+  set text [sta::redirect_string_end]
+  set listed [regexp -all {VIOLATED} $text]
+  set read 0
+  set count 0
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s.*\(VIOLATED\)} $line -> name limit fanout]} continue
+    incr read
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} { error "fanout: no pin or port $name" }
+    set diodes 0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[get_property $load direction] eq "input"
+          && [get_property [get_cells -of_objects $load] ref_name] eq $::env(ANTENNA_CELL)} {
+        incr diodes
+      }
+    }
+    if {$fanout - $diodes > $limit} { incr count }
+  }
+  if {$read != $listed} { error "fanout: $listed violations listed, $read read" }
+  return $count
+}
+
 # Figures of a stage, one per line, into the reports folder and the log. Hold at the fast corner reads the aged
 # derate that is loaded; fresh hold is the caller's, from a second reading of the SDC.
 proc report_stage {stage {extra {}}} {
@@ -30,12 +59,13 @@ proc report_stage {stage {extra {}}} {
   set area [sta::redirect_string_end]
   regexp {Design area ([0-9.]+) um\^2 ([0-9.]+)% utilization} $area -> cell_area utilization
   lappend figures design_area_um2 $cell_area utilization_pct $utilization
-  foreach check {max_slew max_capacitance max_fanout} {
+  foreach check {max_slew max_capacitance} {
     sta::redirect_string_begin
     report_check_types -$check -violators
     set text [sta::redirect_string_end]
     lappend figures ${check}_violations [regexp -all {VIOLATED} $text]
   }
+  lappend figures max_fanout_violations [fanout_violations]
   lappend figures {*}$extra
   set out [open $::env(REPORT_DIR)/$stage.txt w]
   foreach {name value} $figures {

@@ -30,6 +30,8 @@ while {$antenna_rounds < $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {
 puts "route: $antenna_rounds antenna rounds after detailed routing, [check_antennas] nets left"
 
 # repairs on the extracted corners until nothing is left or the rounds run out
+# A round that cannot legalize with the other cells locked, or that damages a trunk net, stops the stage with its
+# reason (run 14: rerouting 344 nets gave five trunk nets single-point paths).
 source flow/eco_repair.tcl
 set eco_round 0
 set rerouted 0
@@ -39,26 +41,7 @@ while 1 {
   report_stage 5_2_eco_$eco_round [list misses $count]
   if {!$count || $eco_round >= $::env(ECO_ROUNDS)} break
   incr eco_round
-  # A round that damages a trunk net or fails otherwise is not kept: the stage writes the routing that the round
-  # started from, which extract_corners saved, and says so (run 14: rerouting 344 nets gave five trunk nets
-  # single-point paths).
-  if {[catch {eco_round $block} outcome]} {
-    set kept $::env(FLOW_DIR)/5_2_eco_[expr {$eco_round - 1}]
-    puts "eco: round $eco_round not kept: $outcome"
-    puts "eco: [file tail $kept].odb written as the routed database, with its figures"
-    set in [open $::env(REPORT_DIR)/[file tail $kept].txt]
-    set figures [read $in]
-    close $in
-    set out [open $::env(REPORT_DIR)/5_route.txt w]
-    puts -nonewline $out $figures
-    puts $out "eco_rounds [expr {$eco_round - 1}]\neco_round_not_kept $eco_round"
-    close $out
-    puts "5_route: eco_round_not_kept $eco_round"
-    file copy -force $kept.odb $::env(FLOW_DIR)/5_route.odb.tmp
-    file rename -force $::env(FLOW_DIR)/5_route.odb.tmp $::env(FLOW_DIR)/5_route.odb
-    exit
-  }
-  incr rerouted $outcome
+  incr rerouted [eco_round $block]
   set violations [detailed_route_num_drvs]
 }
 set antenna_nets [check_antennas]

@@ -13,8 +13,8 @@ proc extract_corners {stem} {
 }
 
 proc misses {} {
-  set count 0
-  foreach check {max_slew max_capacitance max_fanout} {
+  set count [fanout_violations]
+  foreach check {max_slew max_capacitance} {
     sta::redirect_string_begin
     report_check_types -$check -violators
     incr count [regexp -all {VIOLATED} [sta::redirect_string_end]]
@@ -142,10 +142,13 @@ proc eco_round {block} {
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   set trunks [trunk_wires $block]
 
+  # The repairs read the extracted corners that found the misses, and hold slew and load to the limits themselves:
+  # without this the repair fell back to wire load models (EST-0027) and mended 23 slews and 26 long wires that the
+  # extraction did not show (run 22).
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
-    -max_wire_length $::env(MAX_WIRE_UM)
+  est::set_parasitics_src detailed_routing
+  repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -max_passes $::env(REPAIR_MAX_PASSES)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS)
 
@@ -166,24 +169,19 @@ proc eco_round {block} {
   }
 
   # Only new cells join a fence: an old cell that stands above a fence in its slice (link logic beside a phase table)
-  # would otherwise be pulled down into the fence's rows. Where a changed cell finds no gap within reach of locked
-  # neighbours, the neighbours are freed, and then the reach widens step by step.
+  # would otherwise be pulled down into the fence's rows. The reach widens step by step, the unchanged cells locked
+  # throughout, and a round that cannot legalize so stops the stage.
   if {[llength $added]} { join_fences $added }
-  if {[catch {detailed_placement -max_displacement [lindex $::env(ECO_DISPLACEMENT_UM) 0]} message]} {
-    puts "eco: legalizing with [llength $locked] cells locked failed: $message"
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    set locked {}
-    set legal 0
-    foreach reach $::env(ECO_DISPLACEMENT_UM) {
-      if {![catch {detailed_placement -max_displacement $reach} message]} {
-        set legal 1
-        break
-      }
-      puts "eco: legalizing within $reach um failed: $message"
+  set legal 0
+  foreach reach $::env(ECO_DISPLACEMENT_UM) {
+    if {![catch {detailed_placement -max_displacement $reach} message]} {
+      set legal 1
+      break
     }
-    if {!$legal} { detailed_placement }
+    puts "eco: legalizing within $reach um with [llength $locked] cells locked failed: $message"
   }
   foreach inst $locked { $inst setPlacementStatus PLACED }
+  if {!$legal} { error "eco: $changed new or resized cells found no legal place with the other cells locked" }
   puts "eco: $changed new or resized cells placed, [llength $locked] locked"
 
   set touched 0
