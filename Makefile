@@ -131,6 +131,7 @@ ci:
 # own checks on the final design, beside the sign-off command, with its extracted corners; each is run, then the
 # count is printed
 OWN_CHECKS = "bash scripts/xcheck.sh" \
+  "sh scripts/lockstep.sh" \
   "bash scripts/scan_shift.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.json build/own_checks/scan_shift_final" \
   "SPEF_DIR=build/signoff/full/parasitics DATABASE=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_transitions.tcl" \
   "$(OPENROAD_PYTHON) scripts/check_clock_trunks.py $(FINAL)/6_final.odb --design design.json" \

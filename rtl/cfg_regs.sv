@@ -4,6 +4,7 @@ module cfg_regs #(
   input  logic                        core_clk,
   input  logic                        core_reset_n,
   input  logic                        peer_reset,
+  input  logic                        test_mode,
 
   input  logic                        in_empty,
   input  logic [32:0]                 in_word,
@@ -143,10 +144,17 @@ module cfg_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (in_pop) begin
-      word <= in_word;
-    end
+  logic word_clk;
+
+  clock_gate word_gate (
+    .clk       (core_clk),
+    .enable    (in_pop),
+    .test_mode (test_mode),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= in_word;
   end
 
   // packet decoder
@@ -287,11 +295,20 @@ module cfg_regs #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  logic select_clk;
+
+  clock_gate select_gate (
+    .clk       (core_clk),
+    .enable    (word_valid && header),
+    .test_mode (test_mode),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       write_select <= '0;
       event_select <= '0;
-    end else if (word_valid && header) begin
+    end else begin
       write_select <= write_decode(word[15:0]);
       event_select <= event_decode(word[7:0]);
     end
@@ -301,70 +318,129 @@ module cfg_regs #(
   // addresses wrap at the depth of the table, 512 for the frequency program
   // and 256 for the others
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  logic load_start;
+  logic route_clk;
+
+  assign load_start = advance && header && kind == TYPE_LOAD;
+
+  clock_gate route_gate (
+    .clk       (core_clk),
+    .enable    (load_start || load_word),
+    .test_mode (test_mode),
+    .gated_clk (route_clk)
+  );
+
+  always_ff @(posedge route_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       load_accepted <= 1'b0;
       load_wide <= 1'b0;
       load_code <= 4'd0;
       load_address <= 9'd0;
       load_count <= 9'd0;
-    end else if (advance && header && kind == TYPE_LOAD) begin
+    end else if (load_start) begin
       load_accepted <= !refused;
       load_wide <= code == TABLE_PROGRAM;
       load_code <= code;
       load_address <= {word[17] && code == TABLE_PROGRAM, word[16:9]};
       load_count <= word[8:0];
-    end else if (load_word) begin
+    end else begin
       load_address <= {load_wide && (load_address[8] ^ (&load_address[7:0])), load_address[7:0] + 8'd1};
       load_count <= load_count - 9'd1;
     end
   end
 
+  logic table_clk;
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       table_write <= 1'b0;
+    end else begin
+      table_write <= load_word && load_accepted;
+    end
+  end
+
+  clock_gate table_gate (
+    .clk       (core_clk),
+    .enable    (load_word),
+    .test_mode (test_mode),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       table_code <= 4'd0;
       table_address <= 9'd0;
       table_data <= 32'd0;
     end else begin
-      table_write <= load_word && load_accepted;
-      if (load_word) begin
-        table_code <= load_code;
-        table_address <= load_address;
-        table_data <= word[31:0];
-      end
+      table_code <= load_code;
+      table_address <= load_address;
+      table_data <= word[31:0];
     end
   end
 
   // b-train samples and events
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      btrain_valid <= 1'b0;
-      btrain_sample <= 24'd0;
-    end else begin
-      btrain_valid <= advance && !header && state == BTRAIN_VALUE;
-      if (advance && !header && state == BTRAIN_VALUE) begin
-        btrain_sample <= word[23:0];
-      end
-    end
-  end
+  logic btrain_word;
+  logic btrain_clk;
+  logic ref_load_clk;
+  logic ref_steer_clk;
+
+  assign btrain_word = advance && !header && state == BTRAIN_VALUE;
 
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
+      btrain_valid <= 1'b0;
       cycle_start <= 1'b0;
       ref_load <= 1'b0;
-      ref_load_phase <= 32'd0;
-      ref_steer <= 32'd0;
     end else begin
+      btrain_valid <= btrain_word;
       cycle_start <= event_word && event_select.cycle_start;
       ref_load <= event_word && event_select.reference_load;
-      if (event_word && event_select.reference_load) begin
-        ref_load_phase <= word[31:0];
-      end
-      if (event_word && event_select.reference_steer) begin
-        ref_steer <= word[31:0];
-      end
+    end
+  end
+
+  clock_gate btrain_gate (
+    .clk       (core_clk),
+    .enable    (btrain_word),
+    .test_mode (test_mode),
+    .gated_clk (btrain_clk)
+  );
+
+  always_ff @(posedge btrain_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      btrain_sample <= 24'd0;
+    end else begin
+      btrain_sample <= word[23:0];
+    end
+  end
+
+  clock_gate ref_load_gate (
+    .clk       (core_clk),
+    .enable    (event_word && event_select.reference_load),
+    .test_mode (test_mode),
+    .gated_clk (ref_load_clk)
+  );
+
+  always_ff @(posedge ref_load_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ref_load_phase <= 32'd0;
+    end else begin
+      ref_load_phase <= word[31:0];
+    end
+  end
+
+  clock_gate ref_steer_gate (
+    .clk       (core_clk),
+    .enable    (event_word && event_select.reference_steer),
+    .test_mode (test_mode),
+    .gated_clk (ref_steer_clk)
+  );
+
+  always_ff @(posedge ref_steer_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      ref_steer <= 32'd0;
+    end else begin
+      ref_steer <= word[31:0];
     end
   end
 
@@ -389,12 +465,31 @@ module cfg_regs #(
   logic        phase_kept_seen;
   logic [31:0] status;
 
+  logic settings_clk;
+
   assign value = word[15:0];
   assign value_write = word_valid && !header && state == WRITE_VALUE;
 
+  // The gate opens on every write value, and the selects pick the register.
+  // channel_stop resets to ones, so it stays on the free-running clock, where
+  // a reset that starts at power-up is also taken without a falling edge.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       channel_stop <= '1;
+    end else if (value_write && write_select.channel_stop) begin
+      channel_stop <= value[NUM_CHANNELS-1:0];
+    end
+  end
+
+  clock_gate settings_gate (
+    .clk       (core_clk),
+    .enable    (value_write),
+    .test_mode (test_mode),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       loop_enable <= 3'd0;
       loop_channel <= 3'd0;
       phase_setpoint <= 16'd0;
@@ -405,10 +500,7 @@ module cfg_regs #(
       synchro_ki <= 16'd0;
       radial_kp <= 16'd0;
       radial_ki <= 16'd0;
-    end else if (value_write) begin
-      if (write_select.channel_stop) begin
-        channel_stop <= value[NUM_CHANNELS-1:0];
-      end
+    end else begin
       if (write_select.loop_enable) begin
         loop_enable <= value[2:0];
       end
@@ -549,11 +641,12 @@ module cfg_regs #(
 
   assign read_accept = advance && header && kind == TYPE_READ;
 
+  logic read_select_clk;
+  logic read_value_clk;
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       read_request <= 1'b0;
-      read_address <= 16'd0;
-      read_select <= '0;
       read_taken <= 1'b0;
     end else if (peer_reset) begin
       read_request <= 1'b0;
@@ -561,10 +654,23 @@ module cfg_regs #(
     end else begin
       read_request <= read_accept;
       read_taken <= read_request;
-      if (word_valid && header && kind == TYPE_READ) begin
-        read_address <= word[15:0];
-        read_select <= read_decode(word[15:0]);
-      end
+    end
+  end
+
+  clock_gate read_select_gate (
+    .clk       (core_clk),
+    .enable    (word_valid && header && kind == TYPE_READ),
+    .test_mode (test_mode),
+    .gated_clk (read_select_clk)
+  );
+
+  always_ff @(posedge read_select_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      read_address <= 16'd0;
+      read_select <= '0;
+    end else begin
+      read_address <= word[15:0];
+      read_select <= read_decode(word[15:0]);
     end
   end
 
@@ -608,13 +714,18 @@ module cfg_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (read_request) begin
-      taken_address <= read_address;
-      taken_local <= local_value;
-      taken_centre <= centre_value;
-      taken_channel <= channel_value;
-    end
+  clock_gate read_value_gate (
+    .clk       (core_clk),
+    .enable    (read_request),
+    .test_mode (test_mode),
+    .gated_clk (read_value_clk)
+  );
+
+  always_ff @(posedge read_value_clk) begin
+    taken_address <= read_address;
+    taken_local <= local_value;
+    taken_centre <= centre_value;
+    taken_channel <= channel_value;
   end
 
   // read queue
@@ -628,10 +739,19 @@ module cfg_regs #(
   logic [2:0]  queue_count;
   logic        queue_take;
 
-  always_ff @(posedge core_clk) begin
-    if (read_taken) begin
-      queue_address[queue_tail] <= taken_address;
-      queue_value[queue_tail] <= taken_local | taken_centre | taken_channel;
+  for (genvar entry = 0; entry < 4; entry++) begin : gen_entry
+    logic entry_clk;
+
+    clock_gate entry_gate (
+      .clk       (core_clk),
+      .enable    (read_taken && queue_tail == 2'(entry)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_address[entry] <= taken_address;
+      queue_value[entry] <= taken_local | taken_centre | taken_channel;
     end
   end
 
@@ -686,7 +806,19 @@ module cfg_regs #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The outbound fifo takes out_word only with out_push, which follows a
+  // cycle with a payload to send or a reply waiting, so the word is clocked
+  // only then.
+  logic out_word_clk;
+
+  clock_gate out_word_gate (
+    .clk       (core_clk),
+    .enable    (sending_payload || queue_count != 3'd0),
+    .test_mode (test_mode),
+    .gated_clk (out_word_clk)
+  );
+
+  always_ff @(posedge out_word_clk) begin
     if (sending_payload) begin
       out_word <= {1'b0, queue_value[queue_head]};
     end else begin

@@ -1,6 +1,7 @@
 module freq_program (
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        test_mode,
   input  logic        btrain_valid,
   input  logic [23:0] btrain_sample,
   input  logic        table_write,
@@ -59,6 +60,15 @@ module freq_program (
   logic [46:0]        resolve_carry;
   logic [46:0]        half_frequency;
 
+  logic               index_clk;
+  logic               select_clk;
+  logic               data_clk;
+  logic               point_clk;
+  logic               difference_clk;
+  logic               step_clk;
+  logic               resolve_clk;
+  logic               frequency_clk;
+
   // bank swap on a machine-cycle start
   // Every sample takes its bank when it is accepted, so both reads of one
   // interpolation come from the same bank whenever the swap is made.
@@ -98,27 +108,50 @@ module freq_program (
   end
 
   // index and fraction, the top interval ignores the fraction
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  clock_gate index_gate (
+    .clk       (core_clk),
+    .enable    (btrain_valid || read_first),
+    .test_mode (test_mode),
+    .gated_clk (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       read_address <= '0;
       read_bank <= 1'b0;
       read_fraction <= '0;
-      data_bank0 <= 1'b1;
+    end else if (btrain_valid) begin
+      read_address <= btrain_sample[23:15];
+      read_bank <= program_bank;
+      read_fraction <= (&btrain_sample[23:15]) ? 15'd0 : btrain_sample[14:0];
+    end else begin
+      read_address <= read_address + 9'd1;
+    end
+  end
+
+  clock_gate select_gate (
+    .clk       (core_clk),
+    .enable    (read_second),
+    .test_mode (test_mode),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       data_bank1 <= 1'b0;
       data_fraction <= '0;
     end else begin
-      if (btrain_valid) begin
-        read_address <= btrain_sample[23:15];
-        read_bank <= program_bank;
-        read_fraction <= (&btrain_sample[23:15]) ? 15'd0 : btrain_sample[14:0];
-      end else if (read_first) begin
-        read_address <= read_address + 9'd1;
-      end
-      if (read_second) begin
-        data_bank0 <= !read_bank;
-        data_bank1 <= read_bank;
-        data_fraction <= read_fraction;
-      end
+      data_bank1 <= read_bank;
+      data_fraction <= read_fraction;
+    end
+  end
+
+  // reset to one, so kept on the free-running clock
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      data_bank0 <= 1'b1;
+    end else if (read_second) begin
+      data_bank0 <= !read_bank;
     end
   end
 
@@ -150,7 +183,16 @@ module freq_program (
   );
 
   // read data, registered at the macro pins
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  // Each read's word is taken in the cycle after the read, so the registers
+  // are clocked only in the cycles after the two reads of a sample.
+  clock_gate data_gate (
+    .clk       (core_clk),
+    .enable    (read_second || data_first),
+    .test_mode (test_mode),
+    .gated_clk (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       bank0_word <= '0;
       bank1_word <= '0;
@@ -164,19 +206,35 @@ module freq_program (
   assign data_word = ({32{data_bank0}} & bank0_word) | ({32{data_bank1}} & bank1_word);
 
   // breakpoint pair
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  clock_gate point_gate (
+    .clk       (core_clk),
+    .enable    (data_first),
+    .test_mode (test_mode),
+    .gated_clk (point_clk)
+  );
+
+  always_ff @(posedge point_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       point_low <= '0;
+    end else begin
+      point_low <= data_word;
+    end
+  end
+
+  clock_gate difference_gate (
+    .clk       (core_clk),
+    .enable    (data_second),
+    .test_mode (test_mode),
+    .gated_clk (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       difference <= '0;
       fraction_low <= '0;
     end else begin
-      if (data_first) begin
-        point_low <= data_word;
-      end
-      if (data_second) begin
-        difference <= {1'b0, data_word} - {1'b0, point_low};
-        fraction_low <= data_fraction[7:0];
-      end
+      difference <= {1'b0, data_word} - {1'b0, point_low};
+      fraction_low <= data_fraction[7:0];
     end
   end
 
@@ -210,31 +268,58 @@ module freq_program (
 
   assign half_frequency = resolve_sum + resolve_carry;
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  clock_gate step_gate (
+    .clk       (core_clk),
+    .enable    (data_second || step_high),
+    .test_mode (test_mode),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       step_digits <= '0;
       accumulator_sum <= '0;
       accumulator_carry <= '0;
+    end else if (data_second) begin
+      step_digits <= high_digits;
+      accumulator_sum <= {8'd0, point_low, 7'd0};
+      accumulator_carry <= '0;
+    end else begin
+      step_digits <= low_digits;
+      accumulator_sum <= {step_sum[38:0], 8'd0};
+      accumulator_carry <= {step_carry[38:0], 8'd0};
+    end
+  end
+
+  clock_gate resolve_gate (
+    .clk       (core_clk),
+    .enable    (step_low),
+    .test_mode (test_mode),
+    .gated_clk (resolve_clk)
+  );
+
+  always_ff @(posedge resolve_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       resolve_sum <= '0;
       resolve_carry <= '0;
+    end else begin
+      resolve_sum <= step_sum;
+      resolve_carry <= step_carry;
+    end
+  end
+
+  clock_gate frequency_gate (
+    .clk       (core_clk),
+    .enable    (step_resolve),
+    .test_mode (test_mode),
+    .gated_clk (frequency_clk)
+  );
+
+  always_ff @(posedge frequency_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       frequency <= '0;
     end else begin
-      if (data_second) begin
-        step_digits <= high_digits;
-        accumulator_sum <= {8'd0, point_low, 7'd0};
-        accumulator_carry <= '0;
-      end else if (step_high) begin
-        step_digits <= low_digits;
-        accumulator_sum <= {step_sum[38:0], 8'd0};
-        accumulator_carry <= {step_carry[38:0], 8'd0};
-      end
-      if (step_low) begin
-        resolve_sum <= step_sum;
-        resolve_carry <= step_carry;
-      end
-      if (step_resolve) begin
-        frequency <= {half_frequency, 1'b0};
-      end
+      frequency <= {half_frequency, 1'b0};
     end
   end
 

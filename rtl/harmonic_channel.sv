@@ -43,6 +43,7 @@ module harmonic_channel #(
   logic        switch_clk;
   logic        harmonic_clk;
   logic        rebase_clk;
+  logic        offset_clk;
   logic [31:0] base_master;
   logic [7:0]  new_harmonic;
   logic [15:0] new_offset;
@@ -74,6 +75,9 @@ module harmonic_channel #(
 
   // table look-up
   logic [7:0]  table_port_address;
+  logic [7:0]  table_address_last;
+  logic        table_refresh;
+  logic        table_enable;
   logic [31:0] table_read_data;
   logic [1:0]  quadrant_sram;
   logic [9:0]  fraction;
@@ -243,27 +247,41 @@ module harmonic_channel #(
 
   assign product_next = product_sum + product_carry;
 
-  // The offset step is first read four cycles after the switch strobe, so its subtraction takes two stages of a byte
-  // each, with the low byte's borrow between them.
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       difference <= '0;
-      offset_step_low <= '0;
-      offset_new_high <= '0;
-      offset_now_high <= '0;
-      offset_step <= '0;
       product_sum <= '0;
       product_carry <= '0;
       product <= '0;
     end else begin
       difference <= difference_next;
+      product_sum <= product_sum_next;
+      product_carry <= product_carry_next;
+      product <= product_next;
+    end
+  end
+
+  // The offset step is first read four cycles after the switch strobe, so its subtraction takes two stages of a byte
+  // each, with the low byte's borrow between them. Both stages are clocked only in the two cycles after new_offset
+  // loads. The step then holds until the next switch, which is the only cycle that reads it.
+  clock_gate offset_gate (
+    .clk       (core_clk),
+    .enable    (switch_stage[2] || switch_stage[3]),
+    .test_mode (test_mode),
+    .gated_clk (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      offset_step_low <= '0;
+      offset_new_high <= '0;
+      offset_now_high <= '0;
+      offset_step <= '0;
+    end else begin
       offset_step_low <= {1'b0, new_offset[7:0]} - {1'b0, offset_now[7:0]};
       offset_new_high <= new_offset[15:8];
       offset_now_high <= offset_now[15:8];
       offset_step <= {offset_new_high - offset_now_high - 8'(offset_step_low[8]), offset_step_low[7:0]};
-      product_sum <= product_sum_next;
-      product_carry <= product_carry_next;
-      product <= product_next;
     end
   end
 
@@ -315,9 +333,24 @@ module harmonic_channel #(
   // otherwise drive one stale table word.
   assign table_port_address = table_write ? table_address : channel_phase[29:22];
 
+  // repeated reads skipped
+  // The macro output holds the last word read, so a read of the address read
+  // in the cycle before is left out. A write, or a reset, forces the next read.
+  assign table_enable = table_write || table_refresh || (channel_phase[29:22] != table_address_last);
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      table_address_last <= '0;
+      table_refresh <= 1'b1;
+    end else begin
+      table_address_last <= channel_phase[29:22];
+      table_refresh <= table_write;
+    end
+  end
+
   sram_256x32 wave_table (
     .clk        (core_clk),
-    .enable     (1'b1),
+    .enable     (table_enable),
     .write      (table_write),
     .address    (table_port_address),
     .write_data (table_data),

@@ -203,6 +203,7 @@ module miastko_llrf #(
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
     .peer_reset       (core_peer_reset),
+    .test_mode        (test_mode),
     .in_empty         (inbound_empty),
     .in_word          (inbound_read_word),
     .in_pop           (inbound_pop),
@@ -264,6 +265,7 @@ module miastko_llrf #(
   freq_program u_freq_program (
     .core_clk         (core_clk),
     .core_reset_n     (core_reset_n),
+    .test_mode        (test_mode),
     .btrain_valid     (btrain_valid),
     .btrain_sample    (btrain_sample),
     .table_write      (table_write),

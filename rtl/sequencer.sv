@@ -53,6 +53,8 @@ module sequencer #(
   logic [31:0] bank0_word;
   logic [31:0] bank1_word;
   logic [31:0] record_word;
+  logic        countdown_load;
+  logic        countdown_clk;
 
   // bank swap on a machine-cycle start
   always_ff @(posedge core_clk or negedge core_reset_n) begin
@@ -109,20 +111,35 @@ module sequencer #(
   // frame countdown
   // The zero flag is set beside the count from the value it is loaded with or
   // from the count before it steps, so no compare follows the decrement.
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  assign countdown_load = data_pending && (data_word == 3'd0);
+
+  clock_gate countdown_gate (
+    .clk       (core_clk),
+    .enable    (countdown_load || (boundary_counted && !frames_done)),
+    .test_mode (test_mode),
+    .gated_clk (countdown_clk)
+  );
+
+  always_ff @(posedge countdown_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       frames_left <= '0;
-      frames_done <= 1'b1;
       last_record <= 1'b0;
+    end else if (countdown_load) begin
+      frames_left <= record_word[23:0];
+      last_record <= record_word[31];
     end else begin
-      if (data_pending && (data_word == 3'd0)) begin
-        frames_left <= record_word[23:0];
-        frames_done <= (record_word[23:0] == 24'd0);
-        last_record <= record_word[31];
-      end else if (boundary_counted && !frames_done) begin
-        frames_left <= frames_left - 24'd1;
-        frames_done <= (frames_left == 24'd1);
-      end
+      frames_left <= frames_left - 24'd1;
+    end
+  end
+
+  // reset to one, so kept on the free-running clock
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      frames_done <= 1'b1;
+    end else if (countdown_load) begin
+      frames_done <= (record_word[23:0] == 24'd0);
+    end else if (boundary_counted && !frames_done) begin
+      frames_done <= (frames_left == 24'd1);
     end
   end
 

@@ -56,6 +56,9 @@ module vector_unit #(
   logic        [15:0] magnitude;
   logic               rotate_clk;
   logic               loop_clk;
+  logic               fetched;
+  logic               fetch_clk;
+  logic               prepare_clk;
 
   // micro-rotation angles, round(65536 atan(2^-i) / (2 pi))
   function automatic logic [15:0] rotation_angle(logic [3:0] index);
@@ -161,12 +164,19 @@ module vector_unit #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_reset_n) begin
+  clock_gate fetch_gate (
+    .clk       (core_clk),
+    .enable    (fetch),
+    .test_mode (test_mode),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       i_held <= '0;
       q_held <= '0;
       held_channel <= '0;
-    end else if (fetch) begin
+    end else begin
       i_held <= i_top;
       q_held <= q_top;
       held_channel <= fetch_channel;
@@ -186,7 +196,23 @@ module vector_unit #(
     end
   end
 
+  // the pre-rotated pair follows the held pair, which changes only on a fetch
   always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      fetched <= 1'b0;
+    end else begin
+      fetched <= fetch;
+    end
+  end
+
+  clock_gate prepare_gate (
+    .clk       (core_clk),
+    .enable    (fetched),
+    .test_mode (test_mode),
+    .gated_clk (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       x_initial <= '0;
       y_initial <= '0;
