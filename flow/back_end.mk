@@ -13,12 +13,16 @@ CTS_TAP_SINKS = 160
 CTS_GATE_SPAN_UM = 400
 CTS_TRUNK_BUFFER = sg13g2_buf_16
 CTS_TAP_BUFFER = sg13g2_buf_8
-CTS_BUFFERS = sg13g2_buf_4 sg13g2_buf_8
-CTS_ROOT_BUFFER = sg13g2_buf_8
+# Local trees of sg13g2_buf_4 keep every clock pin under 0.3 ns at slow (0.221 ns at the tree stage) and draw about a
+# third less power than trees of sg13g2_buf_8, which gave 68 ps at typical against the sign-off's 150 ps (run 22).
+CTS_BUFFERS = sg13g2_buf_4
+CTS_ROOT_BUFFER = sg13g2_buf_4
 CTS_CLUSTER_SIZE = 8
 CTS_CLUSTER_DIAMETER = 60
 CTS_BUF_DISTANCE = 100
-CTS_BALANCE_BUFFER = sg13g2_buf_8
+CTS_BALANCE_BUFFER = sg13g2_buf_4
+# balance cells that drive one clock pin, longest first, each with its delay at slow into one clock buffer (ns)
+CTS_DELAY_CELLS = sg13g2_dlygate4sd3_1 0.63 sg13g2_dlygate4sd1_1 0.27 sg13g2_buf_1 0.14
 CTS_BALANCE_STEP_NS = 0.15
 CTS_BALANCE_ROUNDS = 16
 # longest wire from the core clock's root to a spine buffer before a repeater goes in (run 12: 2,035 um read 0.351 ns
@@ -59,7 +63,7 @@ KLAYOUT_MAP = $(PLATFORM_DIR)/sg13g2.map
 GDS_FILES = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 export BACK_END_THREADS CTS_TRUNK_FANOUT CTS_TAP_SINKS CTS_GATE_SPAN_UM CTS_TRUNK_BUFFER CTS_TAP_BUFFER CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BALANCE_BUFFER CTS_BALANCE_STEP_NS CTS_BALANCE_ROUNDS CLOCK_ROOT_WIRE_UM SETUP_MARGIN_NS HOLD_MARGIN_NS SLEW_MARGIN_PCT CAP_MARGIN_PCT REPAIR_TNS_PCT REPAIR_MAX_PASSES \
+  CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BALANCE_BUFFER CTS_DELAY_CELLS CTS_BALANCE_STEP_NS CTS_BALANCE_ROUNDS CLOCK_ROOT_WIRE_UM SETUP_MARGIN_NS HOLD_MARGIN_NS SLEW_MARGIN_PCT CAP_MARGIN_PCT REPAIR_TNS_PCT REPAIR_MAX_PASSES \
   ROUTE_ADJUST_METAL2 ROUTE_ADJUST_METAL3 ROUTE_ADJUST_UPPER SIGNAL_TOP_LAYER ANTENNA_CELL ANTENNA_ITERATIONS \
   ANTENNA_MARGIN_PCT ANTENNA_ROUTE_ROUNDS DRT_END_ITERATION ECO_ROUNDS ECO_SETUP_MARGIN_NS ECO_HOLD_MARGIN_NS \
   ECO_DISPLACEMENT_UM FILL_CELLS KLAYOUT_TECH KLAYOUT_MAP GDS_FILES
@@ -130,3 +134,13 @@ $(FLOW)/.gds.stamp: $(FLOW)/6_final.odb FORCE
 $(FLOW)/6_final.gds: $(FLOW)/.gds.stamp
 	klayout -zz -r flow/stream_gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -30 $(LOGS)/6_gds.log; exit 1; }
 	@grep -E "^gds:" $(LOGS)/6_gds.log
+
+# the routing stage's repair rounds, tried once on a scratch copy of the routed database with a miss put in by hand
+ROUND_TRIAL = build/round_trial
+.PHONY: round-trial
+round-trial:
+	@test -f $(FLOW)/5_2_eco_0.odb || { echo "round-trial: no routed database $(FLOW)/5_2_eco_0.odb"; exit 1; }
+	@mkdir -p $(ROUND_TRIAL)/reports
+	FLOW_DIR=$(ROUND_TRIAL) REPORT_DIR=$(ROUND_TRIAL)/reports ROUTED_DATABASE=$(FLOW)/5_2_eco_0.odb \
+	  $(OPENROAD_BACK_END) flow/round_trial.tcl > $(ROUND_TRIAL)/round_trial.log 2>&1; status=$$?; \
+	  grep -E "^(round_trial|eco|5_2_eco|\[ERROR)" $(ROUND_TRIAL)/round_trial.log; exit $$status

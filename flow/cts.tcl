@@ -167,7 +167,8 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   set inserted 0
   foreach root $roots latency $latencies {
     lassign $root inst output clock registers
-    if {[dict get $latest $clock] - $latency < $::env(CTS_BALANCE_STEP_NS)} continue
+    set gap [expr {[dict get $latest $clock] - $latency}]
+    if {$gap < $::env(CTS_BALANCE_STEP_NS)} continue
     set loads {}
     if {[$inst findITerm GCLK] ne "NULL"} {
       lappend loads [get_pins "[$inst getName]/CLK"]
@@ -176,9 +177,21 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
         if {[$iterm isInputSignal]} { lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
       }
     }
+    # A cell that drives one clock pin is there for its delay alone: a delay cell of 0.63 ns draws a quarter of the
+    # power of a stack of sg13g2_buf_4 with that delay. One that drives several pins is a buffer.
+    set cell $::env(CTS_BALANCE_BUFFER)
+    if {[llength $loads] == 1} {
+      set cell [lindex $::env(CTS_DELAY_CELLS) end-1]
+      foreach {candidate delay} $::env(CTS_DELAY_CELLS) {
+        if {$delay <= $gap} {
+          set cell $candidate
+          break
+        }
+      }
+    }
     lassign [$inst getLocation] x y
     set name clock_balance_$added
-    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins $loads -buffer_name $name \
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name \
       -net_name ${name}_out -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr added
     incr inserted

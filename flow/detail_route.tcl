@@ -30,20 +30,9 @@ while {$antenna_rounds < $::env(ANTENNA_ROUTE_ROUNDS) && [check_antennas]} {
 puts "route: $antenna_rounds antenna rounds after detailed routing, [check_antennas] nets left"
 
 # repairs on the extracted corners until nothing is left or the rounds run out
-# A round that cannot legalize with the other cells locked, or that damages a trunk net, stops the stage with its
-# reason (run 14: rerouting 344 nets gave five trunk nets single-point paths).
 source flow/eco_repair.tcl
-set eco_round 0
-set rerouted 0
-while 1 {
-  extract_corners $::env(FLOW_DIR)/5_2_eco_$eco_round
-  set count [misses]
-  report_stage 5_2_eco_$eco_round [list misses $count]
-  if {!$count || $eco_round >= $::env(ECO_ROUNDS)} break
-  incr eco_round
-  incr rerouted [eco_round $block]
-  set violations [detailed_route_num_drvs]
-}
+lassign [repair_rounds $block $::env(FLOW_DIR)/5_2_eco] eco_round rerouted
+if {$eco_round} { set violations [detailed_route_num_drvs] }
 set antenna_nets [check_antennas]
 
 report_stage 5_route [list router_violations $violations antenna_rounds $antenna_rounds antenna_nets $antenna_nets \

@@ -212,3 +212,21 @@ proc eco_round {block} {
   puts "eco: $rounds antenna rounds, [check_antennas] nets left"
   return $touched
 }
+
+# Rounds until the extracted corners show no miss or the rounds run out. A round that cannot legalize with the other
+# cells locked, or that damages a trunk net, stops the stage with its reason (run 14: rerouting 344 nets gave five
+# trunk nets single-point paths).
+proc repair_rounds {block stem} {
+  set round 0
+  set rerouted 0
+  while 1 {
+    extract_corners ${stem}_$round
+    set count [misses]
+    report_stage [file tail ${stem}_$round] [list misses $count]
+    if {!$count || $round >= $::env(ECO_ROUNDS)} break
+    incr round
+    puts "eco: round $round on $count misses"
+    incr rerouted [eco_round $block]
+  }
+  return [list $round $rerouted]
+}
