@@ -732,8 +732,8 @@ module cfg_regs #(
   // read_used counts every read from its header to its status packet, the
   // two value stages included
 
-  logic [15:0] queue_address [4];
-  logic [31:0] queue_value [4];
+  logic [3:0][15:0] queue_address;
+  logic [3:0][31:0] queue_value;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
