@@ -1159,7 +1159,8 @@ the RTL needs a reason from a timing or sign-off report, a review finding or a
 failing test, and is made with the report that called for it. Changes to the
 constraints, the flow and the layout are not affected.
 
-Three changes have been made since the freeze.
+Three changes were made for timing before release 1.0, and one for power in
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -1198,3 +1199,50 @@ Three changes have been made since the freeze.
        that loads ``new_offset``, and ``offset_now`` changes only on that
        switch, so the value read is the same. ``+test=switch`` passes
        unchanged. 25 flip-flops are added in each channel.
+
+The change of release 1.2 comes from the workload power breakdown of release
+1.1 (section Power). Its reason is power alone, and it changes no port in any
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - effect
+   * - 29 clock gates through ``clock_gate`` on register groups that load on
+       an event: 15 in ``cfg_regs`` (718 of its 735 flip-flops: settings,
+       read queue, read stages, status word, word stage, header selects,
+       table-load output and routing, B-train sample, event arguments), 8 in
+       ``freq_program`` (429: index, bank select, read data, breakpoint pair,
+       interpolation steps, resolve pair, frequency word), one on the offset
+       step of each channel (41 each), two in ``vector_unit`` (the held and
+       the pre-rotated pairs, 119) and one on the sequencer's frame countdown
+       (25). ``cfg_regs`` and ``freq_program`` take ``test_mode``.
+     - The registers of ``cfg_regs`` drew 3.73 mW in run 22 for values that
+       change in a few cycles in a hundred. On the workload the new gates are
+       open in 4.1% of cycles in ``cfg_regs`` (weighted by flip-flops), 7% in
+       ``freq_program``, 0.57% on the offset step, 2.31% in the vector unit
+       and 0.57% in the sequencer (``scripts/register_activity.py``).
+     - Every gated group resets to 0. The three registers that reset to 1
+       (``channel_stop``, ``data_bank0``, ``frames_done``) stay on the free
+       clock with their load enables. One flip-flop is added in the vector
+       unit (``fetched``), since the pre-rotated pair loads the cycle after a
+       fetch.
+   * - The quarter-wave table is enabled only when its read address differs
+       from the one read in the cycle before, or the cycle before wrote, or
+       reset has just ended (``table_enable``, ``table_refresh``,
+       ``table_address_last``).
+     - The three tables drew 2.98 mW each in run 22 at a read in 97.6% of
+       cycles. The macro holds its output between reads, so a read of the
+       address just read returns the word already on the outputs.
+     - Reads fall to 61.7% of cycles. Nine flip-flops are added in each
+       channel.
+
+The bench passes unchanged, with coverage and mutants, and the four-state
+check passes. ``scripts/lockstep.sh`` simulates release 1.1's RTL (commit
+aaecb24) beside the present RTL on one random stimulus of register writes and
+reads, table loads, B-train samples, events, front-end samples and both
+resets at random times, and compares every output port before every edge of
+either clock. It passes 20,000 core cycles and fails at core cycle 2,514 on a
+copy whose forced read after a write is removed.

@@ -91,6 +91,30 @@ proc split_clock_fanout {block limit master} {
 }
 puts "cts: [split_clock_fanout $block $::env(CTS_CLUSTER_SIZE) [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)]] buffers for clock fanout"
 
+# A tree of sg13g2_buf_4 leaves a few buffers with a long or heavy net to their registers; those become
+# sg13g2_buf_8, so that no clock pin nears the sign-off's 150 ps at typical once routed.
+estimate_parasitics -placement
+set strong [[ord::get_db] findMaster $::env(CTS_STRONG_BUFFER)]
+set upsized 0
+foreach inst [$block getInsts] {
+  set name [lindex [split [$inst getName] /] end]
+  if {![string match clkbuf* $name] && ![string match clock_fanout_* $name]} continue
+  if {[[$inst getMaster] getName] eq [$strong getName]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set worst 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  if {$worst > $::env(CTS_STRONG_SLEW_NS)} {
+    $inst swapMaster $strong
+    incr upsized
+  }
+}
+puts "cts: $upsized clock buffers with a load pin over $::env(CTS_STRONG_SLEW_NS) ns at slow become [$strong getName]"
+
 # The trunk reaches its taps and gates at different depths, and the local trees below them differ too, so every
 # tree's latency to its registers is measured and the early trees get buffers at their root, one a round, until each
 # lies within the step of its clock's latest. A gate's buffers go ahead of its clock pin, which gives its enable the
@@ -199,6 +223,26 @@ for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
   puts "cts: balance round $round, [llength $roots] trees, latest [dict values $latest] ns, $inserted buffers"
   if {!$inserted} break
 }
+
+# Trees of sg13g2_buf_4 reach the registers about 0.3 ns later than trees of sg13g2_buf_8 did, and the address,
+# enable and write pins of the SRAMs lose that much setup to their early clock. A delay cell ahead of each SRAM
+# clock pin gives it back from the read side, which had 1.5 ns or more to spare in run 22.
+set delayed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    lassign [$iterm getAvgXY] ok x y
+    set name clock_sram_delay_$delayed
+    insert_buffer -buffer_cell $::env(CTS_SRAM_DELAY_CELL) -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
+      -buffer_name $name -net_name ${name}_out -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr delayed
+  }
+}
+set macros 0
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macros } }
+if {$delayed != $macros} { error "cts: $delayed SRAM clock pins found on clock nets for $macros SRAMs" }
+puts "cts: $delayed SRAM clock pins behind a $::env(CTS_SRAM_DELAY_CELL)"
 
 # A clock net that drives buffers or gates is a trunk net and routes on the trunk layers, where the router counts
 # only nets that clock no register. Registers on such a net go behind a buffer of their own.

@@ -78,3 +78,8 @@ reason = "FIFO words are written a cycle before the write pointer moves and read
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.5
+
+# release 1.2: 15% under release 1.1's 70.04 mW at typical on the unchanged workload
+[[goal]]
+figure = "power_mw"
+max = 59.5
