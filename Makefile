@@ -30,7 +30,7 @@ export REPORT_DIR = $(REPORTS)
 export TIGHTEN_DIR = $(TIGHTEN)
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place check-floorplan early ci-flow ci own-checks signoff layout-picture pin-order power-sources layer-rc clean-flow FORCE
+.PHONY: all synth floorplan place check-floorplan early ci-flow ci own-checks signoff power-breakdown layout-picture pin-order power-sources layer-rc clean-flow FORCE
 all: place
 
 synth: $(FLOW)/1_synth.v
@@ -150,6 +150,11 @@ own-checks: $(FINAL)/6_final.odb
 # the own checks on the ECO database
 signoff: $(FLOW)/6_final.gds
 	$(MAKE) --no-print-directory eco-signoff
+
+# the sign-off's workload power by group and unit, with the registers' toggle rates
+power-breakdown: $(FINAL)/6_final.odb
+	$(OPENROAD_PYTHON) scripts/power_breakdown.py $(FINAL)/6_final.odb build/signoff/full/power/instances.tsv \
+	  --activity build/signoff/full/activity/activity.tcl --out build/signoff/full/power_breakdown.txt
 
 layout-picture: $(FINAL)/6_final.gds
 	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL)/6_final.gds -rd picture=runs/layout.png -rd width=1200
