@@ -804,22 +804,40 @@ and are not aligned to the TopMetal1 strap columns, so the router takes them
 round the power via stacks.
 
 The tree builder builds local trees below taps along the ribs and spine, within
-the kit's fanout limit of 8 on clock nets too. Clock gates hang on the ribs
-beside the taps, and the tree below each gate is a local tree too. Each SRAM
-clock pin hangs on a tap of its own at a rib, so the SRAM clock
-arrives earlier than the table-data register's clock (from 0.37 ns against up
-to 2.09 ns at the slow corner after the tree of run 19) and the read gains that
-difference. The address side gives up the same difference. In run 19 the
-block's worst setup path ends at a phase table's address pin, with 0.650 ns to
-spare.
+the kit's fanout limit of 8 on clock nets too, from ``sg13g2_buf_4`` (release
+1.2; ``sg13g2_buf_8`` before). Clock gates hang on the ribs beside the taps,
+and the tree below each gate is a local tree too. A tree buffer whose net
+gives any of its load pins more than 0.15 ns of transition at the slow corner
+after the tree is built becomes a ``sg13g2_buf_8``, so that no clock pin comes
+near the sign-off's limit of 150 ps at the typical corner once routed. Trees of
+``sg13g2_buf_8`` gave 68 ps there in run 22, with most of the clock network's
+power in their buffers.
+
+Each SRAM clock pin hangs on a tap of its own at a rib, behind one
+``sg13g2_dlygate4sd1_1`` (release 1.2), so the SRAM clock arrives earlier than
+the table-data register's clock and the read gains that difference. The
+address, enable and write pins give up the same difference. The delay cell
+sets the split: trees of ``sg13g2_buf_4`` reach the registers about 0.3 ns
+later than trees of ``sg13g2_buf_8``, which took that much setup from every
+SRAM input pin at the tree stage (channel 2's write enable from +0.189 to
+-0.128 ns before repair), and the cell gives most of it back from the read
+side.
 
 A clock gate whose registers lie in more than one slice, or spread over more
 than 400 um within one, is copied once for each group of them, and each copy
 hangs on the nearest rib, so that no gated tree crosses the die. After the
 local trees are built, each tree's latency to its registers is measured at the
-slow corner, and buffers are added at the root of the early trees (ahead of the
-clock pin of a gate) until every tree lies within 0.15 ns of its clock's
-latest. The SRAM taps are left early.
+slow corner, and cells are added at the root of the early trees (ahead of the
+clock pin of a gate), one a round, until every tree lies within 0.15 ns of its
+clock's latest. The SRAM taps are left early. A cell that drives several pins
+is a ``sg13g2_buf_4``. A cell that drives one pin (a gate's clock pin, or the
+cell of an earlier round) serves for its delay alone, and is the longest of
+``sg13g2_dlygate4sd3_1``, ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1`` (0.63,
+0.27 and 0.14 ns at the slow corner into one clock buffer) that fits the gap.
+A delay cell of 0.63 ns draws about a quarter of the power of a stack of
+``sg13g2_buf_4`` with that delay at the typical corner. On release 1.1's
+placement the tree stage balanced with 243 such cells where it had used 459
+``sg13g2_buf_8``.
 
 At the sign-off of run 19, at the slow corner with aging, the core clock
 reaches its registers 1.52 to 1.78 ns after the pin (mean 1.62 ns), and the
@@ -1066,6 +1084,89 @@ outline was final. A missing feed point can only raise the drop. The present
 list is generated from the held outline and feeds that strap as well (9 points
 in run 19).
 
+Power
+-----
+
+The block's power is the sign-off's, at the typical corner on the activity of
+the bench's workload run (``+test=workload``) simulated on the final netlist,
+with the extracted parasitics. The clock runs at 115 MHz and toggles every
+cycle, so the clock network and the clock pins of the registers draw their
+power whatever the data do. ``scripts/power_breakdown.py`` (``make
+power-breakdown``) sorts the sign-off's power table by group and by unit and
+adds each unit's register output toggles a cycle from the same activity.
+
+.. list-table:: Workload power of release 1.1 at typical, 70.04 mW (run 24, release 1.1's database)
+   :header-rows: 1
+
+   * - group
+     - power
+     - share
+     - cells
+   * - registers, clock pin, internal and output
+     - 25.29 mW
+     - 36.1%
+     - 6,309 flip-flops
+   * - clock local trees, leaf buffers
+     - 11.64 mW
+     - 16.6%
+     - 1,316 ``sg13g2_buf_8``
+   * - clock local trees, inner buffers
+     - 4.25 mW
+     - 6.1%
+     - 403 ``sg13g2_buf_8``
+   * - clock balance buffers
+     - 4.41 mW
+     - 6.3%
+     - 459 ``sg13g2_buf_8``
+   * - clock trunk and gates
+     - 1.69 mW
+     - 2.4%
+     - 66 buffers, 121 gates
+   * - SRAMs
+     - 9.59 mW
+     - 13.7%
+     - three quarter-wave tables at 2.98 mW, program and phase banks 0.66 mW
+   * - logic
+     - 9.03 mW
+     - 12.9%
+     - 44,890
+   * - repair, hold and wire buffers
+     - 4.14 mW
+     - 5.9%
+     - 9,152
+
+By unit, the three channels take 10.95 mW each (946 flip-flops at 5.2 uW,
+whose outputs toggle 0.19 times a cycle, and 2.98 mW of table reads),
+``cfg_regs`` 3.73 mW (735 flip-flops at 4.7 uW, toggling 0.010 times a cycle),
+``freq_program`` 2.56 mW (413 at 4.8 uW, 0.009), ``radial_detector`` 2.25 mW
+and ``master_synth`` 1.20 mW.
+
+How much of each the function needs:
+
+* A register's clock pin costs about 4 uW whether its value changes or not.
+  The channel pipelines, the radial detector's sums and the master
+  accumulators load in every cycle and change in 60 to 75% of cycles, so their
+  clocks are needed. ``cfg_regs`` and ``freq_program`` hold their registers in
+  more than 90% of cycles (``scripts/register_activity.py``: settings loaded
+  in 0.12% of cycles, read queue entries in 1.15%, program reads and
+  interpolation in 4.6 to 9.2%), and so do the offset step of each channel
+  (0.57%), the vector unit's held and pre-rotated pairs (2.3%) and the
+  sequencer's frame countdown (0.57%). Their clocks are not needed in those
+  cycles: about 1,400 flip-flops and 6 mW.
+* The local trees were built from ``sg13g2_buf_8`` and gave the clock pins
+  68 ps of transition at typical, against a limit of 150 ps there and 0.3 ns
+  at slow. A buffer's internal power scales with its size, so the trees were
+  sharper than their limits need. The balance buffers serve only as delay,
+  each ``sg13g2_buf_8`` giving 0.14 ns at slow for about 9.7 uW.
+* A quarter-wave table is needed once per new address. The channel's address
+  repeats the previous cycle's in 36% of cycles on the workload, and the macro
+  holds its output between reads, so those reads are not needed.
+* The program and phase banks are read only when the frequency program or the
+  sequencer needs a word, and their 0.66 mW is needed.
+* The logic and the repair buffers of the broadcast nets switch with the data
+  that the channels use in every cycle (the master phase changes every
+  cycle), and are needed.
+
 Scan
 ----
 
@@ -1224,9 +1325,12 @@ cycle.
        open in 4.1% of cycles in ``cfg_regs`` (weighted by flip-flops), 7% in
        ``freq_program``, 0.57% on the offset step, 2.31% in the vector unit
        and 0.57% in the sequencer (``scripts/register_activity.py``).
-     - Every gated group resets to 0. The three registers that reset to 1
-       (``channel_stop``, ``data_bank0``, ``frames_done``) stay on the free
-       clock with their load enables. One flip-flop is added in the vector
+     - Every gated group with a reset resets to 0. The three registers that
+       reset to 1 (``channel_stop``, ``data_bank0``, ``frames_done``) stay on
+       the free clock with their load enables. In ``cfg_regs`` 400 of the 718
+       gated flip-flops (``word``, the read value stage, the read queue and
+       ``out_word``) have no reset, as before, and are read only behind valid
+       bits that reset. One flip-flop is added in the vector
        unit (``fetched``), since the pre-rotated pair loads the cycle after a
        fetch.
    * - The quarter-wave table is enabled only when its read address differs

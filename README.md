@@ -158,6 +158,25 @@ Liberty model with flat timing of the routed netlist.
 - One mutant survives and changes no port: the lost reset of `x_shift_count` in
   the vector unit (specification, section Verification, gives the reason).
 
+## Since release 1.1
+
+- The routing stage starts no repair round on release 1.1's design any more.
+  The flow counts fanout as the sign-off does, without antenna diodes, and the
+  one miss that had started a round in every build since run 14 is gone. The
+  released DEF of release 1.1 is rebuilt byte for byte, and the routing stage
+  takes 57.5 minutes in place of 114 (runs 23 and 24, side by side). A round,
+  when a real miss starts it, repairs on the extracted corners, legalizes with
+  every unchanged cell locked, and stops the stage with its reason if it
+  cannot; it no longer passes silently. `make round-trial` runs it on a copy of
+  the routed database with one buffer downsized until its transition fails.
+- The flow's final stage reports timing on the routing stage's fitted corners
+  (+0.650 ns at slow, as the sign-off reads; 0.986 before) and leaves the trunk
+  figure to the clock trunk check.
+- The clock trunk check measures the rule's double spacing on Metal4 and
+  Metal5 as well as its width and layers. The sign-off command holds nets with
+  a non-default rule to the LEF's spacing only, so this check stands in for it.
+  Release 1.1's ECO database has no piece under 0.42 um outside pin access.
+
 ## Since release 1.0, besides the ECO
 
 - The interpolation error of the channel arithmetic, listed as unmeasured in
