@@ -133,6 +133,47 @@ proc route_again {} {
   return $rounds
 }
 
+# Drivers of the nets with a slew or load miss on the extracted corners, each made one size stronger in turn until
+# the miss is gone or no stronger cell of its function exists. Returns the number of cells resized.
+proc upsize_drivers {} {
+  set resized 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set drivers {}
+    foreach check {max_slew max_capacitance} {
+      sta::redirect_string_begin
+      report_check_types -$check -violators
+      set text [sta::redirect_string_end]
+      foreach line [split $text \n] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+          dict set drivers [$inst getName] $inst
+        }
+      }
+    }
+    if {![dict size $drivers]} break
+    set changed 0
+    dict for {name inst} $drivers {
+      if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
+      foreach stronger {2 4 8 16} {
+        if {$stronger <= $size} continue
+        set master [[ord::get_db] findMaster $stem$stronger]
+        if {$master ne "NULL"} {
+          $inst swapMaster $master
+          incr changed
+          break
+        }
+      }
+    }
+    puts "eco: pass $pass, [dict size $drivers] drivers of slew or load misses, $changed made stronger"
+    incr resized $changed
+    if {!$changed} break
+  }
+  return $resized
+}
+
 # One round: repair on the extracted corners, place only what changed, route again the nets whose pins changed.
 # Cells that the repair leaves alone are locked while legalizing, so a resized cell finds room in the gaps that the
 # removed fill leaves rather than pushing neighbours along the row.
@@ -142,13 +183,14 @@ proc eco_round {block} {
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   set trunks [trunk_wires $block]
 
-  # The repairs read the extracted corners that found the misses, and hold slew and load to the limits themselves:
-  # without this the repair fell back to wire load models (EST-0027) and mended 23 slews and 26 long wires that the
-  # extraction did not show (run 22).
+  # The repairs read the extracted corners that found the misses. repair_design fell back to wire load models
+  # without them (EST-0027) and mended 23 slews and 26 long wires that the extraction did not show (run 22), and
+  # with them it stopped on the global route of an untouched net (RSZ-0074, round trial on run 24's database). A
+  # slew or load miss is therefore mended by a stronger driver of the same function.
   remove_fillers
   global_route -start_incremental
   est::set_parasitics_src detailed_routing
-  repair_design
+  upsize_drivers
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_NS) -repair_tns 100 -max_passes $::env(REPAIR_MAX_PASSES)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_NS)
 
