@@ -145,12 +145,9 @@ Liberty model with flat timing of the routed netlist.
 
 ## What is open
 
-- The repair round on the extracted corners, when it runs, still fails to
-  legalize with unchanged cells locked (DPL-0017) and may damage trunk wires
-  (runs 14 and 18 to 22); the routing stage then keeps the
-  routing the round started from. The round is started by a fanout miss that
-  only the flow's report sees (it counts the antenna diodes as loads; the
-  sign-off's `electrical` check passes) and is not kept.
+- Release 1.1 as built (run 22) still has the discarded repair round in its
+  routing stage; the flow since then starts none on release 1.1's design and
+  keeps a round that a real miss starts (section Since release 1.1).
 - The kit's density rules are not part of the block's DRC (the sign-off notes
   `density was not checked`); the block draws filler cells only, no metal
   fill, and leaves density and fill to the chip (integration notes).
@@ -167,8 +164,11 @@ Liberty model with flat timing of the routed netlist.
   takes 57.5 minutes in place of 114 (runs 23 and 24, side by side). A round,
   when a real miss starts it, repairs on the extracted corners, legalizes with
   every unchanged cell locked, and stops the stage with its reason if it
-  cannot; it no longer passes silently. `make round-trial` runs it on a copy of
-  the routed database with one buffer downsized until its transition fails.
+  cannot; it no longer passes silently. A slew or load miss gets a stronger
+  driver of the same function, since `repair_design` on the extracted corners
+  stopped with RSZ-0074. `make round-trial` runs the rounds on a copy of the
+  routed database with one buffer downsized until its transition fails: one
+  round mends it and is kept (`runs/runs.rst`, runs 23 and 24).
 - The flow's final stage reports timing on the routing stage's fitted corners
   (+0.650 ns at slow, as the sign-off reads; 0.986 before) and leaves the trunk
   figure to the clock trunk check.
