@@ -1167,6 +1167,50 @@ How much of each the function needs:
   that the channels use in every cycle (the master phase changes every
   cycle), and are needed.
 
+Release 1.2 takes out what the function does not need. The RTL gates the
+clocks of the registers that hold (29 gates through ``clock_gate``, 1,414
+flip-flops) and skips the quarter-wave read of the address just read (section
+RTL freeze). The back end builds the local trees from ``sg13g2_buf_4``,
+balances them with delay cells, and gives the heavy nets and the SRAM clock
+pins what they need (section Clock plan). Measured by the sign-off on the
+routed database of run 26, before its repair round, on the same workload:
+
+.. list-table:: Workload power at typical, release 1.1 (run 24) and release 1.2's candidate (run 26)
+   :header-rows: 1
+
+   * - group
+     - run 24
+     - run 26
+   * - registers
+     - 25.29 mW, 6,309
+     - 19.54 mW, 6,337
+   * - clock local trees, leaf and inner
+     - 15.89 mW, 1,719 ``sg13g2_buf_8``
+     - 7.12 mW, 1,762 ``sg13g2_buf_4`` and 2 ``sg13g2_buf_8``
+   * - clock balance cells
+     - 4.41 mW, 459 ``sg13g2_buf_8``
+     - 1.46 mW, 400 delay cells and ``sg13g2_buf_1``
+   * - clock trunk and gates
+     - 1.69 mW
+     - 2.13 mW (203 gates, 7 SRAM delay cells)
+   * - SRAMs
+     - 9.59 mW
+     - 6.44 mW (quarter-wave tables 1.93 mW each)
+   * - logic
+     - 9.03 mW
+     - 8.89 mW
+   * - repair, hold and wire buffers
+     - 4.14 mW
+     - 4.22 mW
+   * - total
+     - 70.04 mW
+     - 49.81 mW
+
+The clock network falls from 21.99 to 10.71 mW, the registers of
+``cfg_regs`` from 3.44 to 0.43 mW and those of ``freq_program`` from 1.96 to
+0.24 mW, and each channel from 10.95 to about 9.7 mW. The sign-off
+configuration holds ``power_mw`` to at most 59.5 mW, 15% under release 1.1.
+
 Scan
 ----
 
