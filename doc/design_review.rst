@@ -6,7 +6,9 @@ with concrete cases worked through it and its budgets recomputed. R1 to R9 come
 from the review of the first plan and S1 to S5 from a second review of the
 revised plan. Every case was held, and the fix stands in *MIASTKO-LLRF
 specification* and *Interface and programming model*. F1 to F4 were found
-later, in testing, synthesis, layout and sign-off. Each case names the
+later, in testing, synthesis, layout and sign-off. P1 to P3 come from the
+review of the changed clock plan of release 1.2 (section Power of the
+specification), before it was built. Each case names the
 testbench run or flow run that covers it. The testbench runs named below pass
 on the RTL and on the synthesized and final netlists in the sign-off of run 19,
 and again in run 20, the release run, which reproduced every figure of run 19.
@@ -209,6 +211,37 @@ A case that nothing covers is marked open.
        corner with aging, on the sign-off's parasitics: +4.28 ns from
        ``offset_step`` to ``channel_phase`` of channel 0, and +0.89 ns on the
        worst path into ``channel_phase`` (channel 1, from ``switch_stage[5]``)
+   * - P1
+     - Trees of ``sg13g2_buf_4`` clock the registers about 0.3 ns later while
+       the SRAM taps stay early, so every SRAM address, enable and write pin
+       loses that much setup. Channel 2's write enable, 2.8 mm from
+       ``table_code`` in ``cfg_regs`` through 21 repeaters, fell from +0.189
+       to -0.128 ns at the tree stage, and the new read enable adds a gate and
+       the larger setup of ``A_MEN`` (0.32 to 0.97 ns) to that path.
+     - medium
+     - Each SRAM clock pin sits behind a ``sg13g2_dlygate4sd1_1``, which gives
+       the address side back about 0.27 ns from the read side.
+     - sign-off ``slack`` on run 26's routed database: 72 of 72 items pass,
+       the path from ``table_code[3]`` to channel 2's table at +0.471 ns at
+       the slow corner with aging, the block's worst at +0.450 ns (in
+       ``loop_ctrl``); to be measured again in the release run
+   * - P2
+     - With trees of ``sg13g2_buf_4`` the worst clock pins reached 0.136 ns at
+       typical before routing, against the sign-off's 150 ps.
+     - medium
+     - A tree buffer with a load pin over 0.15 ns at slow after the tree is
+       built becomes a ``sg13g2_buf_8``.
+     - sign-off ``clocks`` on run 26's routed database: 32 of 32 items pass,
+       clock pin slew 95.7 ps at typical, port skew 0.128 ns; to be measured
+       again in the release run
+   * - P3
+     - The changed plan said that every gated group resets to 0, but 400 of
+       the 718 gated flip-flops of ``cfg_regs`` have no reset.
+     - low
+     - The specification says so. They had none before either and are read
+       only behind valid bits that reset.
+     - ``scripts/xcheck.sh`` (no control output unknown after reset) and
+       ``scripts/lockstep.sh`` from a start of ones
 
 Checked and found sound
 -----------------------
