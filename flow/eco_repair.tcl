@@ -134,7 +134,9 @@ proc route_again {} {
 }
 
 # Drivers of the nets with a slew or load miss on the extracted corners, each made one size stronger in turn until
-# the miss is gone or no stronger cell of its function exists. Returns the number of cells resized.
+# the miss is gone, or given a buffer where no stronger cell of its function exists. Returns the number of drivers
+# changed.
+set ::eco_buffers 0
 proc upsize_drivers {} {
   set resized 0
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -156,18 +158,48 @@ proc upsize_drivers {} {
     if {![dict size $drivers]} break
     set changed 0
     dict for {name inst} $drivers {
-      if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
-      foreach stronger {2 4 8 16} {
-        if {$stronger <= $size} continue
-        set master [[ord::get_db] findMaster $stem$stronger]
-        if {$master ne "NULL"} {
-          $inst swapMaster $master
-          incr changed
-          break
+      set done 0
+      if {[regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> stem size]} {
+        foreach stronger {2 4 8 16} {
+          if {$stronger <= $size} continue
+          set master [[ord::get_db] findMaster $stem$stronger]
+          if {$master ne "NULL"} {
+            $inst swapMaster $master
+            set done 1
+            break
+          }
         }
       }
+      # A gate with no stronger size (run 27: sg13g2_o21ai_1 into an SRAM address pin) gets a buffer beside it
+      # that takes over its loads. insert_buffer stops on a signal in the routing session (SIGFPE in the placer's
+      # legal position), so the buffer is made in the database and legalized with the round's other cells.
+      if {!$done && ![[$inst getMaster] isBlock]} {
+        set output {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+        }
+        if {$output ne ""} {
+          set block [ord::get_db_block]
+          set net [$output getNet]
+          set name eco_slew_[incr ::eco_buffers]
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_SLEW_BUFFER)] $name]
+          set driven [odb::dbNet_create $block ${name}_net]
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $driven
+          }
+          lassign [$inst getLocation] x y
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm X] connect $driven
+          set done 1
+        }
+      }
+      incr changed $done
     }
-    puts "eco: pass $pass, [dict size $drivers] drivers of slew or load misses, $changed made stronger"
+    puts "eco: pass $pass, [dict size $drivers] drivers of slew or load misses, $changed made stronger or buffered"
     incr resized $changed
     if {!$changed} break
   }
@@ -265,7 +297,7 @@ proc repair_rounds {block stem} {
     extract_corners ${stem}_$round
     set count [misses]
     report_stage [file tail ${stem}_$round] [list misses $count]
-    if {!$count || $round >= $::env(ECO_ROUNDS)} break
+    if {!$count || $round >= $::env(REPAIR_ROUNDS)} break
     incr round
     puts "eco: round $round on $count misses"
     incr rerouted [eco_round $block]

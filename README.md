@@ -148,6 +148,12 @@ Liberty model with flat timing of the routed netlist.
 - Release 1.1 as built (run 22) still has the discarded repair round in its
   routing stage; the flow since then starts none on release 1.1's design and
   keeps a round that a real miss starts (section Since release 1.1).
+- Release 1.2 (power) is a candidate only (run 26): no release run, no
+  clock trunk ECO on its database, and so no `nets_rerouted` goal for it yet.
+  Two address pins of channel 1's quarter-wave table reach 0.626 and 0.618 ns
+  at slow (limit 0.595 ns in the sign-off's `electrical` check), driven by a
+  `sg13g2_o21ai_1` that has no stronger size; the routing stage's round now
+  puts a buffer beside such a driver.
 - The kit's density rules are not part of the block's DRC (the sign-off notes
   `density was not checked`); the block draws filler cells only, no metal
   fill, and leaves density and fill to the chip (integration notes).
@@ -176,6 +182,24 @@ Liberty model with flat timing of the routed netlist.
   Metal5 as well as its width and layers. The sign-off command holds nets with
   a non-default rule to the LEF's spacing only, so this check stands in for it.
   Release 1.1's ECO database has no piece under 0.42 um outside pin access.
+
+## Release 1.2 in progress: power
+
+Release 1.2 lowers the workload power without changing the function, ports,
+outline, clocks or any target. The RTL gates the clocks of 1,414 flip-flops
+that hold in most cycles and skips quarter-wave reads of the address just
+read (specification, section RTL freeze); the clock trees are built from
+`sg13g2_buf_4` and balanced with delay cells (section Clock plan). The sign-off
+configuration holds `power_mw` to at most 59.5 mW. On the routed database of
+the candidate (run 26), the sign-off measures 49.81 mW at typical on the
+unchanged workload, against 70.04 mW for release 1.1 (`runs/power_run26.txt`,
+`runs/power_run24.txt`), with setup and hold passing at every mode and corner
+(+0.450 ns setup at slow with aging, +0.064 ns hold at fast) and clock pin slew
+95.7 ps at typical. Release 1.2 is not built or signed off yet: the release
+run and the clock trunk ECO's count of rerouted nets on its database are
+still to come, and two SRAM address pins of the candidate break the slew
+limit by 23 and 31 ps (section What is open). Release 1.1 stays the signed-off
+release.
 
 ## Since release 1.0, besides the ECO
 
