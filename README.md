@@ -153,7 +153,9 @@ Liberty model with flat timing of the routed netlist.
   Two address pins of channel 1's quarter-wave table reach 0.626 and 0.618 ns
   at slow (limit 0.595 ns in the sign-off's `electrical` check), driven by a
   `sg13g2_o21ai_1` that has no stronger size; the routing stage's round now
-  puts a buffer beside such a driver.
+  puts a buffer beside such a driver. The clock trunk ECO on the candidate
+  (run 27) meets 78 pieces on 55 trunk nets and fails in its splice, since a
+  round freed the supply net `VSS`; the rounds must hold supply nets.
 - The kit's density rules are not part of the block's DRC (the sign-off notes
   `density was not checked`); the block draws filler cells only, no metal
   fill, and leaves density and fill to the chip (integration notes).
