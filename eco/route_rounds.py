@@ -5,9 +5,12 @@ Usage: python3 eco/route_rounds.py --def RELEASED.def --misses MISSES.json --wor
 A round's detailed routing can end with violations where a held wire stands in the way of a via stack or trunk
 segment, or where a pin's opening in the blocked layers is short of room. The next round then also frees the held
 nets named in those violations (they are rerouted, under the same blocked layers, with openings at their pins), and
-opens the blocked layers a little around a violation against the blockage. Each such net and opening is recorded
-with the violation that called for it. The rounds stop when one ends without a violation, and fail when a round adds
-nothing new or the last round still has violations.
+opens the blocked layers a little around a violation against the blockage. A supply net, or any other net of the
+released DEF's special wiring, is never freed: a violation against one of its shapes is mended by routing the other
+net named in it again, with a keep-out on the violation's layer around the spot, so that the router takes another
+way past the supply shape. Each such net, opening and keep-out is recorded with the violation that called for it.
+The rounds stop when one ends without a violation, and fail when a round adds nothing new or the last round still
+has violations.
 """
 import argparse
 import json
@@ -36,6 +39,20 @@ def violations(report):
     return found
 
 
+def special_nets(def_file):
+    """Names of the nets in the DEF's SPECIALNETS section (the supplies): a round never frees one."""
+    names, inside = set(), False
+    with open(def_file) as text:
+        for line in text:
+            if line.startswith("SPECIALNETS"):
+                inside = True
+            elif line.startswith("END SPECIALNETS"):
+                return names
+            elif inside and line.lstrip().startswith("- "):
+                names.add(line.split()[1])
+    sys.exit(f"route_rounds: FAIL no SPECIALNETS section in {def_file}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -46,40 +63,62 @@ def main():
     parser.add_argument("--end-iteration", type=int, default=20)
     parser.add_argument("--widen-um", type=float, default=1.0,
                         help="an opening around a violation against the blockage reaches this far beyond it")
+    parser.add_argument("--keepout-um", type=float, default=0.5,
+                        help="a keep-out around a violation against a supply shape reaches this far beyond it")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
     changed = set(json.loads(Path(args.misses).read_text())["nets"])
-    extra_nets, openings, record = {}, [], {"rounds": []}
+    special = special_nets(args.def_file)
+    if not special:
+        sys.exit(f"route_rounds: FAIL no special net in {args.def_file}")
+    if changed & special:
+        sys.exit(f"route_rounds: FAIL special nets among the changed nets: {sorted(changed & special)}")
+    extra_nets, openings, keepouts, record = {}, [], [], {"rounds": []}
     for number in range(1, args.rounds + 1):
         out = work / f"round{number}.odb"
         command = ["openroad", "-python", "-no_splash", "-threads", os.environ.get("THREADS", "8"), "-exit",
                    str(ROOT / "eco/scratch_route.py"), "--def", args.def_file, "--misses", args.misses, "--out", str(out),
                    "--nets", json.dumps(sorted(extra_nets)), "--openings", json.dumps([item["box_um"] for item in openings]),
+                   "--keepouts", json.dumps([[item["layer"], *item["box_um"]] for item in keepouts]),
                    "--end-iteration", str(args.end_iteration)]
-        print(f"route_rounds: round {number}: {len(changed) + len(extra_nets)} nets, {len(openings)} further openings",
-              flush=True)
+        print(f"route_rounds: round {number}: {len(changed) + len(extra_nets)} nets, {len(openings)} further openings, "
+              f"{len(keepouts)} keep-outs", flush=True)
         with open(work / f"round{number}.log", "w") as log:
             result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
         if result.returncode:
             sys.exit(f"route_rounds: FAIL round {number} stopped (exit {result.returncode}); see {work}/round{number}.log")
         found = violations(out.with_suffix(".drc.rpt"))
         record["rounds"].append({"round": number, "nets": len(changed) + len(extra_nets), "openings": len(openings),
-                                 "violations": found})
+                                 "keepouts": len(keepouts), "violations": found})
         print(f"route_rounds: round {number}: {len(found)} violations", flush=True)
         if not found:
             shutil.copyfile(out, args.out)
             Path(args.out).with_suffix(".changed.txt").write_text(out.with_suffix(".changed.txt").read_text())
             record["displaced"] = extra_nets
             record["openings"] = openings
+            record["keepouts"] = keepouts
             Path(args.out).with_suffix(".rounds.json").write_text(json.dumps(record, indent=1) + "\n")
             print(f"route_rounds: clean after {number} rounds; {len(extra_nets)} held nets rerouted, "
-                  f"{len(openings)} further openings")
+                  f"{len(openings)} further openings, {len(keepouts)} keep-outs")
             return
         added = 0
         for item in found:
             nets = [source[4:] for source in item["sources"] if source.startswith("net:")]
+            supplies = [net for net in nets if net in special]
+            if supplies:
+                # the supply shape stays; the other net takes another way past it
+                x0, y0, x1, y1 = item["box_um"]
+                grow = args.keepout_um
+                box = [round(x0 - grow, 3), round(y0 - grow, 3), round(x1 + grow, 3), round(y1 + grow, 3)]
+                if not any(entry["layer"] == item["layer"] and entry["box_um"] == box for entry in keepouts):
+                    keepouts.append({"layer": item["layer"], "box_um": box,
+                                     "reason": f"round {number}: {item['type']} on {item['layer']} with "
+                                               f"{' '.join(item['sources'])}"})
+                    added += 1
             for net in nets:
+                if net in special:
+                    continue
                 if net not in changed and net not in extra_nets:
                     extra_nets[net] = f"round {number}: {item['type']} on {item['layer']} at {item['box_um']}"
                     added += 1

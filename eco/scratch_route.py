@@ -116,6 +116,9 @@ def main():
     parser.add_argument("--openings", default="[]",
                         help="further openings in the blocked layers, as JSON [[x0, y0, x1, y1], ...] in um, where an "
                              "earlier round found a pin's access short of room")
+    parser.add_argument("--keepouts", default="[]",
+                        help="obstructions on one layer, as JSON [[layer, x0, y0, x1, y1], ...] in um, where an earlier "
+                             "round's routing of a changed net ran against a supply shape")
     args = parser.parse_args()
     start = time.time()
 
@@ -134,6 +137,10 @@ def main():
     missing = [name for name in changed if block.findNet(name) is None]
     if missing:
         sys.exit(f"eco: FAIL nets not in the design: {missing}")
+    # a supply or other special net is never rerouted here: its wiring is not a dbWire that the splice could carry
+    special = sorted(name for name in changed if block.findNet(name).isSpecial())
+    if special:
+        sys.exit(f"eco: FAIL special nets among the nets to route: {special}")
     if not changed:
         log("no trunk net to change")
 
@@ -164,6 +171,13 @@ def main():
         for rect in rects:
             odb.dbObstruction_create(block, layer, *rect)
     log(f"blocked {args.blocked} outside {len(holes)} openings at pins ({len(rects)} rectangles a layer)")
+    keepouts = json.loads(args.keepouts)
+    for name, *box in keepouts:
+        layer = tech.getDB().getTech().findLayer(name)
+        if layer is None:
+            sys.exit(f"eco: FAIL keep-out on unknown layer {name}")
+        odb.dbObstruction_create(block, layer, *[block.micronsToDbu(value) for value in box])
+    log(f"{len(keepouts)} keep-outs beside supply shapes")
 
     threads = os.environ.get("THREADS", "8")
     for command in [
