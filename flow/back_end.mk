@@ -149,3 +149,14 @@ round-trial:
 	FLOW_DIR=$(ROUND_TRIAL) REPORT_DIR=$(ROUND_TRIAL)/reports ROUTED_DATABASE=$(FLOW)/5_2_eco_0.odb \
 	  $(OPENROAD_BACK_END) flow/round_trial.tcl > $(ROUND_TRIAL)/round_trial.log 2>&1; status=$$?; \
 	  grep -E "^(round_trial|eco|5_2_eco|\[ERROR)" $(ROUND_TRIAL)/round_trial.log; exit $$status
+
+# The routing stage with a planted miss (a buffer made too weak for its loads after detailed routing), in its own
+# folder from the flow's globally routed database: its repair rounds run in the session that routed, as in a build.
+ROUND_PLANT_DIR = build/round_plant
+.PHONY: round-plant
+round-plant:
+	@test -f $(FLOW)/5_1_grt.odb || { echo "round-plant: no globally routed database $(FLOW)/5_1_grt.odb"; exit 1; }
+	@rm -rf $(ROUND_PLANT_DIR) && mkdir -p $(ROUND_PLANT_DIR)/reports && cp $(FLOW)/5_1_grt.odb $(ROUND_PLANT_DIR)/
+	ROUND_PLANT=1 FLOW_DIR=$(ROUND_PLANT_DIR) REPORT_DIR=$(ROUND_PLANT_DIR)/reports \
+	  $(OPENROAD_BACK_END) flow/detail_route.tcl > $(ROUND_PLANT_DIR)/round_plant.log 2>&1; status=$$?; \
+	  grep -E "^(round_plant|round_trial|eco|5_2_|5_route|\[ERROR)" $(ROUND_PLANT_DIR)/round_plant.log; exit $$status

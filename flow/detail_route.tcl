@@ -31,6 +31,9 @@ puts "route: $antenna_rounds antenna rounds after detailed routing, [check_anten
 
 # repairs on the extracted corners until nothing is left or the rounds run out
 source flow/eco_repair.tcl
+if {[info exists ::env(ROUND_PLANT)] && $::env(ROUND_PLANT)} {
+  set planted [plant_miss $block $::env(FLOW_DIR)/5_2_plant 0.6]
+}
 lassign [repair_rounds $block $::env(FLOW_DIR)/5_2_eco] eco_round rerouted
 if {$eco_round} { set violations [detailed_route_num_drvs] }
 set antenna_nets [check_antennas]

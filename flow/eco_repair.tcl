@@ -287,6 +287,53 @@ proc eco_round {block} {
   return $touched
 }
 
+# A real miss, put in by hand: the data buffer with the most loads whose output, driven by the smallest buffer,
+# breaks the data transition limit at slow.
+proc put_in_miss {block limit} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+    lappend candidates [list [llength [[$output getNet] getITerms]] $inst]
+  }
+  set small [[ord::get_db] findMaster sg13g2_buf_1]
+  foreach candidate [lrange [lsort -integer -decreasing -index 0 $candidates] 0 19] {
+    set inst [lindex $candidate 1]
+    set master [$inst getMaster]
+    $inst swapMaster $small
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]]] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+    }
+    if {$worst > $limit} {
+      puts "round_trial: [$inst getName] from [$master getName] to sg13g2_buf_1, [lindex $candidate 0] pins on its output, slew [format %.3f $worst] ns at slow"
+      return $inst
+    }
+    $inst swapMaster $master
+  }
+  error "round_trial: no buffer of the 20 with most loads breaks $limit ns as sg13g2_buf_1"
+}
+
+# A planted miss inside the routing session, for a trial of the rounds (make round-plant sets ROUND_PLANT; a build
+# never does): the corners extracted, a buffer made too weak for its loads, its nets routed again. The rounds that
+# follow must mend it or stop the stage with their reason.
+proc plant_miss {block stem limit} {
+  extract_corners $stem
+  set chosen [put_in_miss $block $limit]
+  remove_fillers
+  global_route -start_incremental
+  foreach iterm [$chosen getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -allow_congestion
+  route_again
+  puts "round_plant: [$chosen getName] is [[$chosen getMaster] getName] before the rounds"
+  return $chosen
+}
+
 # Rounds until the extracted corners show no miss or the rounds run out. A round that cannot legalize with the other
 # cells locked, or that damages a trunk net, stops the stage with its reason (run 14: rerouting 344 nets gave five
 # trunk nets single-point paths).

@@ -98,6 +98,26 @@ if {[file exists $congestion]} {
 }
 puts "route: $overflow congested cells after repair"
 
+# Slew and load once more, on the routes of the legalized cells. Legalizing after the timing and hold repairs moves
+# cells that the first pass judged where they stood, and their nets get new routes: in run 26 a weak driver of an
+# SRAM address pin moved 16 um away from it, its net then read 0.592 ns here against the pin's limit of 0.595, and
+# 0.626 ns once extracted. A second pass sees those nets as they will be routed.
+estimate_parasitics -global_routing
+set slew_before [sta::max_slew_violation_count]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
+  -max_wire_length $::env(MAX_WIRE_UM)
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
+set overflow 0
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  set overflow [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "route: $slew_before slew misses before the second slew and load pass, $overflow congested cells after it"
+
 # antennas by the global routes, then timing on them
 repair_antennas_fenced $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
 global_connect

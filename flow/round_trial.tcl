@@ -10,35 +10,7 @@ read_spef -corner slow ${stem}_slow.spef
 read_spef -corner fast ${stem}_fast.spef
 set limit 0.6
 
-# A real miss, put in by hand: the data buffer with the most loads whose output, driven by the smallest buffer,
-# breaks the data transition limit at slow. With ROUND_TRIAL_MISS=0 the database's own misses serve.
-proc put_in_miss {block limit} {
-  set candidates {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16}} continue
-    set output [$inst findITerm X]
-    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
-    lappend candidates [list [llength [[$output getNet] getITerms]] $inst]
-  }
-  set small [[ord::get_db] findMaster sg13g2_buf_1]
-  foreach candidate [lrange [lsort -integer -decreasing -index 0 $candidates] 0 19] {
-    set inst [lindex $candidate 1]
-    set master [$inst getMaster]
-    $inst swapMaster $small
-    set worst 0.0
-    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/X]]] {
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst} { set worst $slew }
-    }
-    if {$worst > $limit} {
-      puts "round_trial: [$inst getName] from [$master getName] to sg13g2_buf_1, [lindex $candidate 0] pins on its output, slew [format %.3f $worst] ns at slow"
-      return $inst
-    }
-    $inst swapMaster $master
-  }
-  error "round_trial: no buffer of the 20 with most loads breaks $limit ns as sg13g2_buf_1"
-}
-
+# put_in_miss is in flow/eco_repair.tcl; with ROUND_TRIAL_MISS=0 the database's own misses serve.
 if {![info exists ::env(ROUND_TRIAL_MISS)] || $::env(ROUND_TRIAL_MISS)} {
   set chosen [put_in_miss $block $limit]
 
