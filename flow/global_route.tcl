@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 read_constraints func 1 1
 set block [ord::get_db_block]
 source flow/clock_layers.tcl
+source flow/macro_loads.tcl
 
 # cells of a trunk net that stand close together are set side by side, so that no link between them runs below the
 # trunk layers
@@ -84,6 +85,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
   -max_wire_length $::env(MAX_WIRE_UM)
+buffer_macro_inputs $::env(SLEW_MARGIN_PCT) $::env(MACRO_INPUT_BUFFER) macro_in_grt
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \
   -max_passes $::env(REPAIR_MAX_PASSES)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
@@ -107,6 +109,7 @@ set slew_before [sta::max_slew_violation_count]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
   -max_wire_length $::env(MAX_WIRE_UM)
+buffer_macro_inputs $::env(SLEW_MARGIN_PCT) $::env(MACRO_INPUT_BUFFER) macro_in_grt2
 join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose

@@ -37,3 +37,58 @@ proc buffer_macro_outputs {{reach_um 150} {buffer sg13g2_buf_4}} {
   puts "macro loads: $added SRAM outputs buffered beside their pins"
   return $added
 }
+
+# The tightest max_transition of the SRAMs' slow views (their input pins' 0.5952 ns, below the design's 0.6 ns). It is
+# read from the views themselves, so that another SRAM view brings its own.
+proc macro_input_slew_limit {} {
+  set limit {}
+  foreach lib $::env(MACRO_SLOW_LIBS) {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    foreach {match value} [regexp -all -inline {\n\s*max_transition\s*:\s*"?([0-9.]+)"?\s*;} $text] {
+      if {$limit eq "" || $value < $limit} { set limit $value }
+    }
+  }
+  if {$limit eq ""} { error "macro loads: no max_transition in the SRAMs' slow views" }
+  return $limit
+}
+
+# repair_design leaves an SRAM input pin anywhere below its Liberty limit: it applies -slew_margin to the limits
+# that it repairs against, and not to the SRAM pins' own max_transition (at global route of run 26's rebuild, five
+# address pins stood between 0.49 and 0.61 ns after repair_design with a margin of 20%). A weak driver there, such
+# as the address select's sg13g2_o21ai_1, then crosses the limit when legalizing moves it or once the wire is
+# extracted (run 26: 0.626 and 0.618 ns). Each SRAM data input whose slew at slow stands above the limit less the
+# margin gets a buffer beside its driver, which then drives only that buffer; its name starts with the prefix of
+# the stage. Returns the number of buffers.
+proc buffer_macro_inputs {margin_pct buffer prefix} {
+  set block [ord::get_db_block]
+  set limit [macro_input_slew_limit]
+  set band [expr {$limit * (1.0 - $margin_pct / 100.0)}]
+  set added 0
+  set names {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} { error "macro loads: [$inst getName]/[[$iterm getMTerm] getName] found [llength $pin] times" }
+      if {[sta::is_clock $pin]} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $band} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] ok x y
+      set name ${prefix}_$added
+      insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name $name -net_name ${name}_in \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [format %.3f $slew]"
+      incr added
+    }
+  }
+  puts "macro loads: $added SRAM inputs above [format %.3f $band] ns (limit $limit less $margin_pct%) buffered beside their drivers"
+  foreach name $names { puts "macro loads: buffered $name" }
+  return $added
+}

@@ -11,6 +11,7 @@ estimate_parasitics -placement
 # data nets within the slew, capacitance and fanout limits; the tree stays as built
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
   -max_wire_length $::env(MAX_WIRE_UM)
+buffer_macro_inputs $::env(SLEW_MARGIN_PCT) $::env(MACRO_INPUT_BUFFER) macro_in_cts
 
 # setup at the slow corner, then hold at the fast one without giving setup back
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \
