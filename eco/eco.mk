@@ -5,7 +5,9 @@
 ECO = build/eco
 # the thread count is pinned: the router's result repeats exactly at a fixed count
 ECO_THREADS = 8
-ECO_ROUNDS = 4
+# rounds of the scratch routing: each frees the neighbours named in the last one's violations, or keeps a changed
+# net off a spot where it left the trunk rule
+ECO_ROUNDS = 6
 ECO_END_ITERATION = 20
 ECO_SIGNOFF_CONFIG = signoff/eco/$(DESIGN).toml
 ECO_OPENROAD_PYTHON = openroad -python -no_splash -threads $(ECO_THREADS) -exit
@@ -24,13 +26,14 @@ $(ECO)/misses_before.json: $(ECO)/.misses.stamp
 	@grep "^misses:" $(ECO)/logs/1_misses.log
 
 $(ECO)/.route.stamp: $(ECO)/misses_before.json FORCE
-	@$(STAMP) $@ --files eco/route_rounds.py eco/scratch_route.py eco/trunk_misses.py scripts/check_clock_trunks.py \
-	  $(FLOW)/6_final.def $(ECO)/misses_before.json $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
+	@$(STAMP) $@ --files eco/route_rounds.py eco/scratch_route.py eco/misses.py eco/trunk_misses.py scripts/check_clock_trunks.py \
+	  $(FLOW)/6_final.def $(FLOW)/6_final.odb $(ECO)/misses_before.json $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
 	  --values "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)"
 
 $(ECO)/scratch.odb: $(ECO)/.route.stamp
 	@mkdir -p $(ECO)/logs
 	THREADS=$(ECO_THREADS) python3 eco/route_rounds.py --def $(FLOW)/6_final.def --misses $(ECO)/misses_before.json \
+	  --released $(FLOW)/6_final.odb \
 	  --work $(ECO)/rounds --out $@ --rounds $(ECO_ROUNDS) --end-iteration $(ECO_END_ITERATION) \
 	  > $(ECO)/logs/2_route.log 2>&1 || { tail -20 $(ECO)/logs/2_route.log; exit 1; }
 	@grep "^route_rounds:" $(ECO)/logs/2_route.log

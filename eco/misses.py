@@ -23,6 +23,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--routed", help="judge only the routed trunk nets that this database has as trunk nets: for "
+                                         "the ECO's scratch database, whose held nets are special wiring")
     args = parser.parse_args()
     database = odb.dbDatabase.create()
     odb.read_db(database, args.database)
@@ -30,7 +32,18 @@ def main():
         sys.exit(f"misses: FAIL cannot read {args.database}")
     block = database.getChip().getBlock()
     trunk_width, gates, ports = trunk_misses.setup()
-    trunks = trunk_misses.trunk_nets(block, ports, gates)
+    if args.routed:
+        released = odb.dbDatabase.create()
+        odb.read_db(released, args.routed)
+        if released.getChip() is None:
+            sys.exit(f"misses: FAIL cannot read {args.routed}")
+        names = [net.getName() for net in trunk_misses.trunk_nets(released.getChip().getBlock(), ports, gates)]
+        trunks = [block.findNet(name) for name in names]
+        if None in trunks:
+            sys.exit(f"misses: FAIL trunk nets of {args.routed} missing in {args.database}")
+        trunks = [net for net in trunks if not net.isSpecial()]
+    else:
+        trunks = trunk_misses.trunk_nets(block, ports, gates)
     found = trunk_misses.misses(block, trunks, trunk_width)
     record = {"database": args.database, "trunk_nets": len(trunks), "nets": {}}
     classes = Counter()

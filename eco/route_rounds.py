@@ -8,9 +8,11 @@ nets named in those violations (they are rerouted, under the same blocked layers
 opens the blocked layers a little around a violation against the blockage. A supply net, or any other net of the
 released DEF's special wiring, is never freed: a violation against one of its shapes is mended by routing the other
 net named in it again, with a keep-out on the violation's layer around the spot, so that the router takes another
-way past the supply shape. Each such net, opening and keep-out is recorded with the violation that called for it.
-The rounds stop when one ends without a violation, and fail when a round adds nothing new or the last round still
-has violations.
+way past the supply shape. A round without a violation is checked against the clock trunk rule (eco/misses.py);
+a changed net's piece outside it gets a keep-out of its own box on its layer, and the round counts as not clean.
+Each such net, opening and keep-out is recorded with the violation or piece that called for it. The rounds stop
+when one ends without a violation and without a trunk piece outside the rule, and fail when a round adds nothing
+new or the last round is not clean.
 """
 import argparse
 import json
@@ -53,12 +55,30 @@ def special_nets(def_file):
     sys.exit(f"route_rounds: FAIL no SPECIALNETS section in {def_file}")
 
 
+def trunk_pieces(database, report, released):
+    """The changed trunk nets' pieces outside the clock trunk rule in a round's database (eco/misses.py, judging the
+    nets that are trunk nets of the released database and routed in the round's), as (net, piece)."""
+    command = ["openroad", "-python", "-no_splash", "-threads", os.environ.get("THREADS", "8"), "-exit",
+               str(ROOT / "eco/misses.py"), str(Path(database).resolve()), "--out", str(Path(report).resolve()),
+               "--routed", str(Path(released).resolve())]
+    with open(Path(report).with_suffix(".log"), "w") as log:
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode or not Path(report).exists():
+        sys.exit(f"route_rounds: FAIL trunk check of {database} stopped (exit {result.returncode}); see {report}")
+    found = json.loads(Path(report).read_text())
+    pieces = [(net, item) for net, items in found["nets"].items() for item in items]
+    if len(pieces) != found["pieces"]:
+        sys.exit(f"route_rounds: FAIL {report} lists {found['pieces']} pieces, {len(pieces)} read")
+    return pieces
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--misses", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--released", required=True, help="the released routed database, whose trunk nets are judged")
     parser.add_argument("--rounds", type=int, default=4)
     parser.add_argument("--end-iteration", type=int, default=20)
     parser.add_argument("--widen-um", type=float, default=1.0,
@@ -93,6 +113,21 @@ def main():
                                  "keepouts": len(keepouts), "violations": found})
         print(f"route_rounds: round {number}: {len(found)} violations", flush=True)
         if not found:
+            # a clean round still has to keep the changed nets on the trunk rule: a net can run below Metal4 through
+            # another changed net's opening at its pins (run 27's rebuild: clock_root_core_out on Metal3 for 6 um)
+            pieces = trunk_pieces(out, work / f"round{number}.misses.json", args.released)
+            record["rounds"][-1]["trunk_pieces"] = len(pieces)
+            print(f"route_rounds: round {number}: {len(pieces)} trunk pieces outside the rule", flush=True)
+            added = 0
+            for net, item in pieces:
+                if not any(entry["layer"] == item["layer"] and entry["box_um"] == item["box_um"] for entry in keepouts):
+                    keepouts.append({"layer": item["layer"], "box_um": item["box_um"],
+                                     "reason": f"round {number}: {item['class']} of {net} on {item['layer']}"})
+                    added += 1
+            if pieces:
+                if not added:
+                    break
+                continue
             shutil.copyfile(out, args.out)
             Path(args.out).with_suffix(".changed.txt").write_text(out.with_suffix(".changed.txt").read_text())
             record["displaced"] = extra_nets
