@@ -131,12 +131,7 @@ proc join_fences {{candidates {}}} {
 # fence belongs to no group, so the exclusive fence keeps it out and legalizing fails or leaves it illegal (run 13:
 # DPL-0036 on ANTENNA_10, and six diodes of earlier rounds inside fences). The fences are inclusive while the diodes
 # go in, the new diodes join the fence they stand in, and the fences are exclusive again.
-# Diodes only: a jumper lifts a piece of the net one layer up, and on a trunk net that routes on Metal5 that is
-# TopMetal1, off the trunk layers and on a layer that the clock trunk ECO holds as released. In run 27 the global
-# route stage's antenna repair inserted 82 jumpers on 65 nets, though trunk nets route on Metal4 and Metal5 only,
-# and 16 of the clock trunk ECO's 78 pieces lay on TopMetal1, on 10 clock ribs.
 proc repair_antennas_fenced {args} {
-  lappend args -diode_only
   set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] { dict set before [$inst getName] 1 }

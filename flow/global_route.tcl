@@ -38,6 +38,28 @@ foreach inst [$block getInsts] {
   }
 }
 puts "route: $diodes diodes at SRAM nets"
+
+# The clock root, spine and ribs run long on Metal5. Antenna repair mends such a net by a jumper one layer up, which
+# on Metal5 is TopMetal1, off the trunk layers and on a layer that the clock trunk ECO holds as released (run 27: 16
+# of the ECO's 78 trunk pieces were TopMetal1 on 10 clock ribs, and rerouting them by the ECO's rules left those 10
+# ribs and one signal net breaking the antenna rule). Each load of these nets gets a diode before routing, so that
+# antenna repair leaves them alone. Diodes only, for every net, left one diode that could not be legalized
+# (DPL-0036) in the rebuild of run 27's global route stage.
+set trunk_diodes 0
+foreach net [$block getNets] {
+  if {![string match clock_rib_* [$net getName]] && ![string match clock_spine_* [$net getName]]
+      && ![string match clock_root_* [$net getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    set cell [odb::dbInst_create $block $diode antenna_trunk_$trunk_diodes]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr trunk_diodes
+  }
+}
+puts "route: $trunk_diodes diodes at the loads of the clock root, spine and ribs"
 global_connect
 join_fences
 detailed_placement
@@ -100,16 +122,58 @@ if {[file exists $congestion]} {
 }
 puts "route: $overflow congested cells after repair"
 
-# Slew and load once more, on the routes of the legalized cells. Legalizing after the timing and hold repairs moves
-# cells that the first pass judged where they stood, and their nets get new routes: in run 26 a weak driver of an
-# SRAM address pin moved 16 um away from it, its net then read 0.592 ns here against the pin's limit of 0.595, and
-# 0.626 ns once extracted. A second pass sees those nets as they will be routed.
+# antennas by the global routes
+repair_antennas_fenced $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+global_connect
+
+# Trunk nets whose global routes climb above the trunk layers: antenna repair's jumpers lift a Metal5 piece to
+# TopMetal1 (run 27: 16 clock ribs). Such a net gets a second diode at each load and its routes again, and the antenna
+# repair that follows uses diodes only; a jumper on a trunk net would leave the trunk layers on a layer that the
+# clock trunk ECO holds as released. The diodes-only repair is kept to this: for every net, it left one diode that
+# could not be legalized (DPL-0036) in a rebuild of run 27's global route stage.
+proc lifted_trunk_nets {block top_layer} {
+  set top [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+  set lifted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $top} { lappend lifted $net; break }
+    }
+  }
+  return $lifted
+}
+set lifted [lifted_trunk_nets $block [lindex $trunk_layers end]]
+puts "route: [llength $lifted] trunk nets routed above [lindex $trunk_layers end] after antenna repair: [lmap net [lrange $lifted 0 9] {$net getName}]"
+
+global_route -start_incremental
+set lift_diodes 0
+foreach net $lifted {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode} continue
+    lassign [$iterm getAvgXY] ok x y
+    set cell [odb::dbInst_create $block $diode antenna_lift_$lift_diodes]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    incr lift_diodes
+  }
+}
+global_connect
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
+
+# Slew and load once more, on the routes of the legalized cells. Legalizing after the timing and hold repairs and
+# antenna repair moves cells that the first pass judged where they stood, and their nets get new routes: in run 26 a
+# weak driver of an SRAM address pin moved 16 um away from it, its net then read 0.592 ns here against the pin's
+# limit of 0.595, and 0.626 ns once extracted. A second pass sees those nets as they will be routed.
 estimate_parasitics -global_routing
 set slew_before [sta::max_slew_violation_count]
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
   -max_wire_length $::env(MAX_WIRE_UM)
-buffer_macro_inputs $::env(SLEW_MARGIN_PCT) $::env(MACRO_INPUT_BUFFER) macro_in_grt2
+set late_buffers [buffer_macro_inputs $::env(SLEW_MARGIN_PCT) $::env(MACRO_INPUT_BUFFER) macro_in_grt2]
+global_connect
 join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
@@ -119,10 +183,11 @@ if {[file exists $congestion]} {
   set overflow [regexp -all -line {^violation type} [read $report]]
   close $report
 }
-puts "route: $slew_before slew misses before the second slew and load pass, $overflow congested cells after it"
-
-# antennas by the global routes, then timing on them
-repair_antennas_fenced $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
+puts "route: $slew_before slew misses before the second slew and load pass, $lift_diodes diodes on lifted trunk nets, $overflow congested cells after it"
+repair_antennas_fenced $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT) \
+  -diode_only
+set lifted [llength [lifted_trunk_nets $block [lindex $trunk_layers end]]]
+puts "route: $lifted trunk nets routed above [lindex $trunk_layers end] at the end"
 global_connect
 check_placement -verbose
 set restored 0
@@ -137,7 +202,8 @@ puts "route: trunk rule put back on $restored of [llength $ruled] nets"
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
   > $::env(REPORT_DIR)/grt_paths.txt
-report_stage 5_1_grt [list congested_cells $overflow macro_diodes $diodes trunk_rules_restored $restored]
+report_stage 5_1_grt [list congested_cells $overflow macro_diodes $diodes trunk_diodes $trunk_diodes \
+  lift_diodes $lift_diodes trunk_nets_lifted $lifted late_macro_input_buffers $late_buffers trunk_rules_restored $restored]
 
 if {$overflow} {
   write_stage $::env(FLOW_DIR)/5_1_grt_congested.odb

@@ -60,7 +60,8 @@ proc macro_input_slew_limit {} {
 # as the address select's sg13g2_o21ai_1, then crosses the limit when legalizing moves it or once the wire is
 # extracted (run 26: 0.626 and 0.618 ns). Each SRAM data input whose slew at slow stands above the limit less the
 # margin gets a buffer beside its driver, which then drives only that buffer; its name starts with the prefix of
-# the stage. Returns the number of buffers.
+# the stage. The SRAM pin keeps its antenna diode, which moves to the buffer's net with it. Returns the number of
+# buffers.
 proc buffer_macro_inputs {margin_pct buffer prefix} {
   set block [ord::get_db_block]
   set limit [macro_input_slew_limit]
@@ -81,9 +82,26 @@ proc buffer_macro_inputs {margin_pct buffer prefix} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} continue
       lassign [$driver getAvgXY] ok x y
+      # the SRAM pin's own antenna diode (global route stage: the one nearest the pin) goes with it to the new net
+      lassign [$iterm getAvgXY] ok px py
+      set diode NULL
+      set nearest 0
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {[[$cell getMaster] getName] ne $::env(ANTENNA_CELL) || ![string match antenna_macro_* [$cell getName]]} continue
+        lassign [$load getAvgXY] ok dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$diode eq "NULL" || $distance < $nearest} { set diode $load; set nearest $distance }
+      }
       set name ${prefix}_$added
       insert_buffer -buffer_cell $buffer -load_pins $pin -buffer_name $name -net_name ${name}_in \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      if {$diode ne "NULL"} {
+        set moved [$iterm getNet]
+        if {$moved eq $net} { error "macro loads: [$inst getName] still on [$net getName] after its buffer" }
+        $diode disconnect
+        $diode connect $moved
+      }
       lappend names "[$inst getName]/[[$iterm getMTerm] getName] [format %.3f $slew]"
       incr added
     }
