@@ -184,10 +184,31 @@ if {[file exists $congestion]} {
   close $report
 }
 puts "route: $slew_before slew misses before the second slew and load pass, $lift_diodes diodes on lifted trunk nets, $overflow congested cells after it"
-repair_antennas_fenced $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT) \
-  -diode_only
+repair_antennas_fenced $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN_PCT)
 set lifted [llength [lifted_trunk_nets $block [lindex $trunk_layers end]]]
 puts "route: $lifted trunk nets routed above [lindex $trunk_layers end] at the end"
+
+# SRAM inputs once more after the last legalizing, until none stands within the margin of its limit (at most three
+# passes; each buffer moves its diode with it, so antenna repair is not needed again)
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  set added [buffer_macro_inputs $::env(SLEW_MARGIN_PCT) $::env(MACRO_INPUT_BUFFER) macro_in_final$pass]
+  incr late_buffers $added
+  if {$added} {
+    global_connect
+    join_fences
+    detailed_placement
+  }
+  global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
+  if {!$added} break
+}
+set overflow 0
+if {[file exists $congestion]} {
+  set report [open $congestion]
+  set overflow [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
 global_connect
 check_placement -verbose
 set restored 0
@@ -202,6 +223,7 @@ puts "route: trunk rule put back on $restored of [llength $ruled] nets"
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
   > $::env(REPORT_DIR)/grt_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/grt_electrical.txt
 report_stage 5_1_grt [list congested_cells $overflow macro_diodes $diodes trunk_diodes $trunk_diodes \
   lift_diodes $lift_diodes trunk_nets_lifted $lifted late_macro_input_buffers $late_buffers trunk_rules_restored $restored]
 
