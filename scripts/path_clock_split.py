@@ -6,7 +6,8 @@ Usage: python3 scripts/path_clock_split.py REPORT.rpt [--group NAME] [--paths N]
 Prints one line a path: group, startpoint, endpoint, launch clock latency (arrival at the launching register's clock
 pin less the edge), data delay (clock pin to endpoint), capture clock latency (arrival at the capturing register's
 clock pin less its edge), uncertainty, reconvergence pessimism, library setup or hold time, slack. Fails on a path
-whose terms do not add up to the slack the report prints (within 1 ps), or on a report with no path.
+whose terms do not add up to the slack the report prints (within --tolerance, 2 ps by default: a report of 3
+digits rounds each of its terms), or on a report with no path.
 """
 import argparse
 import re
@@ -64,6 +65,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--group")
     parser.add_argument("--paths", type=int, default=5)
+    parser.add_argument("--tolerance", type=float, default=0.002)
     args = parser.parse_args()
     paths = parse(Path(args.report).read_text())
     if args.group:
@@ -75,7 +77,7 @@ def main():
         terms = path["terms"]
         library = sum(value for key, value in terms.items() if key.startswith("library") or key == "output external delay")
         check = (path["required"] - path["arrival"]) if path["max"] else (path["arrival"] - path["required"])
-        if abs(check - path["slack"]) > 0.001:
+        if abs(check - path["slack"]) > args.tolerance:
             sys.exit(f"path_clock_split: FAIL {path['start']} -> {path['end']}: required less arrival {check:.4f}, "
                      f"slack {path['slack']:.4f}")
         print(f"{path['group']:14s} {path['launch']:7.3f} {path['data']:7.3f} {path['capture']:7.3f} "
