@@ -9,7 +9,8 @@ opens the blocked layers a little around a violation against the blockage. A sup
 released DEF's special wiring, is never freed: a violation against one of its shapes is mended by routing the other
 net named in it again, with a keep-out on the violation's layer around the spot, so that the router takes another
 way past the supply shape. A round without a violation is checked against the clock trunk rule (eco/misses.py);
-a changed net's piece outside it gets a keep-out of its own box on its layer, and the round counts as not clean.
+a changed net's piece outside it gets a keep-out around it on its layer (stopping short of the changed nets' pins),
+and the round counts as not clean.
 Each such net, opening and keep-out is recorded with the violation or piece that called for it. The rounds stop
 when one ends without a violation and without a trunk piece outside the rule, and fail when a round adds nothing
 new or the last round is not clean.
@@ -120,8 +121,13 @@ def main():
             print(f"route_rounds: round {number}: {len(pieces)} trunk pieces outside the rule", flush=True)
             added = 0
             for net, item in pieces:
-                if not any(entry["layer"] == item["layer"] and entry["box_um"] == item["box_um"] for entry in keepouts):
-                    keepouts.append({"layer": item["layer"], "box_um": item["box_um"],
+                # grown, so that the net cannot jog round it within the same opening (run 27's rebuild: a keep-out
+                # of the piece's own box moved clock_root_core_out 0.4 um aside, twice)
+                x0, y0, x1, y1 = item["box_um"]
+                grow = args.widen_um
+                box = [round(x0 - grow, 3), round(y0 - grow, 3), round(x1 + grow, 3), round(y1 + grow, 3)]
+                if not any(entry["layer"] == item["layer"] and entry["box_um"] == box for entry in keepouts):
+                    keepouts.append({"layer": item["layer"], "box_um": box,
                                      "reason": f"round {number}: {item['class']} of {net} on {item['layer']}"})
                     added += 1
             if pieces:

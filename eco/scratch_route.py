@@ -26,6 +26,10 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from check_clock_trunks import PIN_ACCESS_UM  # noqa: E402
 
 
+# a keep-out stops this far short of a changed net's pin, which keeps room for the via stack on it
+KEEPOUT_PIN_UM = 0.4
+
+
 def log(text):
     print(f"eco: {text}", flush=True)
 
@@ -171,13 +175,18 @@ def main():
         for rect in rects:
             odb.dbObstruction_create(block, layer, *rect)
     log(f"blocked {args.blocked} outside {len(holes)} openings at pins ({len(rects)} rectangles a layer)")
+    # a keep-out leaves the changed nets' pins their via stacks: it stops short of each pin by KEEPOUT_PIN_UM
     keepouts = json.loads(args.keepouts)
+    pins = holes_at_pins(block, changed_nets, KEEPOUT_PIN_UM)
+    pieces = 0
     for name, *box in keepouts:
         layer = tech.getDB().getTech().findLayer(name)
         if layer is None:
             sys.exit(f"eco: FAIL keep-out on unknown layer {name}")
-        odb.dbObstruction_create(block, layer, *[block.micronsToDbu(value) for value in box])
-    log(f"{len(keepouts)} keep-outs beside supply shapes")
+        for rect in complement(tuple(block.micronsToDbu(value) for value in box), pins):
+            odb.dbObstruction_create(block, layer, *rect)
+            pieces += 1
+    log(f"{len(keepouts)} keep-outs beside supply shapes and off-rule pieces ({pieces} rectangles)")
 
     threads = os.environ.get("THREADS", "8")
     for command in [
