@@ -574,6 +574,23 @@ via) adds about 40 ps of transition at 600 um, which the margin covers. A long
 broadcast net from the link slice to the far channel (about 3,000 um) therefore
 carries at least five repeaters.
 
+The SRAM input pins allow 0.5952 ns at slow (their Liberty), less than the data
+limit, and ``repair_design`` does not apply its margin to them: on the global
+routes of run 29 (a rebuild of run 27's global route stage), five address
+pins stood between 0.49 and 0.61 ns after ``repair_design`` with a margin of
+20%, and in run 26 two of them, each driven by the address select's
+``sg13g2_o21ai_1``, which has no stronger size, reached 0.626 and 0.618 ns once
+extracted. The repair stage and the global route stage therefore give every
+SRAM input whose slew at slow stands above 0.5952 x 0.8 = 0.476 ns a
+``sg13g2_buf_2`` beside its driver, which then drives that buffer alone
+(``buffer_macro_inputs`` in ``flow/macro_loads.tcl``); the SRAM pin's antenna
+diode moves to the buffer's net with it. The global route stage checks again
+after each legalizing, the last time after antenna repair, until no SRAM input
+is left above 0.476 ns (run 29: 15 buffers at the repair stage, 6 and 2 in the
+global route stage's two passes and 1 after antenna repair, where channel 0's
+address bit 4 read 0.615 ns). Each such buffer adds its delay to the address
+path into the SRAM.
+
 Floorplan
 ---------
 
@@ -798,7 +815,16 @@ x = 1,290 um. The worst clock transition of run 19 at the slow corner is
 0.198 ns, at the spine buffer 1,171 um from the root. Each trunk buffer drives
 at most 7 loads, one under the kit's limit of 8, since antenna repair may add a
 diode to a long rib (run 14: a rib with 8 taps and a diode read fanout 9). The
-balance buffers below the taps even out the delay that the repeater adds. The
+balance buffers below the taps even out the delay that the repeater adds.
+Every load of the root, the spine and the ribs gets an antenna diode before
+global routing (276 in run 29). Antenna repair otherwise mends a long rib by a
+jumper, which lifts a piece of Metal5 to TopMetal1: off the trunk layers, and
+on a layer that the clock trunk ECO holds as released (run 27: 16 ribs with
+TopMetal1 routes, 16 of the ECO's 78 pieces). With the diodes one rib was still
+lifted in run 29; a rib that antenna repair lifts gets a second diode at each
+load and its routes again (``trunk_nets_lifted`` in the global route stage's
+report; 0 in run 29). Diodes only for every net instead of jumpers left one
+diode that could not be legalized (DPL-0036), twice. The
 spine runs between two rows' rails. The ribs stand at the mean x of their loads
 and are not aligned to the TopMetal1 strap columns, so the router takes them
 round the power via stacks.
@@ -917,7 +943,17 @@ How (``eco/``, run by make into ``build/eco``):
    through them (a trial left 8 misses so). Global and detailed routing run on
    Metal2 to Metal5 under the trunk rule. Where a round ends with a violation
    against a held wire, the next round frees that net too and reroutes it
-   under the same blockage; the rounds stop at the first that ends clean.
+   under the same blockage. A supply net, or any net of the released DEF's
+   special wiring, is never freed (run 27 freed ``VSS`` and its splice failed,
+   release 1.2): a violation against a supply shape gives the other net a
+   keep-out on that layer around the spot, 0.5 um beyond it, and the next
+   round routes it again. A round that ends without a violation is checked
+   against the trunk rule (``eco/misses.py`` on the round's database, judging
+   the released database's trunk nets); a changed net that runs below Metal4
+   through another changed net's opening gets a keep-out 1 um round the piece,
+   stopping 0.4 um short of every changed net's pin, and another round. The
+   rounds stop at the first that ends clean on both counts, at most six, and
+   fail if a round adds nothing new.
 3. ``eco/splice.py`` destroys the changed nets' wiring in a copy of the
    released database and writes the scratch routing in, opcode by opcode, and
    compares each copied wire with the scratch wire entry by entry.

@@ -39,13 +39,21 @@ $(ECO)/scratch.odb: $(ECO)/.route.stamp
 	@grep "^route_rounds:" $(ECO)/logs/2_route.log
 
 $(ECO)/.splice.stamp: $(ECO)/scratch.odb FORCE
-	@$(STAMP) $@ --files eco/splice.py eco/finish.tcl $(FLOW)/6_final.odb $(FLOW)/6_final.sdc $(ECO)/scratch.odb \
-	  $(ECO)/scratch.changed.txt --values "FILL=$(FILL_CELLS)"
+	@$(STAMP) $@ --files eco/splice.py eco/finish.tcl eco/second_pass.py eco/write_def.py eco/route_rounds.py \
+	  eco/scratch_route.py eco/misses.py eco/trunk_misses.py scripts/check_clock_trunks.py $(FLOW)/6_final.odb \
+	  $(FLOW)/6_final.sdc $(ECO)/scratch.odb $(ECO)/scratch.changed.txt --values "FILL=$(FILL_CELLS)" \
+	  "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)"
 
+# the first pass spliced, then the second pass on what it left (eco/second_pass.py), then the final database
 $(ECO)/6_final.odb: $(ECO)/.splice.stamp
 	$(ECO_OPENROAD_PYTHON) eco/splice.py $(FLOW)/6_final.odb $(ECO)/scratch.odb $(ECO)/scratch.changed.txt \
 	  --out $(ECO)/5_spliced.odb > $(ECO)/logs/3_splice.log 2>&1 || { tail -20 $(ECO)/logs/3_splice.log; exit 1; }
 	@grep "^splice:" $(ECO)/logs/3_splice.log
+	@rm -rf $(ECO)/pass2
+	THREADS=$(ECO_THREADS) python3 eco/second_pass.py --spliced $(ECO)/5_spliced.odb --released $(FLOW)/6_final.odb \
+	  --work $(ECO)/pass2 --out $(ECO)/5_pass2.odb --rounds $(ECO_ROUNDS) --end-iteration $(ECO_END_ITERATION) \
+	  > $(ECO)/logs/3_pass2.log 2>&1 || { tail -20 $(ECO)/logs/3_pass2.log; exit 1; }
+	@grep -E "^(eco_pass2|route_rounds|splice):" $(ECO)/logs/3_pass2.log
 	@mkdir -p $(ECO)/reports
 	ECO_DIR=$(ECO) RELEASE_DIR=$(FLOW) openroad -no_init -no_splash -threads $(ECO_THREADS) -exit eco/finish.tcl \
 	  > $(ECO)/logs/4_finish.log 2>&1 || { tail -20 $(ECO)/logs/4_finish.log; exit 1; }

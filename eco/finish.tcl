@@ -1,9 +1,9 @@
-# Clock trunk ECO, last step: the spliced database as the ECO's final database, DEF and netlist, with the released
-# constraints (the ECO changes no cell, so the netlist and constraints are the released ones; the netlist is
-# compared). Environment: ECO_DIR, RELEASE_DIR, FILL_CELLS.
+# Clock trunk ECO, last step: the database of the second pass (eco/second_pass.py) as the ECO's final database,
+# DEF and netlist, with the released constraints (the ECO changes no cell, so the netlist and constraints are the
+# released ones; the netlist is compared). Environment: ECO_DIR, RELEASE_DIR, FILL_CELLS.
 set eco $::env(ECO_DIR)
 set release $::env(RELEASE_DIR)
-read_db $eco/5_spliced.odb
+read_db $eco/5_pass2.odb
 set block [ord::get_db_block]
 
 check_placement -verbose

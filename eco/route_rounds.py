@@ -12,8 +12,9 @@ way past the supply shape. A round without a violation is checked against the cl
 a changed net's piece outside it gets a keep-out around it on its layer (stopping short of the changed nets' pins),
 and the round counts as not clean.
 Each such net, opening and keep-out is recorded with the violation or piece that called for it. The rounds stop
-when one ends without a violation and without a trunk piece outside the rule, and fail when a round adds nothing
-new or the last round is not clean.
+when one ends without a violation and without a trunk piece outside the rule. When the rounds run out, or a round
+adds nothing new, the round without a violation and with the fewest trunk pieces is kept and the pieces are left
+to the ECO's second pass (eco/eco.mk); with no round free of violations, the rounds fail.
 """
 import argparse
 import json
@@ -73,6 +74,16 @@ def trunk_pieces(database, report, released):
     return pieces
 
 
+def finish(args, out, record, extra_nets, openings, keepouts):
+    """The kept round's database, its changed nets and the record, where the splice reads them."""
+    shutil.copyfile(out, args.out)
+    Path(args.out).with_suffix(".changed.txt").write_text(Path(out).with_suffix(".changed.txt").read_text())
+    record["displaced"] = extra_nets
+    record["openings"] = openings
+    record["keepouts"] = keepouts
+    Path(args.out).with_suffix(".rounds.json").write_text(json.dumps(record, indent=1) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -96,6 +107,7 @@ def main():
     if changed & special:
         sys.exit(f"route_rounds: FAIL special nets among the changed nets: {sorted(changed & special)}")
     extra_nets, openings, keepouts, record = {}, [], [], {"rounds": []}
+    best = None
     for number in range(1, args.rounds + 1):
         out = work / f"round{number}.odb"
         command = ["openroad", "-python", "-no_splash", "-threads", os.environ.get("THREADS", "8"), "-exit",
@@ -131,15 +143,12 @@ def main():
                                      "reason": f"round {number}: {item['class']} of {net} on {item['layer']}"})
                     added += 1
             if pieces:
+                if best is None or len(pieces) <= best[1]:
+                    best = (number, len(pieces))
                 if not added:
                     break
                 continue
-            shutil.copyfile(out, args.out)
-            Path(args.out).with_suffix(".changed.txt").write_text(out.with_suffix(".changed.txt").read_text())
-            record["displaced"] = extra_nets
-            record["openings"] = openings
-            record["keepouts"] = keepouts
-            Path(args.out).with_suffix(".rounds.json").write_text(json.dumps(record, indent=1) + "\n")
+            finish(args, out, record, extra_nets, openings, keepouts)
             print(f"route_rounds: clean after {number} rounds; {len(extra_nets)} held nets rerouted, "
                   f"{len(openings)} further openings, {len(keepouts)} keep-outs")
             return
@@ -173,6 +182,16 @@ def main():
                     added += 1
         if not added:
             break
+    if best is not None:
+        # no violation, but trunk pieces left: the round with fewest goes to the splice, and the ECO's second pass
+        # routes the nets that still have pieces alone, each with the openings at its own pins only
+        number, count = best
+        record["trunk_pieces_left"] = count
+        record["kept_round"] = number
+        finish(args, work / f"round{number}.odb", record, extra_nets, openings, keepouts)
+        print(f"route_rounds: no violation in round {number}, {count} trunk pieces left for the second pass; "
+              f"{len(extra_nets)} held nets rerouted, {len(openings)} further openings, {len(keepouts)} keep-outs")
+        return
     Path(args.out).with_suffix(".rounds.json").write_text(json.dumps(record, indent=1) + "\n")
     sys.exit(f"route_rounds: FAIL violations remain after {len(record['rounds'])} rounds; see {work}")
 
