@@ -163,15 +163,14 @@ join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
 
-# Slew and load once more, on the routes of the legalized cells. Legalizing after the timing and hold repairs and
+# The SRAM inputs once more, on the routes of the legalized cells. Legalizing after the timing and hold repairs and
 # antenna repair moves cells that the first pass judged where they stood, and their nets get new routes: in run 26 a
 # weak driver of an SRAM address pin moved 16 um away from it, its net then read 0.592 ns here against the pin's
-# limit of 0.595, and 0.626 ns once extracted. A second pass sees those nets as they will be routed.
+# limit of 0.595, and 0.626 ns once extracted. Only the SRAM inputs: a second repair_design here found no slew over
+# a limit, but buffered 37 long wires after the setup repair and cost run 30's trial 0.27 to 0.38 ns of setup.
 estimate_parasitics -global_routing
 set slew_before [sta::max_slew_violation_count]
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
-  -max_wire_length $::env(MAX_WIRE_UM)
 set late_buffers [buffer_macro_inputs $::env(SLEW_MARGIN_PCT) $::env(MACRO_INPUT_BUFFER) macro_in_grt2]
 global_connect
 join_fences
