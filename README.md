@@ -148,14 +148,10 @@ Liberty model with flat timing of the routed netlist.
 - Release 1.1 as built (run 22) still has the discarded repair round in its
   routing stage; the flow since then starts none on release 1.1's design and
   keeps a round that a real miss starts (section Since release 1.1).
-- Release 1.2 (power) is a candidate only (run 26): no release run, no
-  clock trunk ECO on its database, and so no `nets_rerouted` goal for it yet.
-  Two address pins of channel 1's quarter-wave table reach 0.626 and 0.618 ns
-  at slow (limit 0.595 ns in the sign-off's `electrical` check), driven by a
-  `sg13g2_o21ai_1` that has no stronger size; the routing stage's round now
-  puts a buffer beside such a driver. The clock trunk ECO on the candidate
-  (run 27) meets 78 pieces on 55 trunk nets and fails in its splice, since a
-  round freed the supply net `VSS`; the rounds must hold supply nets.
+- Release 1.2 (power) is not released: its trial (run 31) and its release
+  run are still to come (section Release 1.2 in progress). The clock trunk
+  ECO's `nets_rerouted` goal in `signoff/eco/miastko_llrf.toml` is still
+  release 1.1's 36 until the trial lists release 1.2's count.
 - The kit's density rules are not part of the block's DRC (the sign-off notes
   `density was not checked`); the block draws filler cells only, no metal
   fill, and leaves density and fill to the chip (integration notes).
@@ -193,15 +189,31 @@ that hold in most cycles and skips quarter-wave reads of the address just
 read (specification, section RTL freeze); the clock trees are built from
 `sg13g2_buf_4` and balanced with delay cells (section Clock plan). The sign-off
 configuration holds `power_mw` to at most 59.5 mW. On the routed database of
-the candidate (run 26), the sign-off measures 49.81 mW at typical on the
+the candidate (run 26), the sign-off measured 49.81 mW at typical on the
 unchanged workload, against 70.04 mW for release 1.1 (`runs/power_run26.txt`,
-`runs/power_run24.txt`), with setup and hold passing at every mode and corner
-(+0.450 ns setup at slow with aging, +0.064 ns hold at fast) and clock pin slew
-95.7 ps at typical. Release 1.2 is not built or signed off yet: the release
-run and the clock trunk ECO's count of rerouted nets on its database are
-still to come, and two SRAM address pins of the candidate break the slew
-limit by 23 and 31 ps (section What is open). Release 1.1 stays the signed-off
-release.
+`runs/power_run24.txt`), with two SRAM address pins over their slew limit.
+Release 1.1 stays the signed-off release.
+
+Since run 26 (runs 28 to 30 in `runs/runs.rst`):
+
+- The clock trunk ECO never frees a supply net: a violation against a supply
+  shape reroutes the other net with a keep-out beside the shape. Each round
+  is checked against the trunk rule as well as the router's rules, and a
+  second pass routes alone any trunk net that the first left outside the rule.
+  On run 27's database the ECO now ends with 0 trunk misses (78 pieces on 55
+  nets before; 79 nets rerouted; run 28).
+- Every SRAM input whose slew at slow stands within 20% of its own limit gets
+  a buffer beside its driver, at the tree stage's repair and in the global
+  route stage after each legalizing (specification, section Transitions):
+  `repair_design` leaves SRAM pins anywhere below their 0.5952 ns, and run 26's
+  two address pins crossed it once their driver had moved and their wire was
+  extracted.
+- The clock root, spine and ribs get an antenna diode at each load before
+  global routing, so that antenna repair does not lift a rib to TopMetal1 with
+  a jumper (run 27: 16 ribs; 16 of the ECO's 78 pieces).
+- `make round-plant` runs the routing stage with a miss planted after
+  detailed routing, in the routing session: its round mended the planted
+  `sg13g2_buf_1` and was kept (run 29).
 
 ## Since release 1.0, besides the ECO
 
@@ -245,6 +257,8 @@ Make targets:
 | `make views` | the hand-off views in `build/eco/views` (see Deliverables), after `make signoff` |
 | `make view-checks` | the LEF against the GDS and the pin order, the Liberty models against flat timing |
 | `make layout-picture` | `runs/layout.png` from the ECO's GDS |
+| `make round-trial`, `make round-plant` | the routing stage's repair rounds on a copy of the routed database (`build/round_trial`), or the routing stage with a miss planted after detailed routing in the routing session (`build/round_plant`) |
+| `make power-breakdown` | the sign-off's workload power by group and unit, with register toggle rates, after `make signoff` |
 | `make pin-order`, `make power-sources`, `make layer-rc` | regenerate the committed pin order, IR feed points and wire estimates |
 
 Build results go to `build/`, which is not part of the repository.
