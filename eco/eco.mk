@@ -28,7 +28,8 @@ $(ECO)/misses_before.json: $(ECO)/.misses.stamp
 $(ECO)/.route.stamp: $(ECO)/misses_before.json FORCE
 	@$(STAMP) $@ --files eco/route_rounds.py eco/scratch_route.py eco/misses.py eco/trunk_misses.py scripts/check_clock_trunks.py \
 	  $(FLOW)/6_final.def $(FLOW)/6_final.odb $(ECO)/misses_before.json $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-	  --values "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)"
+	  --values "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)" \
+	  "ANTENNA=$(ANTENNA_CELL) $(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUTE_ROUNDS)"
 
 $(ECO)/scratch.odb: $(ECO)/.route.stamp
 	@mkdir -p $(ECO)/logs
@@ -39,10 +40,11 @@ $(ECO)/scratch.odb: $(ECO)/.route.stamp
 	@grep "^route_rounds:" $(ECO)/logs/2_route.log
 
 $(ECO)/.splice.stamp: $(ECO)/scratch.odb FORCE
-	@$(STAMP) $@ --files eco/splice.py eco/finish.tcl eco/second_pass.py eco/write_def.py eco/route_rounds.py \
+	@$(STAMP) $@ --files eco/splice.py eco/finish.tcl eco/second_pass.py eco/write_def.py eco/drc_nets.py eco/route_rounds.py \
 	  eco/scratch_route.py eco/misses.py eco/trunk_misses.py scripts/check_clock_trunks.py $(FLOW)/6_final.odb \
 	  $(FLOW)/6_final.sdc $(ECO)/scratch.odb $(ECO)/scratch.changed.txt --values "FILL=$(FILL_CELLS)" \
-	  "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)"
+	  "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)" \
+	  "ANTENNA=$(ANTENNA_CELL) $(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUTE_ROUNDS)"
 
 # the first pass spliced, then the second pass on what it left (eco/second_pass.py), then the final database
 $(ECO)/6_final.odb: $(ECO)/.splice.stamp
@@ -51,6 +53,7 @@ $(ECO)/6_final.odb: $(ECO)/.splice.stamp
 	@grep "^splice:" $(ECO)/logs/3_splice.log
 	@rm -rf $(ECO)/pass2
 	THREADS=$(ECO_THREADS) python3 eco/second_pass.py --spliced $(ECO)/5_spliced.odb --released $(FLOW)/6_final.odb \
+	  --changed $(ECO)/scratch.changed.txt \
 	  --work $(ECO)/pass2 --out $(ECO)/5_pass2.odb --rounds $(ECO_ROUNDS) --end-iteration $(ECO_END_ITERATION) \
 	  > $(ECO)/logs/3_pass2.log 2>&1 || { tail -20 $(ECO)/logs/3_pass2.log; exit 1; }
 	@grep -E "^(eco_pass2|route_rounds|splice):" $(ECO)/logs/3_pass2.log

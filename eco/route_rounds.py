@@ -6,9 +6,9 @@ A round's detailed routing can end with violations where a held wire stands in t
 segment, or where a pin's opening in the blocked layers is short of room. The next round then also frees the held
 nets named in those violations (they are rerouted, under the same blocked layers, with openings at their pins), and
 opens the blocked layers a little around a violation against the blockage. A supply net, or any other net of the
-released DEF's special wiring, is never freed: a violation against one of its shapes is mended by routing the other
-net named in it again, with a keep-out on the violation's layer around the spot, so that the router takes another
-way past the supply shape. A round without a violation is checked against the clock trunk rule (eco/misses.py);
+released DEF's special wiring, or a net with wiring on TopVia1 or above (layers that the ECO holds as released), is
+never freed: a violation against one of its shapes is mended by routing the other net named in it again, with a
+keep-out on the violation's layer around the spot, so that the router takes another way past the shape. A round without a violation is checked against the clock trunk rule (eco/misses.py);
 a changed net's piece outside it gets a keep-out around it on its layer (stopping short of the changed nets' pins),
 and the round counts as not clean.
 Each such net, opening and keep-out is recorded with the violation or piece that called for it. The rounds stop
@@ -84,6 +84,25 @@ def finish(args, out, record, extra_nets, openings, keepouts):
     Path(args.out).with_suffix(".rounds.json").write_text(json.dumps(record, indent=1) + "\n")
 
 
+def frozen_nets(def_file):
+    """Names of the nets whose released wiring reaches TopVia1 or above: the ECO's sign-off holds those layers as
+    released, so a round never frees such a net (run 30: a freed signal net lost its TopVia1 and TopMetal1 jumper)."""
+    names, inside, current = set(), False, None
+    with open(def_file) as text:
+        for line in text:
+            if line.startswith("NETS"):
+                inside = True
+            elif line.startswith("END NETS"):
+                return names
+            elif inside:
+                stripped = line.lstrip()
+                if stripped.startswith("- "):
+                    current = stripped.split()[1]
+                if current and ("TopMetal" in line or "TopVia" in line):
+                    names.add(current)
+    sys.exit(f"route_rounds: FAIL no NETS section in {def_file}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -106,6 +125,10 @@ def main():
         sys.exit(f"route_rounds: FAIL no special net in {args.def_file}")
     if changed & special:
         sys.exit(f"route_rounds: FAIL special nets among the changed nets: {sorted(changed & special)}")
+    frozen = frozen_nets(args.def_file)
+    if changed & frozen:
+        sys.exit(f"route_rounds: FAIL changed nets with wiring on TopVia1 or above: {sorted(changed & frozen)}")
+    fixed = special | frozen
     extra_nets, openings, keepouts, record = {}, [], [], {"rounds": []}
     best = None
     for number in range(1, args.rounds + 1):
@@ -122,8 +145,17 @@ def main():
         if result.returncode:
             sys.exit(f"route_rounds: FAIL round {number} stopped (exit {result.returncode}); see {work}/round{number}.log")
         found = violations(out.with_suffix(".drc.rpt"))
+        counted = out.with_suffix(".antenna.txt")
+        if not counted.exists():
+            sys.exit(f"route_rounds: FAIL no antenna count {counted}")
+        report = out.with_suffix(".antenna.rpt")
+        antenna_nets = sorted(re.findall(r"^Net: (\S+)", report.read_text(), re.M)) if report.exists() else []
+        if len(antenna_nets) != int(counted.read_text()):
+            sys.exit(f"route_rounds: FAIL {counted} counts {counted.read_text().strip()} nets, {report} names "
+                     f"{len(antenna_nets)}")
         record["rounds"].append({"round": number, "nets": len(changed) + len(extra_nets), "openings": len(openings),
-                                 "keepouts": len(keepouts), "violations": found})
+                                 "keepouts": len(keepouts), "violations": found, "antenna_nets": antenna_nets})
+        print(f"route_rounds: round {number}: {len(antenna_nets)} nets over the antenna ratio", flush=True)
         print(f"route_rounds: round {number}: {len(found)} violations", flush=True)
         if not found:
             # a clean round still has to keep the changed nets on the trunk rule: a net can run below Metal4 through
@@ -155,7 +187,7 @@ def main():
         added = 0
         for item in found:
             nets = [source[4:] for source in item["sources"] if source.startswith("net:")]
-            supplies = [net for net in nets if net in special]
+            supplies = [net for net in nets if net in fixed]
             if supplies:
                 # the supply shape stays; the other net takes another way past it
                 x0, y0, x1, y1 = item["box_um"]
@@ -167,7 +199,7 @@ def main():
                                                f"{' '.join(item['sources'])}"})
                     added += 1
             for net in nets:
-                if net in special:
+                if net in fixed:
                     continue
                 if net not in changed and net not in extra_nets:
                     extra_nets[net] = f"round {number}: {item['type']} on {item['layer']} at {item['box_um']}"
