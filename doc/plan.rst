@@ -952,14 +952,34 @@ How (``eco/``, run by make into ``build/eco``):
    the released database's trunk nets); a changed net that runs below Metal4
    through another changed net's opening gets a keep-out 1 um round the piece,
    stopping 0.4 um short of every changed net's pin, and another round. The
-   rounds stop at the first that ends clean on both counts, at most six, and
-   fail if a round adds nothing new.
+   rounds stop at the first that ends clean on both counts, at most six; when
+   they run out, the round without violations and with the fewest pieces is
+   kept for the second pass, and with none free of violations they fail. A net
+   with wiring on TopVia1 or above is never freed either, since those layers
+   are held as released (run 30: a freed signal net lost its TopMetal1
+   jumper). Since the ECO adds no cell, a routed net over the antenna ratio
+   gets jumpers (``repair_antennas -jumper_only``) and the router again, up to
+   three times; the rerouted ribs are protected by the diodes at their loads
+   (section Clock plan), and four of them still broke the ratio on Metal4 in
+   run 30 without the jumpers.
 3. ``eco/splice.py`` destroys the changed nets' wiring in a copy of the
    released database and writes the scratch routing in, opcode by opcode, and
    compares each copied wire with the scratch wire entry by entry.
    ``eco/finish.tcl`` writes the DEF, the netlist (which must equal the
    released netlist line for line) and the constraints, and the GDS is
-   streamed from the DEF as in the flow.
+   streamed from the DEF as in the flow (after step 4).
+4. ``eco/second_pass.py`` takes the first pass's spliced database and lists
+   what is left: the trunk check's pieces, and the nets of each violation of
+   the router's own check on the spliced database (``eco/drc_nets.py``,
+   ``drt::check_drc``) that touches a net of the first pass. In the scratch
+   session every unchanged net is special wiring, and the router's check there
+   missed spacings between a rerouted wire and a held one (run 30: 6 on the
+   spliced database, 8 in the sign-off's ``routing`` check). Those nets, less
+   supplies and nets on TopVia1 or above, are routed again alone, so that the
+   only openings are at their own pins and all else is held, and spliced in
+   (run 28: ``clock_root_core_out``, which had crossed a rib buffer's pin on
+   Metal3 through that pin's opening in five rounds of the first pass, routed
+   clean alone in one).
 
 Targets. On the ECO database the trunk check passes on all 1,031 trunk nets.
 The ECO's sign-off configuration (``signoff/eco/miastko_llrf.toml``) includes
