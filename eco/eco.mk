@@ -28,8 +28,7 @@ $(ECO)/misses_before.json: $(ECO)/.misses.stamp
 $(ECO)/.route.stamp: $(ECO)/misses_before.json FORCE
 	@$(STAMP) $@ --files eco/route_rounds.py eco/scratch_route.py eco/misses.py eco/trunk_misses.py scripts/check_clock_trunks.py \
 	  $(FLOW)/6_final.def $(FLOW)/6_final.odb $(ECO)/misses_before.json $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) \
-	  --values "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)" \
-	  "ANTENNA=$(ANTENNA_CELL) $(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUTE_ROUNDS)"
+	  --values "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)"
 
 $(ECO)/scratch.odb: $(ECO)/.route.stamp
 	@mkdir -p $(ECO)/logs
@@ -43,8 +42,7 @@ $(ECO)/.splice.stamp: $(ECO)/scratch.odb FORCE
 	@$(STAMP) $@ --files eco/splice.py eco/finish.tcl eco/second_pass.py eco/write_def.py eco/drc_nets.py eco/route_rounds.py \
 	  eco/scratch_route.py eco/misses.py eco/trunk_misses.py scripts/check_clock_trunks.py $(FLOW)/6_final.odb \
 	  $(FLOW)/6_final.sdc $(ECO)/scratch.odb $(ECO)/scratch.changed.txt --values "FILL=$(FILL_CELLS)" \
-	  "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)" \
-	  "ANTENNA=$(ANTENNA_CELL) $(ANTENNA_MARGIN_PCT) $(ANTENNA_ROUTE_ROUNDS)"
+	  "THREADS=$(ECO_THREADS)" "ROUNDS=$(ECO_ROUNDS) $(ECO_END_ITERATION)"
 
 # the first pass spliced, then the second pass on what it left (eco/second_pass.py), then the final database
 $(ECO)/6_final.odb: $(ECO)/.splice.stamp

@@ -8,8 +8,7 @@ holes_at_pins), so that the only wire that the router may draw below Metal4 is t
 pin. Global and detailed routing then route the changed nets alone, from Metal2 to
 Metal5, under their trunk rule. The routed scratch database is written for the splice (eco/splice.py).
 
-Environment: TECH_LEF, SC_LEF, MACRO_LEFS, THREADS, ANTENNA_CELL, ANTENNA_MARGIN_PCT, ANTENNA_ROUTE_ROUNDS, and
-ECO_* as the make target passes them.
+Environment: TECH_LEF, SC_LEF, MACRO_LEFS, THREADS, and ECO_* as the make target passes them.
 """
 import argparse
 import json
@@ -194,10 +193,6 @@ def main():
         f"set_thread_count {threads}",
         f"set_routing_layers -signal Metal2-{args.top_layer}",
         "global_route -verbose",
-        # The ECO adds no cell, so a rerouted net over the antenna ratio is mended by a jumper alone. Its long Metal4
-        # pieces then rise to Metal5, within the trunk layers (run 30's ECO without this: four clock ribs over the
-        # ratio on Metal4, each with a diode at every load). The routing's own check follows detailed routing.
-        f"repair_antennas {os.environ['ANTENNA_CELL']} -jumper_only -ratio_margin {os.environ['ANTENNA_MARGIN_PCT']}",
         f"detailed_route -droute_end_iter {args.end_iteration} -output_drc {Path(args.out).with_suffix('.drc.rpt')} -verbose 1",
     ]:
         log(command)
@@ -206,28 +201,15 @@ def main():
         if str(status).strip() != "0":
             sys.exit(f"eco: FAIL {command}: {design.evalTclString('set ::eco_message')}")
 
-    # Nets over the antenna ratio on their detailed routes get jumpers and the router again, up to ANTENNA_ROUNDS
-    # times (the global routes' check found none of run 30's four ribs); then their count, and the report that names
-    # them.
+    # Nets over the antenna ratio as the router left them: their count, and the report that names them. The ECO adds
+    # no cell, and jumpers do not mend them here: after detailed routing, repair_antennas -jumper_only found run 30's
+    # four ribs and inserted no jumper (its check on the global routes, before, found none).
     report = Path(args.out).with_suffix(".antenna.rpt")
-    antenna_rounds = int(os.environ["ANTENNA_ROUTE_ROUNDS"])
-    for attempt in range(antenna_rounds + 1):
-        count = str(design.evalTclString(f"check_antennas -report_file {report}")).strip()
-        if not count.isdigit():
-            sys.exit(f"eco: FAIL check_antennas gave {count!r}")
-        log(f"{count} nets over the antenna ratio")
-        if count == "0" or attempt == antenna_rounds:
-            break
-        for command in [
-            f"repair_antennas {os.environ['ANTENNA_CELL']} -jumper_only -ratio_margin {os.environ['ANTENNA_MARGIN_PCT']}",
-            f"detailed_route -droute_end_iter {args.end_iteration} -output_drc {Path(args.out).with_suffix('.drc.rpt')} -verbose 1",
-        ]:
-            log(command)
-            status = design.evalTclString(f"catch {{{command}}} ::eco_message")
-            if str(status).strip() != "0":
-                sys.exit(f"eco: FAIL {command}: {design.evalTclString('set ::eco_message')}")
-    Path(args.out).with_suffix(".antenna.txt").write_text(count + "\n")
+    count = str(design.evalTclString(f"check_antennas -report_file {report}")).strip()
+    if not count.isdigit():
+        sys.exit(f"eco: FAIL check_antennas gave {count!r}")
     log(f"{count} nets over the antenna ratio")
+    Path(args.out).with_suffix(".antenna.txt").write_text(count + "\n")
 
     # the obstructions served the scratch session only
     odb.write_db(tech.getDB(), args.out)
