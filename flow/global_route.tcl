@@ -167,7 +167,8 @@ global_route -end_incremental -congestion_report_file $congestion -allow_congest
 # antenna repair moves cells that the first pass judged where they stood, and their nets get new routes: in run 26 a
 # weak driver of an SRAM address pin moved 16 um away from it, its net then read 0.592 ns here against the pin's
 # limit of 0.595, and 0.626 ns once extracted. Only the SRAM inputs: a second repair_design here found no slew over
-# a limit, but buffered 37 long wires after the setup repair and cost run 30's trial 0.27 to 0.38 ns of setup.
+# a limit, but buffered 37 long wires after the setup repair (run 30: loop_ctrl's operand path +0.218 ns with it,
+# +0.394 ns without in run 31).
 estimate_parasitics -global_routing
 set slew_before [sta::max_slew_violation_count]
 global_route -start_incremental
