@@ -148,10 +148,21 @@ Liberty model with flat timing of the routed netlist.
 - Release 1.1 as built (run 22) still has the discarded repair round in its
   routing stage; the flow since then starts none on release 1.1's design and
   keeps a round that a real miss starts (section Since release 1.1).
-- Release 1.2 (power) is not released: its trial (run 31) and its release
-  run are still to come (section Release 1.2 in progress). The clock trunk
-  ECO's `nets_rerouted` goal in `signoff/eco/miastko_llrf.toml` is still
-  release 1.1's 36 until the trial lists release 1.2's count.
+- Release 1.2 (power) is not released and not signed off. Its trial (run 31)
+  built to GDS with no repair round in the routing stage and the SRAM
+  address slews mended, but its clock trunk ECO has not yet ended clean on the
+  trial's database (see `runs/runs.rst`, run 31), so the ECO's
+  `nets_rerouted` goal in `signoff/eco/miastko_llrf.toml` is still release
+  1.1's 36 and no release run has been made.
+- Release 1.2's setup margin at slow is +0.044 ns in the trial (+0.650 in
+  release 1.1): the path from `table_code[3]` in `cfg_regs` to channel 2's
+  SRAM enable, a 21-buffer line across the block that the setup repair left at
+  `sg13g2_buf_2`, plus the SRAM input buffer (run 31's record).
+- The clock trunk ECO on release 1.2's database: the diodes at the rib loads
+  add two-cell links between a diode and its load (32 of the trial's 90
+  pieces); the ribs that the ECO reroutes can break the antenna ratio on
+  Metal4 when the ECO takes those links away (run 30: 4 ribs; the ECO adds no
+  cell, and jumpers after detailed routing inserted none).
 - The kit's density rules are not part of the block's DRC (the sign-off notes
   `density was not checked`); the block draws filler cells only, no metal
   fill, and leaves density and fill to the chip (integration notes).
@@ -214,6 +225,14 @@ Since run 26 (runs 28 to 30 in `runs/runs.rst`):
 - `make round-plant` runs the routing stage with a miss planted after
   detailed routing, in the routing session: its round mended the planted
   `sg13g2_buf_1` and was kept (run 29).
+- The trial (run 31, a clean checkout of a8a9f94) built to GDS in 81.4
+  minutes; its routing stage started no round; channel 1's address bits 1
+  and 4 read 0.182 and 0.122 ns extracted (0.626 and 0.618 in run 26), and no
+  pin stands within 10 ps of its limit. The sign-off of run 30's ECO database
+  (checks that the ECO can move) measured 49.905 mW with electrical, slack
+  and clocks passing, and showed three faults of the ECO's rerouting (antenna,
+  a TopMetal1 jumper lost, spacing), which the ECO's rounds now answer, except
+  the antenna ratio of rerouted ribs (section What is open).
 
 ## Since release 1.0, besides the ECO
 
