@@ -231,8 +231,11 @@ Since run 26 (runs 28 to 30 in `runs/runs.rst`):
   pin stands within 10 ps of its limit. The sign-off of run 30's ECO database
   (checks that the ECO can move) measured 49.905 mW with electrical, slack
   and clocks passing, and showed three faults of the ECO's rerouting (antenna,
-  a TopMetal1 jumper lost, spacing), which the ECO's rounds now answer, except
-  the antenna ratio of rerouted ribs (section What is open).
+  a TopMetal1 jumper lost, spacing). The ECO now never frees a net on TopVia1
+  or above and routes again, in a second pass, the nets of each violation
+  that the router's check finds on the spliced database; neither has yet been
+  shown on an ECO that ended clean, and the antenna ratio of rerouted ribs is
+  open (section What is open).
 
 ## Since release 1.0, besides the ECO
 
