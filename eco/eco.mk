@@ -6,8 +6,9 @@ ECO = build/eco
 # the thread count is pinned: the router's result repeats exactly at a fixed count
 ECO_THREADS = 8
 # rounds of the scratch routing: each frees the neighbours named in the last one's violations, or keeps a changed
-# net off a spot where it left the trunk rule
-ECO_ROUNDS = 6
+# net off a spot where it left the trunk rule (run 31: 41, 26, 15, 6, 7 and 2 violations in six rounds; 64 router
+# iterations a round in place of 20 still left 34 in its first)
+ECO_ROUNDS = 10
 ECO_END_ITERATION = 20
 ECO_SIGNOFF_CONFIG = signoff/eco/$(DESIGN).toml
 ECO_OPENROAD_PYTHON = openroad -python -no_splash -threads $(ECO_THREADS) -exit
