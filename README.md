@@ -228,7 +228,10 @@ Since run 26 (runs 28 to 30 in `runs/runs.rst`):
 - The trial (run 31, a clean checkout of a8a9f94) built to GDS in 81.4
   minutes; its routing stage started no round; channel 1's address bits 1
   and 4 read 0.182 and 0.122 ns extracted (0.626 and 0.618 in run 26), and no
-  pin stands within 10 ps of its limit. The sign-off of run 30's ECO database
+  pin stands within 10 ps of its limit. The sign-off's power, slack, clocks,
+  electrical and antenna checks pass on its released database (before the
+  ECO): 49.892 mW at typical (70.04 in release 1.1), setup +0.044 ns, hold
+  +0.073 ns, clock skew 0.589 ns, clock slew 92.7 ps (`runs/power_run31.txt`). The sign-off of run 30's ECO database
   (checks that the ECO can move) measured 49.905 mW with electrical, slack
   and clocks passing, and showed three faults of the ECO's rerouting (antenna,
   a TopMetal1 jumper lost, spacing). The ECO now never frees a net on TopVia1
