@@ -151,7 +151,9 @@ Liberty model with flat timing of the routed netlist.
 - Release 1.2 (power) is not released and not signed off. Its trial (run 31)
   built to GDS with no repair round in the routing stage and the SRAM
   address slews mended, but its clock trunk ECO has not yet ended clean on the
-  trial's database (see `runs/runs.rst`, run 31), so the ECO's
+  trial's database: with ten rounds allowed, round 7 left one 0.02 um spacing
+  between two trunk nets that it routes together (`runs/runs.rst`, run 31),
+  so the ECO's
   `nets_rerouted` goal in `signoff/eco/miastko_llrf.toml` is still release
   1.1's 36 and no release run has been made.
 - Release 1.2's setup margin at slow is +0.044 ns in the trial (+0.650 in
