@@ -1,13 +1,5 @@
-"""The router's own design-rule check of a routed database, and the nets that its violations name, for the clock
-trunk ECO's second pass.
-
-Usage: openroad -python eco/drc_nets.py DATABASE.odb --report OUT.rpt --out OUT.json
-Runs the detailed router's check (drt::check_drc) on the whole block and writes each violation with the nets it
-names. The ECO's scratch session holds every unchanged net as special wiring, and the router's check in that
-session does not see every spacing between a rerouted wire and a held one (run 30: the first pass ended without a
-violation, and 6 spacing violations between a rerouted and a held net showed on the spliced database). This check
-reads the spliced database, where every net is ordinary wiring. It fails when the report cannot be read.
-"""
+"""Runs the router's own design-rule check on a routed database and lists the nets that its violations name, for the
+second pass of the clock trunk ECO."""
 import argparse
 import json
 import re
@@ -18,9 +10,9 @@ import odb
 from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
-parser.add_argument("database")
-parser.add_argument("--report", required=True)
-parser.add_argument("--out", required=True)
+parser.add_argument("database", help="spliced database")
+parser.add_argument("--report", required=True, help="the router's violation report")
+parser.add_argument("--out", required=True, help="violations and their nets as JSON")
 args = parser.parse_args()
 tech = Tech()
 design = Design(tech)

@@ -1,9 +1,5 @@
-"""The clock trunk misses of a routed database, by net, piece, layer and class, as JSON for the ECO and its record.
-
-Usage: openroad -python eco/misses.py DATABASE --out FILE
-The rule is the clock trunk check's own (scripts/check_clock_trunks.py). A miss is a piece of a trunk net below
-Metal4 outside the pin-access window, or a piece on Metal4 or Metal5 narrower than the trunk rule.
-"""
+"""Lists the clock trunk misses of a routed database by net, piece, layer and class, as JSON for the ECO and its
+record."""
 import argparse
 import json
 import os
@@ -21,8 +17,8 @@ import trunk_misses  # noqa: E402
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("database")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("database", help="routed database")
+    parser.add_argument("--out", required=True, help="misses as JSON")
     parser.add_argument("--routed", help="judge only the routed trunk nets that this database has as trunk nets: for "
                                          "the ECO's scratch database, whose held nets are special wiring")
     args = parser.parse_args()

@@ -1,15 +1,5 @@
-"""Scratch session of the clock trunk ECO: route the trunk nets that leave Metal4 and Metal5, holding every other wire.
-
-The released DEF is read into a new database. Every net that the ECO does not change becomes special, with each of
-its wire shapes kept as a special wire, so that the router treats it as fixed: the detailed router otherwise moves
-neighbours and trunk wires on a routed database, whatever their wire type or dont_touch. The changed nets lose their
-wiring. Metal2 and Metal3 are blocked everywhere except in small openings around the changed nets' pins (see
-holes_at_pins), so that the only wire that the router may draw below Metal4 is the via stack and its access at each
-pin. Global and detailed routing then route the changed nets alone, from Metal2 to
-Metal5, under their trunk rule. The routed scratch database is written for the splice (eco/splice.py).
-
-Environment: TECH_LEF, SC_LEF, MACRO_LEFS, THREADS, and ECO_* as the make target passes them.
-"""
+"""Scratch session of the clock trunk ECO, which routes the trunk nets that leave Metal4 and Metal5 while every
+other wire is held."""
 import argparse
 import json
 import os
@@ -108,14 +98,14 @@ def complement(area, holes):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF to start from")
     parser.add_argument("--out", required=True, help="routed scratch database")
     parser.add_argument("--misses", required=True, help="the misses before the ECO, from eco/misses.py")
     parser.add_argument("--opening-um", type=float, default=1.2,
                         help="the blocked layers open this far around each pin of a changed net")
-    parser.add_argument("--blocked", default="Metal2 Metal3")
-    parser.add_argument("--top-layer", default="Metal5")
-    parser.add_argument("--end-iteration", type=int, default=64)
+    parser.add_argument("--blocked", default="Metal2 Metal3", help="layers blocked outside the openings")
+    parser.add_argument("--top-layer", default="Metal5", help="top signal routing layer")
+    parser.add_argument("--end-iteration", type=int, default=64, help="last detailed routing iteration")
     parser.add_argument("--nets", default="", help="route these nets too: neighbours that an earlier round found in the way")
     parser.add_argument("--openings", default="[]",
                         help="further openings in the blocked layers, as JSON [[x0, y0, x1, y1], ...] in um, where an "
@@ -148,7 +138,8 @@ def main():
     if not changed:
         log("no trunk net to change")
 
-    # hold every other wire, free the changed nets
+    # every other wire is held as special wiring, because the detailed router otherwise moves routed neighbours
+    # whatever their wire type or dont_touch
     held = shapes = 0
     for net in block.getNets():
         if net.isSpecial():

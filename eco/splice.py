@@ -1,10 +1,4 @@
-"""Splice the ECO's routing of the changed nets into a copy of the released database.
-
-Usage: openroad -python eco/splice.py RELEASED.odb SCRATCH.odb CHANGED.txt --out ECO.odb
-The changed nets' wiring in the released database is destroyed and rewritten, opcode by opcode, from the routed
-scratch database (eco/scratch_route.py), with layers, vias and rules found by name. Nothing else is touched: cells,
-places, pins, fill, the power grid and every other net's wiring stay as released.
-"""
+"""Splices the ECO's routing of the changed nets into a copy of the released database."""
 import argparse
 import sys
 from pathlib import Path
@@ -166,10 +160,10 @@ def copy_wire(source, target_net, tech, block):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("released")
-    parser.add_argument("scratch")
-    parser.add_argument("changed")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("released", help="released database")
+    parser.add_argument("scratch", help="routed scratch database")
+    parser.add_argument("changed", help="changed net names, one a line")
+    parser.add_argument("--out", required=True, help="spliced database")
     args = parser.parse_args()
 
     released = odb.dbDatabase.create()

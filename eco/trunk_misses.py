@@ -1,8 +1,4 @@
-"""Trunk nets whose wiring leaves Metal4 and Metal5 outside pin access, by the clock trunk check's own rule.
-
-The rule, the clock network walk and the pin-access windows are those of scripts/check_clock_trunks.py, imported
-here, so that the ECO and the check read one definition.
-"""
+"""Finds the trunk nets whose wiring leaves Metal4 and Metal5 outside pin access, by the clock trunk check's own rule."""
 import sys
 from pathlib import Path
 

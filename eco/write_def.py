@@ -1,11 +1,10 @@
-"""A routed database's DEF, for the clock trunk ECO's second pass (its scratch session reads a DEF).
-
-Usage: openroad -python eco/write_def.py DATABASE.odb OUT.def
-"""
+"""Writes the DEF of a routed database for the second pass of the clock trunk ECO."""
 import sys
 
 import odb
 
+if len(sys.argv) < 3:
+    sys.exit("usage: write_def.py DATABASE.odb OUT.def")
 database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 if database.getChip() is None:

@@ -1,11 +1,4 @@
-"""Spread of a clock's arrival at its register clock pins, from a sign-off timing table (timing/MODE/CORNER/sta.tsv).
-
-Usage: python3 scripts/clock_sink_spread.py STA.tsv [--clock core_clk] [--other STA.tsv]
-Prints the clock's sinks, the spread between the earliest and the latest (the sign-off's clock skew figure), the
-percentiles, and the spread of each unit (the first level of the instance name), with the earliest and the latest
-pins. With --other, the same for a second table and each unit's change of median. Fails on a table with no sink of
-the clock.
-"""
+"""Reports the spread of a clock's arrival at its register clock pins from a sign-off timing table."""
 import argparse
 import statistics
 import sys
@@ -43,9 +36,9 @@ def summary(path, clock):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("table")
-    parser.add_argument("--clock", default="core_clk")
-    parser.add_argument("--other")
+    parser.add_argument("table", help="sign-off timing table (timing/MODE/CORNER/sta.tsv)")
+    parser.add_argument("--clock", default="core_clk", help="clock name")
+    parser.add_argument("--other", help="second table to compare, unit by unit")
     args = parser.parse_args()
     units = summary(args.table, args.clock)
     other = summary(args.other, args.clock) if args.other else {}

@@ -1,14 +1,5 @@
-"""Split the paths of a sign-off timing report (full_clock_expanded) into the clock's arrival at the launching and the
-capturing register, the data path, and the check's terms, so that a change of slack between two runs can be laid to
-the clock or to the logic.
-
-Usage: python3 scripts/path_clock_split.py REPORT.rpt [--group NAME] [--paths N]
-Prints one line a path: group, startpoint, endpoint, launch clock latency (arrival at the launching register's clock
-pin less the edge), data delay (clock pin to endpoint), capture clock latency (arrival at the capturing register's
-clock pin less its edge), uncertainty, reconvergence pessimism, library setup or hold time, slack. Fails on a path
-whose terms do not add up to the slack the report prints (within --tolerance, 2 ps by default: a report of 3
-digits rounds each of its terms), or on a report with no path.
-"""
+"""Splits the paths of a sign-off timing report into clock arrival, data path and check terms, so that a change of
+slack between two runs can be laid to the clock or to the logic."""
 import argparse
 import re
 import sys
@@ -62,10 +53,11 @@ def parse(text):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("report")
-    parser.add_argument("--group")
-    parser.add_argument("--paths", type=int, default=5)
-    parser.add_argument("--tolerance", type=float, default=0.002)
+    parser.add_argument("report", help="timing report with full_clock_expanded paths")
+    parser.add_argument("--group", help="only paths of this path group")
+    parser.add_argument("--paths", type=int, default=5, help="number of paths to print")
+    parser.add_argument("--tolerance", type=float, default=0.002,
+                        help="largest difference in ns between the sum of a path's terms and its printed slack")
     args = parser.parse_args()
     paths = parse(Path(args.report).read_text())
     if args.group:

@@ -1,12 +1,4 @@
-"""The clock trunk ECO's misses by kind of trunk net: which cells drive the nets that the ECO has to route again.
-
-Usage: openroad -python scripts/trunk_miss_kinds.py DATABASE MISSES.json [DATABASE MISSES.json ...]
-Each pair is a released routed database and the ECO's misses before the change on it (build/eco/misses_before.json).
-A trunk net's kind is the cell that drives it: the core clock's spine, rib and tap buffers, a local tree buffer, a
-balance cell, the delay cell ahead of an SRAM's clock pin, or a clock gate. For each pair, the table gives the trunk
-nets of each kind, those with misses and their pieces. It fails on a net of the misses that the database lacks, or on
-a trunk net of a kind that it does not know.
-"""
+"""Counts the clock trunk ECO's misses by the kind of cell that drives each trunk net."""
 import json
 import os
 import sys
