@@ -952,16 +952,21 @@ How (``eco/``, run by make into ``build/eco``):
    the released database's trunk nets); a changed net that runs below Metal4
    through another changed net's opening gets a keep-out 1 um round the piece,
    stopping 0.4 um short of every changed net's pin, and another round. The
-   rounds stop at the first that ends clean on both counts, at most six; when
-   they run out, the round without violations and with the fewest pieces is
-   kept for the second pass, and with none free of violations they fail. A net
+   rounds stop at the first that ends clean on both counts, at most ten. When
+   they run out, or a round has nothing new to free or keep out, the round
+   without violations and with the fewest pieces is kept for the second pass.
+   Failing that, the round with the fewest violations is kept if every
+   violation in it lies between nets that the round routed itself: freeing
+   more nets cannot mend those (run 31: round 7 left one Metal4 spacing of
+   0.02 um between ``clknet_0_u_outbound_fifo/gen_row[0].row_clk`` and
+   ``clock_rib_core_4_out``, both routed in it), and the second pass routes
+   them apart. Any other violation left fails the rounds. A net
    with wiring on TopVia1 or above is never freed either, since those layers
    are held as released (run 30: a freed signal net lost its TopMetal1
-   jumper). Since the ECO adds no cell, a routed net over the antenna ratio
-   gets jumpers (``repair_antennas -jumper_only``) and the router again, up to
-   three times; the rerouted ribs are protected by the diodes at their loads
-   (section Clock plan), and four of them still broke the ratio on Metal4 in
-   run 30 without the jumpers.
+   jumper). The ECO adds no cell, and each round records the nets over the
+   antenna ratio as the router left them; jumpers inserted after detailed
+   routing (``repair_antennas -jumper_only``) mended none of run 30's four
+   ribs, so the ribs rely on the diodes at their loads (section Clock plan).
 3. ``eco/splice.py`` destroys the changed nets' wiring in a copy of the
    released database and writes the scratch routing in, opcode by opcode, and
    compares each copied wire with the scratch wire entry by entry.
@@ -979,7 +984,18 @@ How (``eco/``, run by make into ``build/eco``):
    only openings are at their own pins and all else is held, and spliced in
    (run 28: ``clock_root_core_out``, which had crossed a rib buffer's pin on
    Metal3 through that pin's opening in five rounds of the first pass, routed
-   clean alone in one).
+   clean alone in one). A violation between two nets that the ECO has already
+   routed is mended by routing one of them again with the other held as it
+   stands, since routing both together can meet the same spacing again. The
+   one routed again is the net with the shorter routed length in the spliced
+   DEF, which has the fewest wires to redraw beside the other, unless another
+   violation already names one of them; the held net is kept out of that
+   pass's rounds like a supply net. The check and the routing repeat on each
+   new splice, at most three passes, until the trunk check and the router's
+   check of the whole database are both clean; anything left then fails the
+   ECO. ``build/eco/pass2/pass2.json`` records each pass's check, the nets
+   routed again with the violation that named each, and each pair routed
+   apart with the reason for the choice.
 
 Targets. On the ECO database the trunk check passes on all 1,031 trunk nets.
 The ECO's sign-off configuration (``signoff/eco/miastko_llrf.toml``) includes
@@ -1028,6 +1044,60 @@ byte run 20's; run 21 gave the same):
 Nothing that passed in release 1.0 fails after the ECO, and no slack, clock
 arrival, skew, slew or worst transition moved by more than 10 ps (runs record,
 Release 1.1, from ``scripts/compare_signoff.py``).
+
+ECO scripts
+~~~~~~~~~~~
+
+``eco/trunk_misses.py`` imports the rule, the clock network walk and the
+pin-access windows of ``scripts/check_clock_trunks.py``, so that the ECO and
+the trunk check read one definition. ``eco/misses.py`` applies it to a routed
+database. A miss is a piece of a trunk net below Metal4 outside the pin-access
+window, or a piece on Metal4 or Metal5 narrower than the trunk rule.
+
+``eco/scratch_route.py`` reads the LEF files named by ``TECH_LEF``, ``SC_LEF``
+and ``MACRO_LEFS`` and the thread count in ``THREADS``, with the ``ECO_*``
+settings as the make target passes them. Its routed scratch database is the
+input of the splice.
+
+``eco/splice.py`` finds layers, vias and rules by name when it rewrites a
+changed net. Nothing else is touched. Cells, placements, pins, fill, the
+power grid and the wiring of every other net stay as released.
+
+``eco/write_def.py`` writes the DEF of the spliced database for the second
+pass, because the second pass's scratch session reads a DEF.
+
+``eco/drc_nets.py`` checks the whole spliced block and writes each violation
+with the nets that it names. In run 30 the first pass had ended without a
+violation in the scratch session. The script fails when the report cannot be
+read.
+
+``scripts/trunk_miss_kinds.py`` sorts the trunk nets by the cell that drives
+them: the core clock's spine, rib and tap buffers, a local tree buffer, a
+balance cell, the delay cell ahead of an SRAM's clock pin, or a clock gate. It
+takes pairs of a released routed database and the ECO's misses before the
+change on it (``build/eco/misses_before.json``), and for each pair it gives
+the trunk nets of each kind, those with misses and their pieces. It fails on a
+net of the misses that is no trunk net of the database, on a trunk net with
+neither a driving cell nor a port, and when the two disagree on the number of
+trunk nets.
+
+``scripts/path_clock_split.py`` reads a sign-off timing report written with
+``full_clock_expanded``. For each path it prints the group, startpoint and
+endpoint, the launch clock latency (arrival at the launching register's clock
+pin less the edge), the data delay from that clock pin to the endpoint, the
+capture clock latency (arrival at the capturing register's clock pin less its
+edge), the uncertainty, the reconvergence pessimism, the library setup or hold
+time and the slack. It fails on a report with no path, or on a path whose
+terms do not add up to the printed slack within the tolerance. The tolerance
+is 2 ps by default, because a report of 3 digits rounds each of its terms.
+
+``scripts/clock_sink_spread.py`` reads a sign-off timing table
+(``timing/MODE/CORNER/sta.tsv``) and prints the number of sinks of the
+clock, the spread between the earliest and the latest with their pins (the
+sign-off's clock skew figure), the 1st, 50th and 99th percentiles, and the
+earliest, median and latest arrival of each unit (the first level of the
+instance name). Given a second table, it prints the same for that table and
+each unit's change of median. It fails on a table with no sink of the clock.
 
 SRAM read budget
 ----------------

@@ -1,21 +1,5 @@
-"""Rounds of the scratch routing (eco/scratch_route.py) until the changed nets route without a violation.
-
-Usage: python3 eco/route_rounds.py --def RELEASED.def --misses MISSES.json --work DIR --out SCRATCH.odb
-
-A round's detailed routing can end with violations where a held wire stands in the way of a via stack or trunk
-segment, or where a pin's opening in the blocked layers is short of room. The next round then also frees the held
-nets named in those violations (they are rerouted, under the same blocked layers, with openings at their pins), and
-opens the blocked layers a little around a violation against the blockage. A supply net, or any other net of the
-released DEF's special wiring, or a net with wiring on TopVia1 or above (layers that the ECO holds as released), is
-never freed: a violation against one of its shapes is mended by routing the other net named in it again, with a
-keep-out on the violation's layer around the spot, so that the router takes another way past the shape. A round without a violation is checked against the clock trunk rule (eco/misses.py);
-a changed net's piece outside it gets a keep-out around it on its layer (stopping short of the changed nets' pins),
-and the round counts as not clean.
-Each such net, opening and keep-out is recorded with the violation or piece that called for it. The rounds stop
-when one ends without a violation and without a trunk piece outside the rule. When the rounds run out, or a round
-adds nothing new, the round without a violation and with the fewest trunk pieces is kept and the pieces are left
-to the ECO's second pass (eco/eco.mk); with no round free of violations, the rounds fail.
-"""
+"""Rounds of the clock trunk ECO's scratch routing (eco/scratch_route.py), each freeing or keeping out what the last
+one ran into, until the changed nets route clean."""
 import argparse
 import json
 import os
@@ -105,17 +89,20 @@ def frozen_nets(def_file):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--misses", required=True)
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF to start from")
+    parser.add_argument("--misses", required=True, help="the nets to route, as eco/misses.py lists them")
+    parser.add_argument("--work", required=True, help="folder for each round's database, log and reports")
+    parser.add_argument("--out", required=True, help="the kept round's database")
     parser.add_argument("--released", required=True, help="the released routed database, whose trunk nets are judged")
-    parser.add_argument("--rounds", type=int, default=4)
-    parser.add_argument("--end-iteration", type=int, default=20)
+    parser.add_argument("--rounds", type=int, default=4, help="rounds at most")
+    parser.add_argument("--end-iteration", type=int, default=20, help="last detailed routing iteration of a round")
     parser.add_argument("--widen-um", type=float, default=1.0,
                         help="an opening around a violation against the blockage reaches this far beyond it")
     parser.add_argument("--keepout-um", type=float, default=0.5,
                         help="a keep-out around a violation against a supply shape reaches this far beyond it")
+    parser.add_argument("--hold", default="[]",
+                        help="nets that stay as they stand (JSON list): a violation against one is mended by the other "
+                             "net, as for a supply net")
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
@@ -128,9 +115,13 @@ def main():
     frozen = frozen_nets(args.def_file)
     if changed & frozen:
         sys.exit(f"route_rounds: FAIL changed nets with wiring on TopVia1 or above: {sorted(changed & frozen)}")
-    fixed = special | frozen
-    extra_nets, openings, keepouts, record = {}, [], [], {"rounds": []}
+    held = set(json.loads(args.hold))
+    if changed & held:
+        sys.exit(f"route_rounds: FAIL nets both to route and to hold: {sorted(changed & held)}")
+    fixed = special | frozen | held
+    extra_nets, openings, keepouts, record = {}, [], [], {"rounds": [], "held": sorted(held)}
     best = None
+    routed_in = {}
     for number in range(1, args.rounds + 1):
         out = work / f"round{number}.odb"
         command = ["openroad", "-python", "-no_splash", "-threads", os.environ.get("THREADS", "8"), "-exit",
@@ -145,6 +136,7 @@ def main():
         if result.returncode:
             sys.exit(f"route_rounds: FAIL round {number} stopped (exit {result.returncode}); see {work}/round{number}.log")
         found = violations(out.with_suffix(".drc.rpt"))
+        routed_in[number] = (changed | set(extra_nets), found)
         counted = out.with_suffix(".antenna.txt")
         if not counted.exists():
             sys.exit(f"route_rounds: FAIL no antenna count {counted}")
@@ -223,6 +215,20 @@ def main():
         finish(args, work / f"round{number}.odb", record, extra_nets, openings, keepouts)
         print(f"route_rounds: no violation in round {number}, {count} trunk pieces left for the second pass; "
               f"{len(extra_nets)} held nets rerouted, {len(openings)} further openings, {len(keepouts)} keep-outs")
+        return
+    # Violations only among the nets that the round routed cannot be mended by freeing more nets (run 31: round 7
+    # left one Metal4 spacing between two trunk nets routed together, and nothing new to free). The round with the
+    # fewest such violations goes to the splice; the second pass routes one net of each pair with the other held.
+    among = [(len(found), -number) for number, (routed, found) in routed_in.items()
+             if all(source.startswith("net:") and source[4:] in routed for item in found for source in item["sources"])]
+    if among:
+        count, number = min(among)
+        number = -number
+        record["violations_left"] = routed_in[number][1]
+        record["kept_round"] = number
+        finish(args, work / f"round{number}.odb", record, extra_nets, openings, keepouts)
+        print(f"route_rounds: round {number} kept with {count} violations among the nets it routed, for the second "
+              f"pass; {len(extra_nets)} held nets rerouted, {len(openings)} further openings, {len(keepouts)} keep-outs")
         return
     Path(args.out).with_suffix(".rounds.json").write_text(json.dumps(record, indent=1) + "\n")
     sys.exit(f"route_rounds: FAIL violations remain after {len(record['rounds'])} rounds; see {work}")
