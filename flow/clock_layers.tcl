@@ -407,3 +407,67 @@ proc clock_trunk_layers {{reach_um 45}} {
     access"
   return $apart
 }
+
+# Antenna diodes on trunk nets, each set touching the load that it guards (abutting in the row, or in a neighbouring
+# row over it), or failing that at the nearest place whose link to the load stays within pin access, and held there
+# (FIRM). A diode that legalizing puts a few sites away is joined to its load on Metal2 outside pin access, a piece
+# that the clock trunk ECO must route again (run 31: 32 such links); once the ECO reroutes the rib without that
+# link, the load's gate sees the whole Metal4 run without its diode (run 30: four ribs over the antenna ratio).
+# Pairs are {diode load net}; returns the number of diodes left to legalizing.
+proc set_diodes_touching {pairs} {
+  set block [ord::get_db_block]
+  set rows [trunk_rows $block]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set claims {}
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} continue
+    set box [$inst getBBox]
+    set y0 [expr {[$box yMin] - ([$box yMin] % $row_height)}]
+    hold_space claims [$box xMin] [$box xMax] $y0 [$box yMax] $row_height
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set y0 [expr {[$box yMin] - ([$box yMin] % $row_height)}]
+    hold_space claims [$box xMin] [$box xMax] $y0 [$box yMax] $row_height
+  }
+  set fences {}
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set box [lindex [$region getBoundaries] 0]
+    lappend fences [list $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set apart 0
+  foreach pair $pairs {
+    lassign $pair diode load net
+    if {[$load getGroup] ne "NULL" && [$diode getGroup] eq "NULL"} { [$load getGroup] addInst $diode }
+    set width [[$diode getBBox] getDX]
+    set box [$load getBBox]
+    set candidates {}
+    foreach x [list [$box xMax] [expr {[$box xMin] - $width}]] {
+      lappend candidates $x [$box yMin] $load
+    }
+    for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $width} {
+      lappend candidates $x [expr {[$box yMin] + $row_height}] $load $x [expr {[$box yMin] - $row_height}] $load
+    }
+    lassign [$load getLocation] lx ly
+    $diode setLocation $lx $ly
+    set slot [free_slot $claims $rows $fences $row_height $diode $candidates $net]
+    if {![llength $slot]} {
+      # no room touching the load: the nearest place in its row or the next ones whose link stays within pin access
+      set candidates {}
+      foreach {x y other} [slots_around $load 8 $width $row_height] { lappend candidates $x $y $load }
+      set slot [free_slot $claims $rows $fences $row_height $diode $candidates $net]
+    }
+    if {![llength $slot]} {
+      incr apart
+      continue
+    }
+    place_at $diode $slot
+    $diode setPlacementStatus FIRM
+    hold_box claims [$diode getBBox] $row_height
+  }
+  puts "clock layers: [expr {[llength $pairs] - $apart}] of [llength $pairs] trunk diodes set beside their loads within pin\
+    access, $apart left to legalizing"
+  return $apart
+}

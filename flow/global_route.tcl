@@ -46,6 +46,7 @@ puts "route: $diodes diodes at SRAM nets"
 # antenna repair leaves them alone. Diodes only, for every net, left one diode that could not be legalized
 # (DPL-0036) in the rebuild of run 27's global route stage.
 set trunk_diodes 0
+set pairs {}
 foreach net [$block getNets] {
   if {![string match clock_rib_* [$net getName]] && ![string match clock_spine_* [$net getName]]
       && ![string match clock_root_* [$net getName]]} continue
@@ -56,10 +57,12 @@ foreach net [$block getNets] {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
+    lappend pairs [list $cell [$iterm getInst] $net]
     incr trunk_diodes
   }
 }
 puts "route: $trunk_diodes diodes at the loads of the clock root, spine and ribs"
+set diodes_apart [set_diodes_touching $pairs]
 global_connect
 join_fences
 detailed_placement
@@ -147,6 +150,7 @@ puts "route: [llength $lifted] trunk nets routed above [lindex $trunk_layers end
 
 global_route -start_incremental
 set lift_diodes 0
+set pairs {}
 foreach net $lifted {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode} continue
@@ -155,9 +159,11 @@ foreach net $lifted {
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     [$cell findITerm A] connect $net
+    lappend pairs [list $cell [$iterm getInst] $net]
     incr lift_diodes
   }
 }
+incr diodes_apart [set_diodes_touching $pairs]
 global_connect
 join_fences
 detailed_placement
@@ -188,13 +194,33 @@ repair_antennas_fenced $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATION
 set lifted [llength [lifted_trunk_nets $block [lindex $trunk_layers end]]]
 puts "route: $lifted trunk nets routed above [lindex $trunk_layers end] at the end"
 
+# an antenna repair that mends a net by a jumper alone leaves no global routing for the estimate (EST-0005, in a
+# trial from run 31's tree database); an incremental pass routes it again
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
+
+# Setup and hold once more, now that every buffer of the stage is in: the first repair ran ahead of antenna repair,
+# the diodes on lifted trunk nets and the second SRAM input pass, whose buffers and moves it never saw (run 31: an
+# SRAM input buffer of 0.149 ns on the worst path, setup +0.044 ns once extracted).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_NS) -repair_tns $::env(REPAIR_TNS_PCT) \
+  -max_passes $::env(REPAIR_MAX_PASSES)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_NS)
+global_connect
+join_fences
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion -allow_congestion -verbose
+
 # SRAM inputs once more after the last legalizing, until none stands within the margin of its limit (at most three
 # passes; each buffer moves its diode with it, so antenna repair is not needed again)
+set final_buffers 0
 for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   set added [buffer_macro_inputs $::env(SLEW_MARGIN_PCT) $::env(MACRO_INPUT_BUFFER) macro_in_final$pass]
   incr late_buffers $added
+  incr final_buffers $added
   if {$added} {
     global_connect
     join_fences
@@ -225,7 +251,7 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -field
   > $::env(REPORT_DIR)/grt_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/grt_electrical.txt
 report_stage 5_1_grt [list congested_cells $overflow macro_diodes $diodes trunk_diodes $trunk_diodes \
-  lift_diodes $lift_diodes trunk_nets_lifted $lifted late_macro_input_buffers $late_buffers trunk_rules_restored $restored]
+  trunk_diodes_apart $diodes_apart lift_diodes $lift_diodes trunk_nets_lifted $lifted late_macro_input_buffers $late_buffers macro_input_buffers_after_repair $final_buffers trunk_rules_restored $restored]
 
 if {$overflow} {
   write_stage $::env(FLOW_DIR)/5_1_grt_congested.odb

@@ -3,6 +3,7 @@ load_corners $::env(FLOW_DIR)/4_2_tree.odb
 set ::clock_tree_built 1
 read_constraints func 1 1
 source flow/macro_loads.tcl
+source flow/lines.tcl
 
 # SRAM outputs with far loads get a buffer beside the pin
 buffer_macro_outputs
@@ -11,6 +12,8 @@ estimate_parasitics -placement
 # data nets within the slew, capacitance and fanout limits; the tree stays as built
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(CAP_MARGIN_PCT) \
   -max_wire_length $::env(MAX_WIRE_UM)
+set lines [space_lines $::env(LINE_MIN_BUFFERS) $::env(LINE_MIN_SPAN_UM) $::env(LINE_BUFFER)]
+estimate_parasitics -placement
 buffer_macro_inputs $::env(SLEW_MARGIN_PCT) $::env(MACRO_INPUT_BUFFER) macro_in_cts
 
 # setup at the slow corner, then hold at the fast one without giving setup back
@@ -35,6 +38,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 source $::env(TIGHTEN_DIR)/derate_fresh.tcl
 set fresh [slack fast min]
 source $::env(TIGHTEN_DIR)/derate_aged.tcl
-report_stage 4_cts [list hold_wns_fast_fresh_ns $fresh]
+report_stage 4_cts [list hold_wns_fast_fresh_ns $fresh repeater_lines $lines]
 
 write_stage $::env(FLOW_DIR)/4_cts.odb
