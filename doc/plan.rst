@@ -574,6 +574,21 @@ via) adds about 40 ps of transition at 600 um, which the margin covers. A long
 broadcast net from the link slice to the far channel (about 3,000 um) therefore
 carries at least five repeaters.
 
+In practice the placement stage's ``repair_design`` strings such nets with
+``sg13g2_buf_2`` about 100 um apart, at that buffer's slew-limited spacing
+rather than the 600 um bound (run 31: 85 lines of six or more buffers spanning
+500 um or more, 806 buffers, on its global route database; the 21-buffer line
+from ``table_code`` in ``cfg_regs`` to channel 2's SRAM enable took 4.7 ns of
+the 8.695 ns period, and its path had 0.044 ns of setup margin once extracted).
+The repair stage therefore removes every second buffer of each such line of
+long-wire buffers and sets the rest to ``sg13g2_buf_8`` (``flow/lines.tcl``,
+settings ``LINE_MIN_BUFFERS``, ``LINE_MIN_SPAN_UM`` and ``LINE_BUFFER``), which
+halves the stages and doubles their spacing. On run 31's global route database
+with placement estimates this moved that path from -0.124 to +2.676 ns with no
+slew or capacitance miss and 0.07% more cell area (run 32, ``make
+line-trial``); with the rest set to ``sg13g2_buf_4`` instead it gave +1.753 ns,
+and with every buffer kept and set to ``sg13g2_buf_8`` +1.557 ns.
+
 The SRAM input pins allow 0.5952 ns at slow (their Liberty), less than the data
 limit, and ``repair_design`` does not apply its margin to them: on the global
 routes of run 29 (a rebuild of run 27's global route stage), five address
@@ -589,7 +604,11 @@ after each legalizing, the last time after antenna repair, until no SRAM input
 is left above 0.476 ns (run 29: 15 buffers at the repair stage, 6 and 2 in the
 global route stage's two passes and 1 after antenna repair, where channel 0's
 address bit 4 read 0.615 ns). Each such buffer adds its delay to the address
-path into the SRAM.
+path into the SRAM, so the global route stage repairs setup and hold once more
+after its last antenna repair and second SRAM input pass, with the same margins,
+and then checks the SRAM inputs again (``macro_input_buffers_after_repair`` in
+its report). Before, the stage's only timing repair ran ahead of antenna repair
+and the second pass, whose buffers and moves it never saw.
 
 Floorplan
 ---------
@@ -824,7 +843,18 @@ TopMetal1 routes, 16 of the ECO's 78 pieces). With the diodes one rib was still
 lifted in run 29; a rib that antenna repair lifts gets a second diode at each
 load and its routes again (``trunk_nets_lifted`` in the global route stage's
 report; 0 in run 29). Diodes only for every net instead of jumpers left one
-diode that could not be legalized (DPL-0036), twice. The
+diode that could not be legalized (DPL-0036), twice. Each of these diodes is
+set touching its load, abutting it in the row or over it in the next row, or
+failing that at the nearest free place whose link to the load stays within the
+trunk check's pin access, and held there (``set_diodes_touching`` in
+``flow/clock_layers.tcl``). Left to legalizing, a diode lands a few sites away
+and is joined to its load by a Metal2 link outside pin access, a piece that the
+clock trunk ECO must route again (run 31: 121 of 283 diodes had no load within
+pin access, and 32 two-cell links among the ECO's 90 pieces); once the ECO
+reroutes the rib without that link, the load's gate sees the whole Metal4 run
+without its diode (run 30: four ribs over the antenna ratio). A trial of the
+global route stage from run 31's tree database (run 32) set 272 of 276 beside
+their loads, and left 3 with no load within pin access. The
 spine runs between two rows' rails. The ribs stand at the mean x of their loads
 and are not aligned to the TopMetal1 strap columns, so the router takes them
 round the power via stacks.

@@ -167,3 +167,16 @@ round-plant:
 	ROUND_PLANT=1 FLOW_DIR=$(ROUND_PLANT_DIR) REPORT_DIR=$(ROUND_PLANT_DIR)/reports \
 	  $(OPENROAD_BACK_END) flow/detail_route.tcl > $(ROUND_PLANT_DIR)/round_plant.log 2>&1; status=$$?; \
 	  grep -E "^(round_plant|round_trial|eco|5_2_|5_route|\[ERROR)" $(ROUND_PLANT_DIR)/round_plant.log; exit $$status
+
+# the repeater line spacing of the repair stage, tried on a globally routed database at placement estimates
+LINE_TRIAL_DATABASE = $(FLOW)/5_1_grt.odb
+LINE_TRIAL_PIN = gen_channel[2].u_harmonic_channel/wave_table/memory/A_MEN
+.PHONY: line-trial
+line-trial:
+	@test -f $(LINE_TRIAL_DATABASE) || { echo "line-trial: no database $(LINE_TRIAL_DATABASE)"; exit 1; }
+	@for variant in none spaced_buf_4 spaced_buf_8 sized_buf_8; do \
+	  LINE_TRIAL_DATABASE=$(LINE_TRIAL_DATABASE) LINE_TRIAL_PIN='$(LINE_TRIAL_PIN)' LINE_TRIAL_VARIANT=$$variant \
+	    $(OPENROAD_BACK_END) scripts/line_trial.tcl > $(REPORTS)/line_trial_$$variant.log 2>&1 \
+	    || { tail -5 $(REPORTS)/line_trial_$$variant.log; exit 1; }; \
+	  grep "^line trial:" $(REPORTS)/line_trial_$$variant.log || exit 1; \
+	done

@@ -36,8 +36,8 @@ proc repeater_lines {block min_buffers min_span_um} {
   return $lines
 }
 
-# repair_design strings a long net with its weakest buffer at that buffer's slew-limited spacing (run 31: 86 lines
-# of 500 um or more, 816 sg13g2_buf_2 about 100 um apart; the 21-buffer line from cfg_regs to channel 2's SRAM
+# repair_design strings a long net with its weakest buffer at that buffer's slew-limited spacing (run 31: 85 lines
+# of 500 um or more, 806 sg13g2_buf_2 about 100 um apart; the 21-buffer line from cfg_regs to channel 2's SRAM
 # enable took 4.7 ns). Every second buffer of such a line is removed and the others become the line buffer, which
 # drives the doubled spacing well inside the slew limit (a trial on run 31's global route database at placement
 # estimates: that path from -0.124 to +2.676 ns, cell area +0.07%, no slew or capacitance miss).
