@@ -1023,7 +1023,13 @@ How (``eco/``, run by make into ``build/eco``):
    pass's rounds like a supply net. The check and the routing repeat on each
    new splice, at most three passes, until the trunk check and the router's
    check of the whole database are both clean; anything left then fails the
-   ECO. ``build/eco/pass2/pass2.json`` records each pass's check, the nets
+   ECO. Two kinds of marker are listed in the record and not routed: those
+   that the router's check also finds, in the same place, on the released
+   database (run 31: two Metal4 spacings, each within one trunk net), and a
+   spacing marker within one net that lies wholly inside that net's own metal
+   on its layer, where no gap between shapes exists (run 31's ECO: one on
+   ``clock_rib_link_0_out``, inside its 0.4 um Metal4 wire at a via stack,
+   which rerouting it alone drew again). ``build/eco/pass2/pass2.json`` records each pass's check, the nets
    routed again with the violation that named each, and each pair routed
    apart with the reason for the choice.
 

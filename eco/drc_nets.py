@@ -9,6 +9,48 @@ from pathlib import Path
 import odb
 from openroad import Design, Tech
 
+def layer_boxes(net, layer_name):
+    """The net's wire and via shapes on one layer, in um."""
+    boxes = []
+    wire = net.getWire()
+    if wire is None:
+        return boxes
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                for box in via.getBoxes():
+                    if box.getTechLayer() is not None and box.getTechLayer().getName() == layer_name:
+                        boxes.append((box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
+            elif shape.getTechLayer().getName() == layer_name:
+                boxes.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return [tuple(block.dbuToMicrons(value) for value in box) for box in boxes]
+
+
+def covered(box, boxes):
+    """Whether the union of boxes covers box (rectangle subtraction)."""
+    left = [tuple(box)]
+    for cover in boxes:
+        rest = []
+        for x0, y0, x1, y1 in left:
+            cx0, cy0, cx1, cy1 = max(x0, cover[0]), max(y0, cover[1]), min(x1, cover[2]), min(y1, cover[3])
+            if cx0 >= cx1 or cy0 >= cy1:
+                rest.append((x0, y0, x1, y1))
+                continue
+            pieces = [(x0, y0, x1, cy0), (x0, cy1, x1, y1), (x0, cy0, cx0, cy1), (cx1, cy0, x1, cy1)]
+            rest += [piece for piece in pieces if piece[2] - piece[0] > 1e-6 and piece[3] - piece[1] > 1e-6]
+        left = rest
+        if not left:
+            return True
+    return False
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("database", help="spliced database")
 parser.add_argument("--report", required=True, help="the router's violation report")
@@ -31,7 +73,17 @@ for match in re.finditer(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = \(([
     kind, sources, x0, y0, x1, y1, layer = match.groups()
     found.append({"type": kind.strip(), "nets": [source[4:] for source in sources.split() if source.startswith("net:")],
                   "sources": sources.split(), "box_um": [float(x0), float(y0), float(x1), float(y1)], "layer": layer})
+# A spacing marker within one net that lies wholly inside that net's own metal on its layer has no gap between
+# shapes, so it is marked as such (run 31's released database: two, on trunk nets' Metal4 via stacks).
+for item in found:
+    item["inside_own_metal"] = False
+    if len(item["nets"]) == 1 and len(item["sources"]) == 1 and "Spacing" in item["type"]:
+        net = block.findNet(item["nets"][0])
+        if net is None:
+            sys.exit(f"drc_nets: FAIL no net {item['nets'][0]} in {args.database}")
+        item["inside_own_metal"] = covered(item["box_um"], layer_boxes(net, item["layer"]))
 if text.count("violation type:") != len(found):
     sys.exit(f"drc_nets: FAIL {args.report} has {text.count('violation type:')} violations, {len(found)} parsed")
 Path(args.out).write_text(json.dumps({"database": args.database, "violations": found}, indent=1) + "\n")
-print(f"drc_nets: {len(found)} violations in {args.database}")
+print(f"drc_nets: {len(found)} violations in {args.database}, "
+      f"{sum(item['inside_own_metal'] for item in found)} of them spacing markers inside their own net's metal")

@@ -74,7 +74,7 @@ def def_wire_lengths(def_file, names):
     return lengths
 
 
-def check(openroad, database, work, tag, fixed_names=None):
+def check(openroad, database, work, tag):
     """Trunk pieces outside the rule and the router's check of a spliced database."""
     misses = work / f"misses_{tag}.json"
     run(openroad + [str(ROOT / "eco/misses.py"), database, "--out", str(misses.resolve())], work / f"misses_{tag}.log")
@@ -82,6 +82,10 @@ def check(openroad, database, work, tag, fixed_names=None):
     run(openroad + [str(ROOT / "eco/drc_nets.py"), database, "--report", str((work / f"drc_{tag}.rpt").resolve()),
                     "--out", str(drc.resolve())], work / f"drc_{tag}.log")
     return json.loads(misses.read_text()), json.loads(drc.read_text())["violations"]
+
+
+def marker(item):
+    return item["type"], item["layer"], tuple(item["box_um"]), tuple(sorted(item["sources"]))
 
 
 def choose(violations, routed, fixed, lengths_of):
@@ -135,11 +139,18 @@ def main():
     openroad = ["openroad", "-python", "-no_splash", "-threads", os.environ.get("THREADS", "8"), "-exit"]
     current = str(Path(args.spliced).resolve())
     routed = set(Path(args.changed).read_text().split())
-    record = {"passes": []}
+    # markers that the router's check finds on the released database stand apart from the ECO and are listed, not
+    # routed; so are spacing markers that lie inside their own net's metal (eco/drc_nets.py)
+    _, released = check(openroad, str(Path(args.released).resolve()), work, "released")
+    baseline = {marker(item) for item in released}
+    record = {"passes": [], "released_violations": released}
+    print(f"eco_pass2: {len(released)} violations of the router's check on the released database")
     for number in range(1, args.passes + 2):
         found, violations = check(openroad, current, work, f"pass{number}")
+        inside = [item for item in violations if item["inside_own_metal"]]
+        violations = [item for item in violations if not item["inside_own_metal"] and marker(item) not in baseline]
         step = {"database": current, "trunk_pieces": found["pieces"], "trunk_nets": sorted(found["nets"]),
-                "violations": len(violations)}
+                "violations": len(violations), "violation_list": violations, "inside_own_metal": inside}
         record["passes"].append(step)
         definition = work / f"pass{number}.def"
         run(openroad + [str(ROOT / "eco/write_def.py"), current, str(definition.resolve())], work / f"write_def{number}.log")
@@ -149,8 +160,9 @@ def main():
         held = {net: text for net, text in held.items() if net not in nets}
         step.update({"violation_nets": named, "held_nets": held, "routed_apart": apart, "nets": nets})
         print(f"eco_pass2: check {number}: {found['pieces']} trunk pieces left on {len(found['nets'])} nets; "
-              f"{len(violations)} violations of the router's check, {len(named)} nets named in those that touch the "
-              f"ECO's nets, {len(apart)} violations between two of its nets")
+              f"{len(violations)} violations of the router's check beyond the released database's and {len(inside)} "
+              f"spacing markers inside their own net's metal, {len(named)} nets named in those that touch the ECO's "
+              f"nets, {len(apart)} violations between two of its nets")
         for item in apart:
             print(f"eco_pass2: check {number}: routed apart: {item['routed']} again, {' '.join(item['held'])} held "
                   f"({item['why']}) for {item['violation']}")
@@ -191,7 +203,7 @@ def main():
     record["nets_routed"] = sorted(routed)
     (work / "pass2.json").write_text(json.dumps(record, indent=1) + "\n")
     print(f"eco_pass2: clean after {len(record['passes']) - 1} passes: 0 trunk pieces, 0 violations of the router's "
-          f"check; {len(routed)} nets routed by the ECO into {args.out}")
+          f"check beyond the {len(released)} of the released database; {len(routed)} nets routed by the ECO into {args.out}")
 
 
 if __name__ == "__main__":
