@@ -1039,7 +1039,9 @@ the same locked limits, power file and shared settings as release 1.0 and adds
 a frozen comparison with the released database (netlist, placement, clock
 tree, pins, pin order, outline, base layers, and TopMetal1, TopMetal2 and their
 vias kept) with goals of no cell added, removed, moved or resized and at most
-36 nets rerouted. Nothing that passed in release 1.0 may fail, and a margin
+36 nets rerouted in release 1.1; release 1.2's design, whose clock trees
+differ, has 52 trunk pieces on 42 nets before the ECO and the goal is 65 nets
+(run 33). Nothing that passed in release 1.0 may fail, and a margin
 lost by more than 10 ps is explained in the run's record.
 
 Figures (run 22, the release run of 1.1, whose release database is byte for

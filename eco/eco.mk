@@ -14,7 +14,7 @@ ECO_SIGNOFF_CONFIG = signoff/eco/$(DESIGN).toml
 ECO_OPENROAD_PYTHON = openroad -python -no_splash -threads $(ECO_THREADS) -exit
 
 .PHONY: eco-build eco-signoff
-eco-build: $(ECO)/6_final.gds $(ECO)/misses_after.json
+eco-build: $(ECO)/6_final.gds $(ECO)/misses_after.json $(ECO)/record.txt
 
 $(ECO)/.misses.stamp: FORCE
 	@$(STAMP) $@ --files eco/misses.py eco/trunk_misses.py scripts/check_clock_trunks.py $(FLOW)/6_final.odb design.json \
@@ -65,6 +65,12 @@ $(ECO)/misses_after.json: $(ECO)/6_final.odb eco/misses.py
 	$(ECO_OPENROAD_PYTHON) eco/misses.py $(ECO)/6_final.odb --out $@ > $(ECO)/logs/5_misses.log 2>&1 \
 	  || { tail -20 $(ECO)/logs/5_misses.log; exit 1; }
 	@grep "^misses:" $(ECO)/logs/5_misses.log
+
+# the ECO's rounds, the nets it routed with what freed each, and the pairs routed apart
+$(ECO)/record.txt: $(ECO)/6_final.odb scripts/eco_record.py
+	python3 scripts/eco_record.py --misses $(ECO)/misses_before.json --first $(ECO)/scratch.rounds.json \
+	  --second $(ECO)/pass2/pass2.json > $@.tmp && mv $@.tmp $@
+	@tail -1 $@
 
 $(ECO)/.gds.stamp: $(ECO)/6_final.odb FORCE
 	@$(STAMP) $@ --files flow/stream_gds.py $(ECO)/6_final.def $(KLAYOUT_TECH) $(GDS_FILES)
