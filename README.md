@@ -148,23 +148,24 @@ Liberty model with flat timing of the routed netlist.
 - Release 1.1 as built (run 22) still has the discarded repair round in its
   routing stage; the flow since then starts none on release 1.1's design and
   keeps a round that a real miss starts (section Since release 1.1).
-- Release 1.2 (power) is not released and not signed off. Its trial (run 31)
-  built to GDS with no repair round in the routing stage and the SRAM
-  address slews mended, but its clock trunk ECO has not yet ended clean on the
-  trial's database: with ten rounds allowed, round 7 left one 0.02 um spacing
-  between two trunk nets that it routes together (`runs/runs.rst`, run 31),
-  so the ECO's
-  `nets_rerouted` goal in `signoff/eco/miastko_llrf.toml` is still release
-  1.1's 36 and no release run has been made.
-- Release 1.2's setup margin at slow is +0.044 ns in the trial (+0.650 in
-  release 1.1): the path from `table_code[3]` in `cfg_regs` to channel 2's
-  SRAM enable, a 21-buffer line across the block that the setup repair left at
-  `sg13g2_buf_2`, plus the SRAM input buffer (run 31's record).
-- The clock trunk ECO on release 1.2's database: the diodes at the rib loads
-  add two-cell links between a diode and its load (32 of the trial's 90
-  pieces); the ribs that the ECO reroutes can break the antenna ratio on
-  Metal4 when the ECO takes those links away (run 30: 4 ribs; the ECO adds no
-  cell, and jumpers after detailed routing inserted none).
+- Release 1.2 (power) is not released and not signed off. Its second trial
+  (run 33) built to GDS with no repair round, its clock trunk ECO ended clean
+  (0 trunk pieces, 65 nets rerouted), and the ECO configuration's routing,
+  antenna, frozen, slack, electrical, clocks and power checks pass on the
+  ECO's database; the release run from one clean checkout, the full sign-off,
+  the views and their checks, and CI timed alone on the tagged commit are
+  still to come.
+- Eight of the 52 trunk pieces before release 1.2's ECO are two-cell links
+  on the clock spine and ribs: Metal3 runs of 4.5 to 14.6 um, mostly along
+  the spine row between two rib buffers or a rib buffer and a diode (5 of the
+  52 touch a trunk diode; 22 of 90 in run 31). Setting a diode beside its own
+  load does not stop the router from linking it to another load; the ECO
+  reroutes them (run 33's record).
+- The router's check finds two Metal4 spacing markers on release 1.2's
+  released database, each within one trunk net and inside that net's own
+  metal; the ECO lists such markers and leaves them (specification, section
+  Clock trunk ECO). The sign-off's `routing` check passes on run 33's ECO
+  database, which keeps one of them.
 - The kit's density rules are not part of the block's DRC (the sign-off notes
   `density was not checked`); the block draws filler cells only, no metal
   fill, and leaves density and fill to the chip (integration notes).
@@ -238,9 +239,38 @@ Since run 26 (runs 28 to 30 in `runs/runs.rst`):
   and clocks passing, and showed three faults of the ECO's rerouting (antenna,
   a TopMetal1 jumper lost, spacing). The ECO now never frees a net on TopVia1
   or above and routes again, in a second pass, the nets of each violation
-  that the router's check finds on the spliced database; neither has yet been
-  shown on an ECO that ended clean, and the antenna ratio of rerouted ribs is
-  open (section What is open).
+  that the router's check finds on the spliced database; neither had yet been
+  shown on an ECO that ended clean then.
+
+Since run 31 (runs 32 and 33 in `runs/runs.rst`):
+
+- Repeater lines. `repair_design` strings long nets with `sg13g2_buf_2`
+  about 100 um apart; run 31's worst path, `table_code[3]` to channel 2's
+  SRAM enable, ran through 21 of them and had +0.044 ns. The repair stage now
+  removes every second buffer of each line of six or more spanning 500 um or
+  more and sets the rest to `sg13g2_buf_8` (`flow/lines.tcl`; `make
+  line-trial` compares the choices, specification section Transitions).
+- The global route stage repairs setup and hold again after its last antenna
+  repair and SRAM input pass, whose buffers and moves the first repair never
+  saw; no SRAM input buffer followed it in run 33.
+- The diodes at the loads of the clock root, spine and ribs are set beside
+  their loads within the trunk check's pin access and held there (272 of 276
+  in run 33), and trunk pieces before the ECO fell from 90 on 57 nets to 52 on
+  42.
+- The clock trunk ECO keeps a round whose only violations lie between nets
+  that it routed itself, and its second pass routes one net of each such pair
+  again with the other held (run 32: run 31's last spacing mended so). The
+  second pass repeats its checks on each splice, at most three passes, and
+  lists rather than routes the markers that the released database also has
+  and spacing markers inside a net's own metal.
+- The second trial (run 33, a clean checkout of d2a1d6b, ECO at 8337a5a)
+  built to GDS in 86.5 minutes with no repair round; setup +0.649 ns at slow
+  (+0.650 in release 1.1), hold +0.066 ns at fast. Its ECO ended clean in 67
+  minutes with 65 nets rerouted, and the ECO configuration's routing, antenna,
+  frozen, slack, electrical, clocks and power checks all pass on the ECO's
+  database: 49.884 mW at typical (`runs/power_run33.txt`), clock skew
+  0.583 ns, clock slew 94.7 ps. `signoff/eco/miastko_llrf.toml` now allows
+  65 nets rerouted.
 
 ## Since release 1.0, besides the ECO
 
@@ -286,6 +316,7 @@ Make targets:
 | `make layout-picture` | `runs/layout.png` from the ECO's GDS |
 | `make round-trial`, `make round-plant` | the routing stage's repair rounds on a copy of the routed database (`build/round_trial`), or the routing stage with a miss planted after detailed routing in the routing session (`build/round_plant`) |
 | `make power-breakdown` | the sign-off's workload power by group and unit, with register toggle rates, after `make signoff` |
+| `make line-trial` | the repair stage's repeater line spacing tried on the globally routed database, at placement estimates, against leaving the lines or sizing them only (`build/flow/reports/line_trial_*.log`) |
 | `make pin-order`, `make power-sources`, `make layer-rc` | regenerate the committed pin order, IR feed points and wire estimates |
 
 Build results go to `build/`, which is not part of the repository.
