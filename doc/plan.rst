@@ -1083,8 +1083,8 @@ Nothing that passed in release 1.0 fails after the ECO, and no slack, clock
 arrival, skew, slew or worst transition moved by more than 10 ps (runs record,
 Release 1.1, from ``scripts/compare_signoff.py``).
 
-ECO scripts
-~~~~~~~~~~~
+ECO scripts and record tools
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``eco/trunk_misses.py`` imports the rule, the clock network walk and the
 pin-access windows of ``scripts/check_clock_trunks.py``, so that the ECO and
@@ -1136,6 +1136,37 @@ sign-off's clock skew figure), the 1st, 50th and 99th percentiles, and the
 earliest, median and latest arrival of each unit (the first level of the
 instance name). Given a second table, it prints the same for that table and
 each unit's change of median. It fails on a table with no sink of the clock.
+
+``scripts/compare_signoff.py`` reads two sign-off ``report.json`` files of
+the same design. It compares the setup and hold slack of every mode and
+corner, each clock's arrival in every mode and corner, the clock latency,
+skew, port skew and clock slew, and every item of the slack, clocks,
+electrical, antenna, routing, drc, lvs, parasitics, ir, frozen and goals
+checks; given the transition check's reports of both runs, also the worst
+data and clock transitions at each corner. Wire length, vias, power, IR drop
+and wire capacitance are listed for information. A slack that falls, or a
+latency, skew or slew that changes, by more than the margin (10 ps by
+default) is marked EXPLAIN; a check or item that passed before and does not
+pass after is marked FAIL and makes the exit status 1, and so does a figure
+or check missing from either report.
+
+``scripts/power_breakdown.py`` runs inside ``openroad -python``. It sorts
+each instance of the sign-off's power table into a group (the clock network
+by part, registers, SRAMs, repair buffers, logic) and into its unit.
+
+``scripts/register_activity.py`` builds the testbench with Verilator and a set
+of bound counters, runs one test (the workload by default) and prints, for
+each register group, its flip-flop count, the share of core cycles in which
+its load condition holds and the share in which its value changes, then the
+share of cycles in which each clock gate is open and each SRAM is accessed.
+
+``scripts/eco_record.py`` summarises one run of the clock trunk ECO from its
+JSON files: the misses before, each round of the first pass, each held net
+rerouted with the violation that freed it, each check and pass of the second
+pass with the nets that it named and the pairs routed apart, and the count of
+nets routed. It fails when a file is missing or unreadable, when a pass did
+not end, or when a routed net has no recorded reason. ``make eco-build``
+writes it to ``build/eco/record.txt``.
 
 SRAM read budget
 ----------------

@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Before-and-after table of two sign-off runs of the same design, for a change that must not lose margin.
-
-Usage: compare_signoff.py BEFORE/report.json AFTER/report.json [--transitions BEFORE.rpt AFTER.rpt]
-                          [--margin-ps 10] [--out FILE]
-
-Compares, from the sign-off command's report.json: setup and hold slack of every mode and corner, clock arrival of
-each clock in every mode and corner, clock latency, skew, port skew and clock slew, and every item of the slack,
-clocks, electrical, antenna, routing, drc, lvs, parasitics, ir, frozen and goals checks; with --transitions, the worst data and clock transitions
-at each corner from the transition check's reports (scripts/check_transitions.tcl). Wire length, vias, power, IR
-drop and wire capacitance are listed for information. A slack that falls, or a
-latency, skew or slew that changes, by more than the margin is marked EXPLAIN; a check or item that passed before
-and does not pass after is marked FAIL and makes the exit status 1. A figure or check missing from either report
-also fails.
-"""
+"""Before-and-after table of two sign-off runs of the same design, for a change that must not lose margin."""
 import argparse
 import json
 import re
@@ -42,11 +29,13 @@ def transitions(path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("before")
-    parser.add_argument("after")
-    parser.add_argument("--transitions", nargs=2)
-    parser.add_argument("--margin-ps", type=float, default=10.0)
-    parser.add_argument("--out")
+    parser.add_argument("before", help="report.json of the earlier sign-off run")
+    parser.add_argument("after", help="report.json of the later sign-off run")
+    parser.add_argument("--transitions", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="the transition check's reports of both runs (scripts/check_transitions.tcl)")
+    parser.add_argument("--margin-ps", type=float, default=10.0,
+                        help="a slack lost, or a latency, skew or slew changed, by more than this is marked EXPLAIN")
+    parser.add_argument("--out", help="write the table here too")
     args = parser.parse_args()
     before, after = (json.loads(Path(path).read_text()) for path in (args.before, args.after))
     margin = args.margin_ps / 1000.0

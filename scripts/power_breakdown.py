@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Workload power of the sign-off by group and by unit.
-
-Reads the sign-off's power table (power/instances.tsv) and the routed database it was taken from, and sorts each
-instance into a group (clock network by part, registers, SRAMs, repair buffers, logic) and into its unit. Run inside
-openroad -python, which has OpenDB.
-"""
+"""Workload power of the sign-off by group and by unit, from its power table and the routed database."""
 import argparse
 import csv
 import re
@@ -119,7 +114,7 @@ def group_of(inst, clocks):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("database")
+    parser.add_argument("database", help="the routed database that the power table was taken from")
     parser.add_argument("instances", help="the sign-off's power/instances.tsv")
     parser.add_argument("--activity", help="the sign-off's activity/activity.tcl, for the registers' toggle rates")
     parser.add_argument("--out", help="write the tables here too")

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Register and SRAM activity of miastko_llrf on a run of the testbench.
-
-Builds the testbench with Verilator and a set of bound counters into OUT, runs
-one test (the workload by default) and prints, for each register group, its
-flip-flop count, the share of core cycles in which its load condition holds and
-the share in which its value changes. It then prints the share of cycles in
-which each clock gate is open and each SRAM is accessed.
-"""
+"""Register and SRAM activity of miastko_llrf on a run of the testbench."""
 
 import argparse
 import os
@@ -223,10 +216,10 @@ def report(log):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "activity"))
-    parser.add_argument("--test", default="workload")
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "activity"), help="build folder of the counters")
+    parser.add_argument("--test", default="workload", help="testbench test to run")
+    parser.add_argument("--threads", type=int, default=4, help="Verilator threads")
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
