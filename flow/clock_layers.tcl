@@ -450,8 +450,10 @@ proc set_diodes_touching {pairs} {
     for {set x [$box xMin]} {$x + $width <= [$box xMax]} {incr x $width} {
       lappend candidates $x [expr {[$box yMin] + $row_height}] $load $x [expr {[$box yMin] - $row_height}] $load
     }
-    lassign [$load getLocation] lx ly
-    $diode setLocation $lx $ly
+    # candidates rank by their distance from the guarded pin: beside a wide load such as a rib buffer, a diode on
+    # the far side from the pin is linked by the router to the next load on the row instead (run 33: 5 pieces)
+    set pin [net_pin_box $load $net]
+    $diode setLocation [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}] [$box yMin]
     set slot [free_slot $claims $rows $fences $row_height $diode $candidates $net]
     if {![llength $slot]} {
       # no room touching the load: the nearest place in its row or the next ones whose link stays within pin access
