@@ -847,7 +847,11 @@ diode that could not be legalized (DPL-0036), twice. Each of these diodes is
 set touching its load, abutting it in the row or over it in the next row, or
 failing that at the nearest free place whose link to the load stays within the
 trunk check's pin access, and held there (``set_diodes_touching`` in
-``flow/clock_layers.tcl``). Left to legalizing, a diode lands a few sites away
+``flow/clock_layers.tcl``). The places rank by their distance from the guarded
+pin: a rib buffer (``sg13g2_buf_16``, 12 um wide) has its input at one end,
+and a diode at the other end was linked by the router to the next rib buffer
+on the row (run 33: 5 of its 52 trunk pieces touched a diode, run 34 with the
+pin side: 1 of 40, at one of the diodes left to legalizing). Left to legalizing, a diode lands a few sites away
 and is joined to its load by a Metal2 link outside pin access, a piece that the
 clock trunk ECO must route again (run 31: 121 of 283 diodes had no load within
 pin access, and 32 two-cell links among the ECO's 90 pieces); once the ECO
@@ -1040,8 +1044,8 @@ a frozen comparison with the released database (netlist, placement, clock
 tree, pins, pin order, outline, base layers, and TopMetal1, TopMetal2 and their
 vias kept) with goals of no cell added, removed, moved or resized and at most
 36 nets rerouted in release 1.1; release 1.2's design, whose clock trees
-differ, has 52 trunk pieces on 42 nets before the ECO and the goal is 65 nets
-(run 33). Nothing that passed in release 1.0 may fail, and a margin
+differ, has 40 trunk pieces on 32 nets before the ECO and the goal is 43 nets
+(run 34). Nothing that passed in release 1.0 may fail, and a margin
 lost by more than 10 ps is explained in the run's record.
 
 Figures (run 22, the release run of 1.1, whose release database is byte for

@@ -32,8 +32,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the nets that the clock trunk ECO lists for release 1.2's design (run 33: 42 trunk nets with pieces outside the
-# rule and 23 freed by a violation or named by the second pass's check)
+# the nets that the clock trunk ECO lists for release 1.2's design (run 34: 32 trunk nets with pieces outside the
+# rule and 11 freed by a violation or named by the second pass's check)
 [[goal]]
 figure = "nets_rerouted"
-max = 65
+max = 43
