@@ -148,24 +148,24 @@ Liberty model with flat timing of the routed netlist.
 - Release 1.1 as built (run 22) still has the discarded repair round in its
   routing stage; the flow since then starts none on release 1.1's design and
   keeps a round that a real miss starts (section Since release 1.1).
-- Release 1.2 (power) is not released and not signed off. Its second trial
-  (run 33) built to GDS with no repair round, its clock trunk ECO ended clean
-  (0 trunk pieces, 65 nets rerouted), and the ECO configuration's routing,
-  antenna, frozen, slack, electrical, clocks and power checks pass on the
-  ECO's database; the release run from one clean checkout, the full sign-off,
-  the views and their checks, and CI timed alone on the tagged commit are
-  still to come.
-- Eight of the 52 trunk pieces before release 1.2's ECO are two-cell links
-  on the clock spine and ribs: Metal3 runs of 4.5 to 14.6 um, mostly along
-  the spine row between two rib buffers or a rib buffer and a diode (5 of the
-  52 touch a trunk diode; 22 of 90 in run 31). Setting a diode beside its own
-  load does not stop the router from linking it to another load; the ECO
-  reroutes them (run 33's record).
-- The router's check finds two Metal4 spacing markers on release 1.2's
-  released database, each within one trunk net and inside that net's own
-  metal; the ECO lists such markers and leaves them (specification, section
-  Clock trunk ECO). The sign-off's `routing` check passes on run 33's ECO
-  database, which keeps one of them.
+- Release 1.2 (power) is not released and not signed off. Its third trial
+  (run 34, a clean checkout of 2eb349f) built to GDS with no repair round, its
+  clock trunk ECO ended clean (0 trunk pieces, 43 nets rerouted), and the ECO
+  configuration's routing, antenna, frozen, slack, electrical, clocks and
+  power checks pass on the ECO's database. The release run from one clean
+  checkout, its full sign-off (about 2.4 hours, mostly DRC), the views and
+  their checks, and CI timed alone on the tagged commit are still to come.
+- Four trunk pieces before release 1.2's ECO lie on the clock spine and ribs
+  (run 34; 42 in run 31), one of them a Metal3 link to a trunk diode that
+  could not be set beside its load. The ECO reroutes them.
+- The router's check finds Metal4 spacing markers on release 1.2's released
+  database, each within one trunk net and inside that net's own metal (one in
+  run 34, two in run 33); the ECO lists such markers and leaves them
+  (specification, section Clock trunk ECO). The sign-off's `routing` check
+  passes on the ECO's database with them.
+- The clock trunk ECO's scratch session misses some spacings between a
+  rerouted wire and a held one, which only the whole-database check of the
+  second pass finds; run 34's second pass needed all three of its passes.
 - The kit's density rules are not part of the block's DRC (the sign-off notes
   `density was not checked`); the block draws filler cells only, no metal
   fill, and leaves density and fill to the chip (integration notes).
@@ -242,7 +242,7 @@ Since run 26 (runs 28 to 30 in `runs/runs.rst`):
   that the router's check finds on the spliced database; neither had yet been
   shown on an ECO that ended clean then.
 
-Since run 31 (runs 32 and 33 in `runs/runs.rst`):
+Since run 31 (runs 32 to 34 in `runs/runs.rst`):
 
 - Repeater lines. `repair_design` strings long nets with `sg13g2_buf_2`
   about 100 um apart; run 31's worst path, `table_code[3]` to channel 2's
@@ -254,9 +254,10 @@ Since run 31 (runs 32 and 33 in `runs/runs.rst`):
   repair and SRAM input pass, whose buffers and moves the first repair never
   saw; no SRAM input buffer followed it in run 33.
 - The diodes at the loads of the clock root, spine and ribs are set beside
-  their loads within the trunk check's pin access and held there (272 of 276
-  in run 33), and trunk pieces before the ECO fell from 90 on 57 nets to 52 on
-  42.
+  their loads within the trunk check's pin access, on the side of the guarded
+  pin, and held there (272 of 276 in runs 33 and 34). Trunk pieces before the
+  ECO fell from 90 on 57 nets (run 31) to 52 on 42 (run 33) and 40 on 32
+  (run 34), and pieces that touch a trunk diode from 22 to 5 and 1.
 - The clock trunk ECO keeps a round whose only violations lie between nets
   that it routed itself, and its second pass routes one net of each such pair
   again with the other held (run 32: run 31's last spacing mended so). The
@@ -269,8 +270,15 @@ Since run 31 (runs 32 and 33 in `runs/runs.rst`):
   minutes with 65 nets rerouted, and the ECO configuration's routing, antenna,
   frozen, slack, electrical, clocks and power checks all pass on the ECO's
   database: 49.884 mW at typical (`runs/power_run33.txt`), clock skew
-  0.583 ns, clock slew 94.7 ps. `signoff/eco/miastko_llrf.toml` now allows
-  65 nets rerouted.
+  0.583 ns, clock slew 94.7 ps.
+- The third trial (run 34, a clean checkout of 2eb349f, diodes on their pin's
+  side) built to GDS in 94.5 minutes with no repair round; its ECO ended clean
+  in 62 minutes with 43 nets rerouted, one pair of them routed apart in the
+  second pass. The same seven checks pass on its ECO database: setup
+  +0.7455 ns at slow, hold +0.07287 ns at fast, 49.902 mW at typical
+  (`runs/power_run34.txt`; release 1.1 70.04), clock skew 0.610 ns, clock
+  slew 98.1 ps. `signoff/eco/miastko_llrf.toml` now allows 43 nets rerouted,
+  the count that the release run must list again.
 
 ## Since release 1.0, besides the ECO
 
