@@ -155,6 +155,8 @@ Liberty model with flat timing of the routed netlist.
   power checks pass on the ECO's database. The release run from one clean
   checkout, its full sign-off (about 2.4 hours, mostly DRC), the views and
   their checks, and CI timed alone on the tagged commit are still to come.
+  CI alone on a8a8124 took 30.9 minutes against the 20-minute aim, 23.6 of
+  them in placement (run 34's record).
 - Four trunk pieces before release 1.2's ECO lie on the clock spine and ribs
   (run 34; 42 in run 31), one of them a Metal3 link to a trunk diode that
   could not be set beside its load. The ECO reroutes them.
