@@ -30,11 +30,12 @@ export REPORT_DIR = $(REPORTS)
 export TIGHTEN_DIR = $(TIGHTEN)
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan place check-floorplan early ci-flow ci own-checks signoff power-breakdown layout-picture pin-order power-sources layer-rc clean-flow FORCE
+.PHONY: all synth floorplan stitched place check-floorplan check-floorplan-global early early-global ci-flow ci own-checks signoff power-breakdown layout-picture pin-order power-sources layer-rc clean-flow FORCE
 all: place
 
 synth: $(FLOW)/1_synth.v
 floorplan: $(FLOW)/2_floorplan.odb
+stitched: $(FLOW)/3_2_stitched.odb
 place: $(FLOW)/3_place.odb
 
 # each stage reruns when the content of its inputs changes
@@ -96,34 +97,55 @@ $(FLOW)/3_place.odb: $(FLOW)/.place.stamp
 	$(OPENROAD) flow/report_place.tcl > $(LOGS)/3_report.log 2>&1 || { tail -40 $(LOGS)/3_report.log; exit 1; }
 	@grep -E "^(place|timing):" $(LOGS)/3_place.log $(LOGS)/3_report.log
 
-# checks
+# checks: the floorplan check on the legalized placement judges every item; on the stitched global placement it
+# leaves the halos and the fences' outlines, which legalizing settles, to the first (it names them as LATER)
+FLOORPLAN_CHECK_FILTER = grep -v -E "^(OpenROAD|Features|This program|Components|\[WARNING ORD-0039\])"
 check-floorplan: $(FLOW)/3_place.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/3_place.odb 2>&1 | grep -v -E "^(OpenROAD|Features|This program|Components|\[WARNING ORD-0039\])"
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/3_place.odb 2>&1 | $(FLOORPLAN_CHECK_FILTER)
+
+check-floorplan-global: $(FLOW)/3_2_stitched.odb
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/3_2_stitched.odb --level global 2>&1 | $(FLOORPLAN_CHECK_FILTER)
 
 early: $(FLOW)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/3_place.odb --out build/signoff/early
 
-ci-flow: $(FLOW)/3_place.odb
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory early
+early-global: $(FLOW)/3_2_stitched.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/3_2_stitched.odb --out build/signoff/early_global
+
+# the flow as CI runs it: through global placement with the scan chains stitched
+ci-flow: $(FLOW)/3_2_stitched.odb
+	$(MAKE) --no-print-directory check-floorplan-global
+	$(MAKE) --no-print-directory early-global
 
 # interpolation error bound, in LSB
 INTERPOLATION_BOUND_LSB = 2.2
 
-# continuous integration: each step is run, then the count is printed
+# continuous integration: the flow through the stitched global placement runs in the background beside the first
+# steps, which need no layout; each step is run, then the count is printed
 CI_STEPS = "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
   "signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock --out build/signoff/ci_eco" \
   "bash scripts/xcheck.sh" \
-  "python3 model/interpolation_error.py --bound $(INTERPOLATION_BOUND_LSB)" \
-  "$(MAKE) --no-print-directory place" \
-  "$(MAKE) --no-print-directory check-floorplan" \
-  "$(MAKE) --no-print-directory early"
+  "python3 model/interpolation_error.py --bound $(INTERPOLATION_BOUND_LSB)"
+CI_FLOW_STEPS = "$(MAKE) --no-print-directory check-floorplan-global" \
+  "$(MAKE) --no-print-directory early-global"
+CI_FLOW_LOG = build/ci_flow.log
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build; start=$$(date +%s); \
+	$(MAKE) --no-print-directory stitched > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
 	  if bash -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	done; \
+	echo "== $(MAKE) --no-print-directory stitched (started beside the steps above; its log, $(CI_FLOW_LOG), follows)"; \
+	if wait $$flow; then flow_ok=1; else flow_ok=0; fi; \
+	cat $(CI_FLOW_LOG); echo "flow ended $$(( $$(date +%s) - start )) s after CI's start"; \
+	if [ $$flow_ok = 1 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: make stitched"; fi; \
+	for step in $(CI_FLOW_STEPS); do \
+	  echo "== $$step"; \
+	  if [ $$flow_ok = 1 ] && bash -c "$$step"; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

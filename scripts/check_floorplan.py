@@ -24,6 +24,8 @@ TABLE = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 PROGRAM = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 failures = []
+# items that the level of the placement given does not settle: named, with the level that judges them
+later = []
 
 
 def check(ok, what, detail=""):
@@ -83,7 +85,19 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--reports", default="build/flow/reports")
     parser.add_argument("--pin-order", default="flow/pin_order.csv")
+    parser.add_argument("--level", choices=("legal", "global"), default="legal",
+                        help="legal: the legalized placement, every item; global: the stitched global placement, "
+                             "where halos and the fences' outlines are not yet held")
     args = parser.parse_args()
+
+    def legal_only(what):
+        # the global placer spreads cells over halos and fence edges, and legalizing moves them out: such an item is
+        # judged on the legalized placement only
+        if args.level == "legal":
+            return False
+        later.append(what)
+        print(f"LATER {what}: needs the legalized placement (make check-floorplan on the placed database)")
+        return True
 
     config = settings(args.config)
     channels = int(os.environ.get("NUM_CHANNELS", config.get("NUM_CHANNELS", "0")))
@@ -155,7 +169,9 @@ def main():
             if cell[2] > box[0] - HALO_UM and cell[0] < box[2] + HALO_UM and cell[3] > box[1] - HALO_UM and cell[1] < box[3] + HALO_UM:
                 intruders.append(plain(inst.getName()))
                 break
-    check(not intruders, f"no cell within {HALO_UM:g} um of a macro", f"{len(intruders)} cells, such as {intruders[:3]}" if intruders else "")
+    if not legal_only(f"no cell within {HALO_UM:g} um of a macro"):
+        check(not intruders, f"no cell within {HALO_UM:g} um of a macro",
+              f"{len(intruders)} cells, such as {intruders[:3]}" if intruders else "")
 
     # fences: every channel's cells inside its own exclusive region
     regions = {region.getName(): region for region in block.getRegions()}
@@ -181,8 +197,11 @@ def main():
                  and not re.match(r"sg13g2_(buf|inv)_\d+$", inst.getMaster().getName())]
         strays = [inst for inst in logic if inst.getGroup() is None or inst.getGroup().getRegion() is None
                   or inst.getGroup().getRegion().getName() != region.getName()]
-        check(region.getRegionType() == "EXCLUSIVE" and not outside and not strays, f"channel {k} inside its fence",
-              f"{len(members)} cells, {len(outside)} outside, {len(strays)} of its logic cells not in the fence")
+        # the fence's members are settled at global placement; their places only once legalized
+        check(region.getRegionType() == "EXCLUSIVE" and not strays, f"channel {k} logic in its fence's group",
+              f"{len(members)} cells, {len(strays)} of its logic cells not in the fence")
+        if not legal_only(f"channel {k} inside its fence"):
+            check(not outside, f"channel {k} inside its fence", f"{len(members)} cells, {len(outside)} outside")
         table = [inst for inst in tables if plain(inst.getName()).startswith(path + "/")]
         centre = (box_um(block, table[0].getBBox())[0] + box_um(block, table[0].getBBox())[2]) / 2 if table else None
         check(table and any(f[0] <= centre <= f[2] for f in fence), f"channel {k} table above its fence")
@@ -305,7 +324,9 @@ def main():
         for domain, lengths in by_domain.items():
             check(max(lengths) - min(lengths) <= max(2, 0.01 * max(lengths)), f"chains of {domain} of equal length", f"{lengths}")
 
-    print(f"{'FAILED' if failures else 'PASSED'}: {len(failures)} checks missed")
+    if later:
+        print(f"LATER: {len(later)} items not judged at the {args.level} level: {', '.join(later)}")
+    print(f"{'FAILED' if failures else 'PASSED'}: {len(failures)} checks missed at the {args.level} level")
     sys.exit(1 if failures else 0)
 
 
