@@ -132,7 +132,9 @@ CI_FLOW_LOG = build/ci_flow.log
 
 ci:
 	@mkdir -p build; start=$$(date +%s); \
-	$(MAKE) --no-print-directory stitched > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
+	{ $(MAKE) --no-print-directory stitched; status=$$?; \
+	  echo "flow: exit status $$status, $$(( $$(date +%s) - start )) s after CI's start"; exit $$status; } \
+	  > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "== $$step"; \
@@ -140,12 +142,12 @@ ci:
 	done; \
 	echo "== $(MAKE) --no-print-directory stitched (started beside the steps above; its log, $(CI_FLOW_LOG), follows)"; \
 	if wait $$flow; then flow_ok=1; else flow_ok=0; fi; \
-	cat $(CI_FLOW_LOG); echo "flow ended $$(( $$(date +%s) - start )) s after CI's start"; \
+	cat $(CI_FLOW_LOG); echo "steps above and flow ended $$(( $$(date +%s) - start )) s after CI's start"; \
 	if [ $$flow_ok = 1 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: make stitched"; fi; \
 	for step in $(CI_FLOW_STEPS); do \
 	  echo "== $$step"; \
-	  if [ $$flow_ok = 1 ] && bash -c "$$step"; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
+	  if [ $$flow_ok = 0 ]; then failed=$$((failed + 1)); echo "step not run, counted as failed: $$step"; \
+	  elif bash -c "$$step"; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "step failed: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
