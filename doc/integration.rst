@@ -38,7 +38,7 @@ Within a group the pins run in the order listed, bit 0 first, from west to east
 on the north and south edges and from south to north on the west and east
 edges.
 
-.. list-table:: Signal pins (run 19)
+.. list-table:: Signal pins (release 1.2, run 35)
    :header-rows: 1
 
    * - edge
@@ -50,28 +50,28 @@ edges.
      - Metal2
      - ``fe_sum[13:0]``, ``fe_delta[13:0]``, ``fe_valid``
      - 29
-     - x = 1,592.64 to 1,659.84, between channel 1's table and the phase
+     - x = 1,585.92 to 1,653.12, between channel 1's table and the phase
        tables
    * - south
      - Metal2
      - ``drv_sample[15:0]``
      - 16
-     - x = 652.80 to 689.28, below channel 0's table
+     - x = 637.44 to 673.92, below channel 0's table
    * - south
      - Metal2
      - ``drv_sample[31:16]``, ``drv_valid``
      - 17
-     - x = 1,248.48 to 1,286.88, below channel 1's table
+     - x = 1,240.32 to 1,278.72, below channel 1's table
    * - south
      - Metal2
      - ``core_clk``, ``core_rst_n``
      - 2
-     - x = 2,211.84 and 2,214.72, between the frequency-program banks
+     - x = 2,206.56 and 2,208.96, between the frequency-program banks
    * - south
      - Metal2
      - ``drv_sample[47:32]``
      - 16
-     - x = 3,141.60 to 3,177.60, below channel 2's table
+     - x = 3,137.28 to 3,173.76, below channel 2's table
    * - west
      - Metal3
      - ``link_in_data[31:0]``, ``link_in_valid``, ``link_in_ready``,
@@ -91,6 +91,10 @@ edges.
      - 2
      - y = 346.50 and 349.02
 
+Release 1.2 moved the 29 north pins, the 48 drive sample pins, ``drv_valid``,
+``core_clk`` and ``core_rst_n`` west by 3.84 to 15.36 um, since its channel
+fences are wider (583.68 um against 576.48) and stand further west; edges,
+order and layers are release 1.1's, and the west and east pins did not move.
 North and south pins lie on the 0.48 um track grid, about 2.4 um apart on
 average in steps of 1.92, 2.40 and 2.88 um. West and east pins lie at a pitch
 of 2.52 um. The pin-order file gives the edge, order, layer and position of
@@ -116,7 +120,7 @@ Clocks and resets
    * - ``test_mode``, ``scan_en``
      - held low in function
 
-``core_clk`` enters on the south edge at x = 2,211.84 um and runs north on
+``core_clk`` enters on the south edge at x = 2,206.56 um and runs north on
 Metal4 to the block's Metal5 spine at y = 384.04 um. ``link_clk`` enters on the
 west edge at y = 346.50 um into a short Metal5 trunk in the link slice. The
 insertion delay below runs from the clock pin, driven by a ``sg13g2_buf_2``,

@@ -256,6 +256,22 @@ def main():
     placed_order = sorted(sides, key=lambda name: ({"north": 0, "south": 1, "west": 2, "east": 3}[sides[name][0]], along[name]))
     check([(row[0], row[2]) for row in committed] == [(sides[name][0], name) for name in placed_order],
           f"pin order as committed in {args.pin_order}")
+    # layers and positions too, which the neighbours take from the same file: the pins stand where the floorplan
+    # put them, so a file that a changed floorplan left behind fails here, not first in the views
+    pins = {name: bterm for bterm in block.getBTerms() for name in [bterm.getName()]}
+    moved = []
+    for row in committed:
+        bterm = pins.get(row[2])
+        if bterm is None or len(row) != 6:
+            moved.append(f"{row[2]}: not in the database" if bterm is None else f"unparsed line {','.join(row)}")
+            continue
+        box = bterm.getBBox()
+        x, y = um(block, int((box.xMin() + box.xMax()) / 2)), um(block, int((box.yMin() + box.yMax()) / 2))
+        layer = "/".join(sorted(sides[row[2]][3])) if row[2] in sides else ""
+        if row[3] != layer or abs(float(row[4]) - x) > 0.0005 or abs(float(row[5]) - y) > 0.0005:
+            moved.append(f"{row[2]}: committed {row[3]} {row[4]},{row[5]}, placed {layer} {x:.3f},{y:.3f}")
+    check(not moved, f"pin layers and positions as committed in {args.pin_order}",
+          f"{len(moved)} differ, such as {moved[:2]}; make pin-order regenerates the file" if moved else f"{len(committed)} pins")
 
     # routing layers: nothing on the chip grid's layer, tracks up to the top layer only
     used = {wire_box.getTechLayer().getName() for net in block.getNets() if net.isSpecial()
