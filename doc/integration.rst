@@ -4,12 +4,12 @@ Integration notes
 ``miastko_llrf`` is placed as one hard block in the strip between the
 converter front end, to its north, and the cavity-loop controller, to its
 south, with the link to the host at its west end. It is built with 3 harmonic
-channels and seven SRAMs. The outline, pins and scan chains below are those of
-run 19, and have not changed since run 12. Figures that only sign-off
-measures name their run. Run 20, the release run of release 1.0, reproduced
-run 19's layout and every figure given here.
+channels and seven SRAMs. The outline has not changed since run 12. The
+pins, scan chains and the figures that sign-off measures are those of release
+1.2's layout, from run 35, a clean checkout of f8d5d60 built to the clock
+trunk ECO and signed off; each table names its run.
 
-.. list-table:: Outline (run 19)
+.. list-table:: Outline (run 35)
    :header-rows: 1
 
    * - item
@@ -124,11 +124,13 @@ Clocks and resets
 Metal4 to the block's Metal5 spine at y = 384.04 um. ``link_clk`` enters on the
 west edge at y = 346.50 um into a short Metal5 trunk in the link slice. The
 insertion delay below runs from the clock pin, driven by a ``sg13g2_buf_2``,
-to the clock pins of the registers (5,968 on ``core_clk`` and 341 on
-``link_clk`` in run 19), on the extracted parasitics of each corner. A
-register's delay is taken midway between its early and late arrival.
+to the clock pins of the registers (5,996 on ``core_clk`` and 341 on
+``link_clk`` in run 35), on the extracted parasitics of each corner. A
+register's delay is taken midway between its early and late arrival
+(``scripts/clock_sink_spread.py`` reads the least and most from the
+sign-off's timing tables).
 
-.. list-table:: Clock insertion delay, sign-off of run 19 (ns)
+.. list-table:: Clock insertion delay, sign-off of run 35 (ns)
    :header-rows: 1
 
    * - clock
@@ -140,56 +142,59 @@ register's delay is taken midway between its early and late arrival.
    * - ``core_clk``
      - slow, 1.08 V, 125 C
      - ``func``
-     - 1.519
-     - 1.620
-     - 1.783
+     - 1.714
+     - 1.874
+     - 2.324
    * - ``core_clk``
      - slow
      - ``func_fresh``
-     - 1.481
-     - 1.580
-     - 1.737
+     - 1.670
+     - 1.827
+     - 2.263
    * - ``core_clk``
      - typical, 1.20 V, 25 C
      - ``func``
-     - 0.971
-     - 1.045
-     - 1.149
+     - 1.083
+     - 1.202
+     - 1.472
    * - ``core_clk``
      - fast, 1.32 V, -40 C
      - ``func``
-     - 0.652
-     - 0.716
-     - 0.788
+     - 0.728
+     - 0.819
+     - 0.986
    * - ``link_clk``
      - slow
      - ``func``
-     - 0.866
-     - 0.916
-     - 0.969
+     - 1.049
+     - 1.093
+     - 1.174
    * - ``link_clk``
      - slow
      - ``func_fresh``
-     - 0.843
-     - 0.892
-     - 0.943
+     - 1.020
+     - 1.064
+     - 1.142
    * - ``link_clk``
      - typical
      - ``func``
-     - 0.554
-     - 0.586
-     - 0.614
+     - 0.661
+     - 0.689
+     - 0.737
    * - ``link_clk``
      - fast
      - ``func``
-     - 0.379
-     - 0.402
-     - 0.420
+     - 0.444
+     - 0.463
+     - 0.493
 
-The port registers lie within 0.088 ns (``core_clk``, 91 registers) and
-0.053 ns (``link_clk``, 311 registers) of their clock's mean at the slow
-corner in ``func``. The SRAM clock pins hang on earlier taps and are not
-counted above.
+The port registers lie within 0.109 ns (``core_clk``, 91 registers) and
+0.081 ns (``link_clk``, 311 registers) of their clock's mean at the slow
+corner in ``func``. The SRAM clock pins hang on taps of their own, each behind
+a delay cell, and are not counted above. Release 1.1's mean at slow was
+1.620 ns on ``core_clk`` (run 22); release 1.2, with its clock gates and local
+trees of ``sg13g2_buf_4``, arrives 0.254 ns later, and the chip balances its
+neighbours against the figures above.
 
 The two resets can be asserted and released in any order, alone or together,
 provided each is held for at least 256 ns with both clocks running. The
@@ -215,10 +220,10 @@ net, with a feed point at every crossing. The chip's ``VDD`` straps are taken
 at 18.75 um plus a multiple of 75 um from the block's south edge and its
 ``VSS`` straps 37.5 um above them. That gives 9 rows of crossings, 405
 feed points on ``VDD`` and 414 on ``VSS``, which are generated from the
-floorplan (``make power-sources``). The sign-off of run 19 fed its IR
+floorplan (``make power-sources``). The sign-off of run 35 fed its IR
 analysis at exactly these points.
 
-.. list-table:: Static IR drop, sign-off of run 19, workload power at the typical corner (70.04 mW)
+.. list-table:: Static IR drop, sign-off of run 35, workload power at the typical corner (49.90 mW)
    :header-rows: 1
 
    * - rail
@@ -228,13 +233,13 @@ analysis at exactly these points.
      - block's share of 2%
    * - ``VDD``
      - 405, on the 45 straps at y = 18.75 to 618.75 um
-     - 1.68 mV (0.140%)
-     - (932.6, 597.7), a clock balance buffer
+     - 1.10 mV (0.091%)
+     - (1,159.9, 385.6), a clock trunk antenna diode
      - 0.5% (6 mV)
    * - ``VSS``
      - 414, on the 46 straps at y = 56.25 to 656.25 um
-     - 1.29 mV (0.108%)
-     - (2,693.7, 117.5), a buffer of ``u_vector_unit``
+     - 1.28 mV (0.106%)
+     - (1,210.3, 389.3), a clock trunk antenna diode
      - 0.5% (6 mV)
 
 Timing
@@ -352,7 +357,7 @@ pass the pin resets straight through, so a reset pulse during shift would clear
 the chains. Clock gates pass the clock while ``test_mode`` is high. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains (run 19)
+.. list-table:: Scan chains (run 35)
    :header-rows: 1
 
    * - chain
@@ -362,37 +367,37 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
      - ``scan_out`` at y (um)
    * - 0
      - ``core_clk``
-     - 853
+     - 857
      - 45.36
      - 47.88
    * - 1
      - ``core_clk``
-     - 853
+     - 857
      - 131.46
      - 133.98
    * - 2
      - ``core_clk``
-     - 852
+     - 856
      - 217.56
      - 220.08
    * - 3
      - ``core_clk``
-     - 853
+     - 857
      - 303.66
      - 306.18
    * - 4
      - ``core_clk``
-     - 852
+     - 856
      - 389.34
      - 391.86
    * - 5
      - ``core_clk``
-     - 853
+     - 857
      - 475.44
      - 477.96
    * - 6
      - ``core_clk``
-     - 852
+     - 856
      - 561.54
      - 564.06
    * - 7
@@ -401,26 +406,26 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
      - 647.64
      - 650.16
 
-The chains hold all 6,309 flip-flops. The scan shift simulation of the final
-netlist passed through all eight chains in run 19.
+The chains hold all 6,337 flip-flops. The scan shift simulation of the final
+netlist passed through all eight chains in run 35.
 
 Antennas, fill and density
 --------------------------
 
-The block meets the kit's antenna rules on its own routing, with 1,300
-``sg13g2_antennanp`` diodes (run 19 sign-off, no net or pin over a rule). The
+The block meets the kit's antenna rules on its own routing, with 1,583
+``sg13g2_antennanp`` diodes (run 35 sign-off, no net or pin over a rule). The
 LEF gives, for every signal pin, the gate area and the diffusion area that its
 net reaches inside the block, so the chip's antenna check covers the wires that
 the chip adds to each net crossing the block's edge. No diode of the block is
-on the net of a signal pin in run 19, so an input pin presents gate area alone
+on the net of a signal pin in run 35, so an input pin presents gate area alone
 (0.109 to 1.451 um2, the most on the two clock pins) and an output pin the
 0.709 um2 diffusion area of its driver. A diode that the chip's check asks for goes
 on the chip's side of the pin.
 
 The only fill that the block draws is filler cells, ``sg13g2_fill_1`` and
-``sg13g2_fill_2`` (17,338 and 194,331 in run 19), in the rows that logic leaves
+``sg13g2_fill_2`` (16,874 and 198,996 in run 35), in the rows that logic leaves
 free. It draws no decap cells and no metal, active or poly fill. The kit's
-density rules are not part of the block's DRC run, which in run 19 passes the
+density rules are not part of the block's DRC run, which in run 35 passes the
 kit's main and extra rules with density left out and with the SRAMs, the kit's
 own macros, not checked inside.
 
@@ -438,7 +443,7 @@ The chip must meet the following over the block's outline.
 * The specification's IR limit of 2% per rail (24 mV at 1.20 V) covers the
   drops of both levels, which add. The block's share is 0.5% (6 mV) per rail,
   its drop from the feed points to its cells, which the block's sign-off holds
-  as a goal. In run 19 it is 1.68 mV (0.14%) on ``VDD`` and 1.29 mV (0.11%) on
+  as a goal. In run 35 it is 1.10 mV (0.09%) on ``VDD`` and 1.28 mV (0.11%) on
   ``VSS``. The chip's share is the other 1.5% (18 mV) per rail, and the
   chip's own drop from its supply to the feed points must stay within it.
 * The block's figures assume a chip strap on TopMetal2 at every feed point of
@@ -446,7 +451,7 @@ The chip must meet the following over the block's outline.
   crossing. With fewer or sparser chip straps the block's IR analysis must be
   run again at the chip's pitch.
 * The block draws Metal1 to TopMetal1 and nothing above. TopMetal1 carries its
-  supply straps and 726 um of signal wire (run 19), and the LEF blocks TopMetal1
+  supply straps and 1,544 um of signal wire (run 35), and the LEF blocks TopMetal1
   over the whole outline except at the straps. The GDS and the LEF hold no
   shape on TopVia2 or TopMetal2, so TopMetal2 over the block is free to the
   chip for its grid and its own routing.

@@ -807,6 +807,12 @@ on the 0.48 um track grid, about 2.4 um apart on average in steps of 1.92, 2.40
 and 2.88 um. West and east pins are on Metal3 at 2.52 um. *Integration notes*,
 section Pins, gives each group's place.
 
+The table and the figures above are run 19's. Release 1.2's floorplan (run
+35) has wider channel fences, 583.68 um against 576.48, and stands the fences
+and the SRAMs 3.84 to 18.72 um further west: the clock entry is at x =
+2,206.56 um (467.8 east of the core's middle), the front-end pin gap runs from
+x = 1,467.84 to 1,770.72 and the front-end pins from x = 1,585.92 to 1,653.12.
+
 Clock plan
 ----------
 
