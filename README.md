@@ -94,9 +94,12 @@ Release 1.2).
 - A second mutant survives in release 1.2's mutation check (draw 19, in
   every CI run since release 1.2's RTL): `A_REN` of frequency-program bank 1
   held high during writes (`rtl/sram_512x32.sv`), with which the SRAM's model
-  writes through to its output. Why no bench case sees it is not analysed
-  yet, and no better test is written (the bench was held unchanged for the
-  release); the check passes at 28 of 30.
+  writes through to its output. The sign-off ran it against `+test=banks`
+  only. Read from the RTL, not proven: loads go to the shadow bank, whose
+  output the read path does not select before a read replaces it, so the
+  mutant shows only where a load meets a bank swap within the two reads of a
+  B-train sample. No better test is written yet (the bench was held
+  unchanged for the release); the check passes at 28 of 30.
 - One mutant survives and changes no port: the lost reset of `x_shift_count`
   in the vector unit (specification, section Verification, gives the reason).
 - Clock skew is 0.610 ns at slow (release 1.1: 0.264) and hold at fast
