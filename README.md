@@ -92,7 +92,7 @@ Release 1.2).
   from that commit, its views and view checks, CI timed on it and the tag
   `v1.2` are to come.
 - A second mutant survives in release 1.2's mutation check (draw 19, in
-  every CI run since release 1.2's RTL): `A_REN` of frequency-program bank 1
+  run 35's sign-off and in its CI runs): `A_REN` of frequency-program bank 1
   held high during writes (`rtl/sram_512x32.sv`), with which the SRAM's model
   writes through to its output. The sign-off ran it against `+test=banks`
   only. Read from the RTL, not proven: loads go to the shadow bank, whose
