@@ -7,7 +7,10 @@ south, with the link to the host at its west end. It is built with 3 harmonic
 channels and seven SRAMs. The outline has not changed since run 12. The
 pins, scan chains and the figures that sign-off measures are those of release
 1.2's layout, from run 35, a clean checkout of f8d5d60 built to the clock
-trunk ECO and signed off; each table names its run.
+trunk ECO and signed off; each table names its run. Run 36, release 1.2's
+release run from 75d9a8f, rebuilt run 35's released and ECO databases byte
+for byte with every sign-off figure equal, so run 35's tables hold for the
+release.
 
 .. list-table:: Outline (run 35)
    :header-rows: 1

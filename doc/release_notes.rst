@@ -13,11 +13,14 @@ changing the function, ports, outline, clocks or any target. The sign-off
 configuration holds ``power_mw`` to at most 59.5 mW (release 1.1: 70.04 mW at
 typical, run 24).
 
-Status: its release run (run 35, a clean checkout of f8d5d60) gave SIGNOFF
-PASS with every check run and none pending, and its own checks pass; its
-views and view checks failed on the pin-order file, which release 1.1's
-floorplan had written (see Interface below). The file is regenerated, and a
-release run from that commit is still to come before release 1.2 is tagged.
+Release 1.2 was built by run 36 from commit 75d9a8f and tagged ``v1.2`` on
+the commit that holds run 36's record (documents and records differ from
+75d9a8f, nothing else). The sign-off gave SIGNOFF PASS with every check run
+and none pending, and the own checks, the views and the view checks pass
+(``runs/runs.rst``, Run 36). The first release run (run 35, f8d5d60) built
+the same layout, byte for byte, and passed the same sign-off, but its views
+and view checks failed on the pin-order file, which release 1.1's floorplan
+had written (see Interface below); 59d8cd9 regenerated it.
 
 RTL (specification, section RTL freeze):
 
@@ -103,7 +106,8 @@ Interface: the ports, their edges, order and layers are release 1.1's, but
 ``core_rst_n`` stand 3.84 to 15.36 um further west, since the channel fences
 that they follow are wider (583.68 um against 576.48). The pin-order file
 (``flow/pin_order.csv``) and the integration notes, section Pins, give the new
-positions; the neighbours take their pin order from that file.
+positions; the neighbours take their pin order from that file, and the
+chip's integration must move its routes to these pins.
 
 Trials: run 26 (the power candidate, 49.81 mW, two SRAM address pins over
 their slew limit), runs 27 to 30 (the ECO's rounds, SRAM input buffers, trunk

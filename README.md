@@ -9,13 +9,13 @@ vectoring unit, and phase, synchro and radial loops correct the frequency every
 128 cycles. The host reaches it over a 32-bit valid/ready link on its own clock.
 It is built with 3 channels and seven SRAMs, on a 5:1 strip.
 
-![layout of run 35, release 1.2's release run of f8d5d60, metal layers](runs/layout.png)
+![layout of run 36, release 1.2's release run of 75d9a8f, metal layers](runs/layout.png)
 
 ## Releases
 
 | release | what it brought | built by | built from | tag | sign-off |
 |---|---|---|---|---|---|
-| 1.2 | workload power 49.90 mW (70.04 in 1.1): gated register clocks, lighter clock trees | run 35 | f8d5d60 | not tagged | SIGNOFF PASS (run 35); not released: the views' pin order record failed (80 pins moved), fixed in 59d8cd9; its release run is to come |
+| 1.2 | workload power 49.90 mW (70.04 in 1.1): gated register clocks, lighter clock trees | run 36 | 75d9a8f | `v1.2`, on the commit that first holds this row | SIGNOFF PASS, none pending; views and view checks pass |
 | 1.1 | clock trunk ECO: every trunk net on Metal4 and Metal5 | run 22 | aaecb24 | `v1.1` on 7958d0b | SIGNOFF PASS, none pending |
 | 1.0 | first release | run 20 | 39de0ee | `v1.0` on 372c90d | SIGNOFF PASS; the own clock trunk check failed (27 misses on 25 of 1,031 trunk nets, listed as pending) |
 
@@ -24,12 +24,12 @@ Each run's record, trials included: `runs/runs.rst`.
 
 ## Targets
 
-Every figure is from release 1.2's release run of f8d5d60 (run 35,
-`runs/runs.rst`, Run 35); where it changed, release 1.1's release run (run 22)
-stands in brackets. The last column names the check that gives it. Release
-1.1 stays the signed-off release until release 1.2's views pass too.
+Every figure is from release 1.2's release run of 75d9a8f (run 36,
+`runs/runs.rst`, Run 36), whose released and ECO databases are byte for byte
+run 35's; where it changed, release 1.1's release run (run 22) stands in
+brackets. The last column names the check that gives it.
 
-| target | specification | release 1.2 (run 35) [release 1.1, run 22] | source |
+| target | specification | release 1.2 (run 36) [release 1.1, run 22] | source |
 |---|---|---|---|
 | core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS +0.7455 ns [+0.650] | sign-off `slack` |
 | core clock, fresh | as above without aging | setup WNS +1.199 ns [+1.115] | sign-off `slack` |
@@ -56,10 +56,11 @@ stands in brackets. The last column names the check that gives it. Release
 ## Power by group
 
 The sign-off's workload power at typical, by group (`make power-breakdown`):
-release 1.1's database rebuilt in run 24 (`runs/power_run24.txt`) against the
-release run (`runs/power_run35.txt`).
+release 1.1's database rebuilt in run 24 (`runs/power_run24.txt`) against
+run 35's (`runs/power_run35.txt`), whose released and ECO databases run 36
+rebuilt byte for byte, with the same sign-off power of 49.902 mW.
 
-| group | release 1.1 (run 24), mW | release 1.2 (run 35), mW |
+| group | release 1.1 (run 24), mW | release 1.2 (run 35, as run 36), mW |
 |---|---|---|
 | clock trunk (root, spine, ribs, taps) | 1.46 | 1.78 |
 | clock gates | 0.23 | 0.40 |
@@ -82,17 +83,8 @@ Release 1.2).
 
 ## What is open
 
-- Release 1.2 is not released. Its release run (run 35, a clean checkout of
-  f8d5d60) gave SIGNOFF PASS with no pending row, and its own checks pass, but
-  `make views` recorded a pin order failure: 80 north and south pins stand
-  3.84 to 15.36 um west of the committed pin-order file, which was release
-  1.1's. The file is regenerated from release 1.2's floorplan, and the
-  floorplan check, which CI runs, now compares positions too (59d8cd9;
-  `signoff/pending` keeps the row until a release run passes). A release run
-  from that commit, its views and view checks, CI timed on it and the tag
-  `v1.2` are to come.
 - A second mutant survives in release 1.2's mutation check (draw 19, in
-  run 35's sign-off and in its CI runs): `A_REN` of frequency-program bank 1
+  the sign-offs of runs 35 and 36 and in CI): `A_REN` of frequency-program bank 1
   held high during writes (`rtl/sram_512x32.sv`), with which the SRAM's model
   writes through to its output. The sign-off ran it against `+test=banks`
   only. Read from the RTL, not proven: loads go to the shadow bank, whose
@@ -109,7 +101,7 @@ Release 1.2).
   clock skew against release 1.1).
 - The clock trunk ECO's scratch session misses some spacings between a
   rerouted wire and a held one, which only the second pass's whole-database
-  check finds; runs 34 and 35 needed all three of its passes.
+  check finds; runs 34, 35 and 36 needed all three of its passes.
 - The kit's density rules are not part of the block's DRC (the sign-off notes
   `density was not checked`); the block draws filler cells only and leaves
   density and fill to the chip (integration notes).
