@@ -15,7 +15,7 @@ It is built with 3 channels and seven SRAMs, on a 5:1 strip.
 
 | release | what it brought | built by | built from | tag | sign-off |
 |---|---|---|---|---|---|
-| 1.2 | workload power 49.90 mW (70.04 in 1.1): gated register clocks, lighter clock trees | run 36 | 75d9a8f | `v1.2`, on the commit that first holds this row | SIGNOFF PASS, none pending; views and view checks pass |
+| 1.2 | workload power 49.90 mW (70.04 in 1.1): gated register clocks, lighter clock trees | run 36 | 75d9a8f | `v1.2` on 94f72f6 | SIGNOFF PASS, none pending; views and view checks pass |
 | 1.1 | clock trunk ECO: every trunk net on Metal4 and Metal5 | run 22 | aaecb24 | `v1.1` on 7958d0b | SIGNOFF PASS, none pending |
 | 1.0 | first release | run 20 | 39de0ee | `v1.0` on 372c90d | SIGNOFF PASS; the own clock trunk check failed (27 misses on 25 of 1,031 trunk nets, listed as pending) |
 
@@ -131,9 +131,9 @@ global placement (`make stitched`); then the floorplan check on that database
 (`make check-floorplan-global`, which names the halo and fence-outline items
 that only the legalized placement settles as LATER; `make check-floorplan`
 judges them) and `signoff run --early` on it (`make early-global`). It ends
-with a `N passed, N failed` line. On 59d8cd9, alone on the machine with an
-empty HOME, it took 897 s (15.0 minutes), 12.4 of them in global placement,
-and ended `7 passed, 0 failed` (`runs/runs.rst`, Run 35).
+with a `N passed, N failed` line. On the tag `v1.2`, alone on the machine with
+an empty HOME, it took 1,299 s (21.7 minutes), 18.6 of them in global
+placement, and ended `7 passed, 0 failed` (`runs/runs.rst`, Run 36).
 
 | target | what it does |
 |---|---|
