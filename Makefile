@@ -30,7 +30,7 @@ export REPORT_DIR = $(REPORTS)
 export TIGHTEN_DIR = $(TIGHTEN)
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan stitched place check-floorplan check-floorplan-global early early-global ci-flow ci own-checks signoff power-breakdown layout-picture pin-order power-sources layer-rc clean-flow FORCE
+.PHONY: all synth floorplan stitched place check-floorplan check-floorplan-global floorplan-figures early early-global ci-flow ci own-checks signoff power-breakdown layout-picture pin-order power-sources layer-rc clean-flow FORCE
 all: place
 
 synth: $(FLOW)/1_synth.v
@@ -102,6 +102,11 @@ $(FLOW)/3_place.odb: $(FLOW)/.place.stamp
 FLOORPLAN_CHECK_FILTER = grep -v -E "^(OpenROAD|Features|This program|Components|\[WARNING ORD-0039\])"
 check-floorplan: $(FLOW)/3_place.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/3_place.odb 2>&1 | $(FLOORPLAN_CHECK_FILTER)
+
+# the specification's floorplan figures (section Floorplan), from the floorplan and the legalized placement
+floorplan-figures: $(FLOW)/2_1_floorplan.odb $(FLOW)/3_place.odb
+	$(OPENROAD_PYTHON) scripts/floorplan_figures.py $(FLOW)/2_1_floorplan.odb $(REPORTS)/floorplan.json --placed $(FLOW)/3_place.odb 2>&1 \
+	  | $(FLOORPLAN_CHECK_FILTER)
 
 check-floorplan-global: $(FLOW)/3_2_stitched.odb
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/3_2_stitched.odb --level global 2>&1 | $(FLOORPLAN_CHECK_FILTER)

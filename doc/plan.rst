@@ -619,7 +619,7 @@ counted as cell area plus macro area over core area, as
 ``initialize_floorplan -utilization`` counts it. The cell area is taken as the
 floorplan sees it, with scan flip-flops in place and ties split to their loads.
 
-.. list-table:: Outline (floorplan of run 6, held in run 19)
+.. list-table:: Outline (floorplan of run 6, held since)
    :header-rows: 1
 
    * - item
@@ -647,9 +647,15 @@ floorplan sees it, with scan flip-flops in place and ties split to their loads.
 The outline is now held at these figures. The flow takes the core size as
 given rather than deriving it from utilization, and a locked sign-off goal
 holds the die area between 2.40e6 and 2.42e6 um2. A later change of the netlist
-therefore changes the utilization, not the outline. Run 19 has the core and die
-of the table. Its netlist covers 828,399 um2 with its scan flip-flops, which
-gives a starting utilization of 52.24% in the held core.
+therefore changes the utilization, not the outline. Release 1.2's netlist
+covers 813,212 um2 at the floorplan, with its scan flip-flops and with ties
+split to their loads, which gives a starting utilization of 51.60% in the held
+core.
+
+The figures below are those of release 1.2's floorplan as the build makes it,
+read from the floorplan and placed databases of run 36 by
+``scripts/floorplan_figures.py`` (``make floorplan-figures``). The floorplan
+database of run 36 is byte for byte run 35's.
 
 From west to east the strip holds the link slice, channels 0 and 1, the centre
 slice and channel 2. Every slice fills the rows that its logic may use to the
@@ -660,19 +666,19 @@ four macros with their halos, 953.28 x 390.12 um. The link slice keeps its
 whole height.
 
 The rows beside each table, above its channel's fence, are open to any cell,
-and global placement puts link-side logic there (run 19, as in run 12: 765
-cells, 595 of them from ``cfg_regs``, ``loop_ctrl``, ``sequencer`` and
-``phase_bus`` and 170 repair buffers on their nets). A cell
+and global placement puts link-side logic there. In run 36 they hold 964
+cells: 522 from ``cfg_regs``, ``loop_ctrl``, ``phase_bus``, ``sequencer`` and
+``vector_unit``, and 442 repair buffers. A cell
 that the back end adds joins a fence only where it stands inside the fence's
 box, or in the cut rows of the table's halo just above it, where no row outside
 is near. Antenna diodes follow the same rule: the fences are inclusive while
 antenna repair places them, and each new diode then joins the fence it stands
-in. Run 12's tree stage tested the slice's width alone and pulled those 765
-cells down into the fences, which spread channel 1's phase add and left it at
--1.53 ns at sign-off; with the rule, runs 13 and 14 read +0.53 and +0.60 ns on
-the extracted routing before repair.
+in. Run 12's tree stage tested the slice's width alone and pulled the cells
+beside the tables down into the fences, which spread channel 1's phase add and
+left it at -1.53 ns at sign-off; with the rule, runs 13 and 14 read +0.53 and
++0.60 ns on the extracted routing before repair.
 
-.. list-table:: Slices (floorplan of run 19, unchanged since run 12)
+.. list-table:: Slices (release 1.2, run 36)
    :header-rows: 1
 
    * - slice
@@ -681,40 +687,39 @@ the extracted routing before repair.
      - logic (um2)
      - contents
    * - link
-     - 20.16 to 372.48
-     - 352.32
-     - 117,956
+     - 20.16 to 353.76
+     - 333.60
+     - 109,827
      - ``link_port``, both FIFOs, ``cfg_regs``
    * - channel 0
-     - 372.48 to 969.12
-     - 596.64
-     - 148,391
+     - 353.76 to 957.60
+     - 603.84
+     - 147,754
      - its ``harmonic_channel`` and quarter-wave table
    * - channel 1
-     - 969.12 to 1,565.76
-     - 596.64
-     - 148,391
+     - 957.60 to 1,561.44
+     - 603.84
+     - 147,754
      - the same
    * - centre
-     - 1,565.76 to 2,860.80
-     - 1,295.04
-     - 252,534
+     - 1,561.44 to 2,853.60
+     - 1,292.16
+     - 247,408
      - frequency program, master, sequencer, phase bus root, radial detector,
        vectoring unit, loop controller, front-end input registers, both phase
        tables and both program banks
    * - channel 2
-     - 2,860.80 to 3,457.44
-     - 596.64
-     - 148,391
+     - 2,853.60 to 3,457.44
+     - 603.84
+     - 147,754
      - its ``harmonic_channel`` and quarter-wave table
 
-In run 19, as in run 12, the channels fill 48.6% of their free rows, and the
-centre and link slices 48.7%. For a channel the free area is
-(596.64 - 20) x 529.18 = 305,146 um2, and 148,391 / 305,146 is 48.6%. For the
-centre it is 1,295.04 x 687.96 - 953.28 x 390.12 = 519,042 um2, which its
-252,534 um2 fill to 48.7%.
+Every slice fills 47.8% of its free rows (the link slice 47.9%). For a channel
+the free area is (603.84 - 20) x 529.18 = 308,956 um2, and 147,754 / 308,956 is
+47.8%. For the centre it is 1,292.16 x 687.96 - 953.28 x 390.12 = 517,061 um2,
+which its 247,408 um2 fill to 47.8%.
 
-.. list-table:: Macros (routed database of run 19, unchanged since run 12)
+.. list-table:: Macros (release 1.2, run 36)
    :header-rows: 1
 
    * - macro
@@ -723,48 +728,49 @@ centre it is 1,295.04 x 687.96 - 953.28 x 390.12 = 519,042 um2, which its
      - y (um)
    * - quarter-wave table, channel 0
      - R0
-     - 462.72 to 879.36
+     - 447.36 to 864.00
      - 572.96 to 691.74
    * - quarter-wave table, channel 1
      - R0
-     - 1,059.36 to 1,476.00
+     - 1,051.20 to 1,467.84
      - 572.96 to 691.74
    * - quarter-wave table, channel 2
      - R0
-     - 2,951.04 to 3,367.68
+     - 2,947.20 to 3,363.84
      - 572.96 to 691.74
    * - phase table, bank 0
      - R0
-     - 1,776.48 to 2,193.12
+     - 1,770.72 to 2,187.36
      - 572.96 to 691.74
    * - phase table, bank 1
      - R0
-     - 2,233.44 to 2,650.08
+     - 2,227.68 to 2,644.32
      - 572.96 to 691.74
    * - frequency program, bank 0
      - MX
-     - 1,776.48 to 2,193.12
+     - 1,770.72 to 2,187.36
      - 3.78 to 195.12
    * - frequency program, bank 1
      - MX
-     - 2,233.44 to 2,650.08
+     - 2,227.68 to 2,644.32
      - 3.78 to 195.12
 
 Each quarter-wave table is centred in its channel slice against the north
 edge of the core. The phase tables stand side by side on the north edge of the
 centre slice and the program banks below them on the south edge, each pair
 centred in the slice with 40.32 um between its macros, so each bank lies
-directly below a phase table. Rows are cut for 40 um around every macro, which
-keeps neighbouring macros at least 40 um apart and the gaps between them free
-for routing.
+directly below a phase table. Rows are cut for 40 um around every macro (the
+nearest row stands 40.32 um from each), which keeps neighbouring macros at
+least 40 um apart and the gaps between them free for routing.
 
 Each harmonic channel is kept in its slice by an exclusive region, 10 um inside
-each edge of the slice, from the south edge of the core up to 40 um below its
-table (y = 3.78 to 529.20 um, 139 rows). In run 19 the regions lie at
-x = 382.56 to 959.04, 979.20 to 1,555.68 and 2,870.88 to 3,447.36 um. The 20 um
-between neighbouring regions is left to the router and the clock ribs.
+each edge of the slice on the 0.48 um site grid, from the south edge of the
+core up to 40 um below its table (y = 3.78 to 529.20 um, 139 rows). The regions
+are 583.68 um wide and lie at x = 363.84 to 947.52, 967.68 to 1,551.36 and
+2,863.68 to 3,447.36 um. The 20.16 um between neighbouring regions is left to
+the router and the clock ribs.
 
-.. list-table:: Heights and distances (run 19, unchanged since run 12)
+.. list-table:: Heights and distances (release 1.2, run 36)
    :header-rows: 1
 
    * - item
@@ -780,45 +786,41 @@ between neighbouring regions is left to the router and the clock ribs.
      - y = 384.04
      - the middle of the centre band
    * - clock entry
-     - x = 2,211.84 on the south edge, 473.0 east of the core's middle
+     - x = 2,206.56 on the south edge, 467.76 east of the core's middle
      - the middle of the gap between the program banks
    * - clock entry to spine, on Metal4
      - 384.0
      - the spine's height
    * - longest broadcast hop, between slice middles
-     - 1,542.5, from x = 2,213.28 to 670.80
+     - 1,551.84, from x = 2,207.52 to 655.68
      - centre slice to channel 0
    * - longest broadcast hop, as placed
-     - 2,041 along the strip, from the root register of master phase bit 21 at
-       x = 839 to channel 2's input register of that bit at x = 2,880
+     - 1,298 along the strip, from the root register of master phase bit 28 at
+       x = 1,574 to channel 2's input register of that bit at x = 2,873
      - placed database, cell centres
    * - front-end pin gap
-     - 300.48, x = 1,476.00 to 1,776.48
+     - 302.88, x = 1,467.84 to 1,770.72
      - channel 1's table to the phase tables
 
-The front-end pins sit in the middle of that gap, at x = 1,592.64 to 1,659.84
+The front-end pins sit in the middle of that gap, at x = 1,585.92 to 1,653.12
 um, so the beam samples enter near the phase bus root. The drive pins of each
-channel sit on the south edge centred below its table, with ``drv_valid`` after
-channel 1's bits, and ``core_clk`` and ``core_rst_n`` sit between the program
-banks. The link pins are centred on the west edge. The scan pins take one pair
-of ``scan_in`` and ``scan_out`` in each eighth of the east edge, with
+channel sit on the south edge centred below its table (x = 637.44 to 673.92,
+1,240.32 to 1,276.32 and 3,137.28 to 3,173.76 um), with ``drv_valid`` after
+channel 1's bits at x = 1,278.72 um, and ``core_clk`` and ``core_rst_n`` sit
+between the program banks at x = 2,206.56 and 2,208.96 um. The link pins are
+centred on the west edge (y = 260.82 to 434.70 um). The scan pins take one
+pair of ``scan_in`` and ``scan_out`` in each eighth of the east edge, with
 ``test_mode`` and ``scan_en`` at its middle. North and south pins are on Metal2
 on the 0.48 um track grid, about 2.4 um apart on average in steps of 1.92, 2.40
 and 2.88 um. West and east pins are on Metal3 at 2.52 um. *Integration notes*,
 section Pins, gives each group's place.
 
-The table and the figures above are run 19's. Release 1.2's floorplan (run
-35) has wider channel fences, 583.68 um against 576.48, and stands the fences
-and the SRAMs 3.84 to 18.72 um further west: the clock entry is at x =
-2,206.56 um (467.8 east of the core's middle), the front-end pin gap runs from
-x = 1,467.84 to 1,770.72 and the front-end pins from x = 1,585.92 to 1,653.12.
-
 Clock plan
 ----------
 
 The core clock enters at the south edge in the 40 um gap between the
-frequency-program banks, at the middle of the centre slice (x = 2,211.84 um,
-473.0 um east of the core's middle in run 19). The entry runs north on Metal4
+frequency-program banks, at the middle of the centre slice (x = 2,206.56 um,
+467.76 um east of the core's middle in release 1.2, run 36). The entry runs north on Metal4
 to the spine.
 
 The spine is a horizontal Metal5 trunk along the middle of the logic band, at
