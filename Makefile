@@ -30,7 +30,7 @@ export REPORT_DIR = $(REPORTS)
 export TIGHTEN_DIR = $(TIGHTEN)
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan stitched place check-floorplan check-floorplan-global floorplan-figures early early-global ci-flow ci own-checks signoff power-breakdown layout-picture pin-order power-sources layer-rc clean-flow FORCE
+.PHONY: all synth floorplan stitched place check-floorplan check-floorplan-global floorplan-figures early early-global ci-flow ci own-checks draw19-proof signoff power-breakdown layout-picture pin-order power-sources layer-rc clean-flow FORCE
 all: place
 
 synth: $(FLOW)/1_synth.v
@@ -174,6 +174,13 @@ own-checks: $(FINAL)/6_final.odb
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# mutant draw 19 (frequency-program bank 1 written through to its output) against the unit as written, by
+# k-induction; DRAW19_TASK=unheld drops the decoder hold after an event and fails
+DRAW19_TASK ?= prove
+draw19-proof:
+	@mkdir -p build/formal
+	cd formal && sby -f -d ../build/formal/draw19_$(DRAW19_TASK) draw19.sby $(DRAW19_TASK)
 
 # every stage from the checkout to the released stream, the clock trunk ECO on it, then the ECO's whole sign-off and
 # the own checks on the ECO database
