@@ -175,11 +175,14 @@ own-checks: $(FINAL)/6_final.odb
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# mutant draw 19 (frequency-program bank 1 written through to its output) against the unit as written, by
-# k-induction; DRAW19_TASK=unheld drops the decoder hold after an event and fails
+# mutant draw 19 (frequency-program bank 1 written through to its output) against the unit as written, and the
+# decoder timing that this rests on, both by k-induction; DRAW19_DECODER_TASK=tight claims one free cycle more than
+# the decoder leaves and fails, DRAW19_TASK=unheld drops the decoder hold after an event and fails
+DRAW19_DECODER_TASK ?= prove
 DRAW19_TASK ?= prove
 draw19-proof:
 	@mkdir -p build/formal
+	cd formal && sby -f -d ../build/formal/draw19_decoder_$(DRAW19_DECODER_TASK) draw19_decoder.sby $(DRAW19_DECODER_TASK)
 	cd formal && sby -f -d ../build/formal/draw19_$(DRAW19_TASK) draw19.sby $(DRAW19_TASK)
 
 # every stage from the checkout to the released stream, the clock trunk ECO on it, then the ECO's whole sign-off and
