@@ -1483,8 +1483,8 @@ The measured worst error is +2.050 LSB (cosine at phase 0x08bf0000), and the
 root mean square over all 2,097,152 values is 0.685 LSB. A table built at an
 amplitude of 32,760 instead of 32,767 fails the check at -8.4 LSB.
 
-One mutant of the mutation check survives and changes no port: the lost reset
-of ``x_shift_count`` in the vector unit. The count is read only through the
+Two mutants of the mutation check survive and change no port. One is the lost
+reset of ``x_shift_count`` in the vector unit. The count is read only through the
 shifted operand in the update of the rotation registers, which are clocked only
 while ``first_load`` or ``busy`` is high. Both are low after a core reset, and
 the first clocked edge is the one with ``first_load`` high, on which the
@@ -1494,6 +1494,59 @@ loaded with 0. In test mode the registers are clocked every cycle, but ``x`` and
 The ``reset_core`` and ``reset_both`` runs land resets during rotation with
 stale counts of 8 to 14 and pass on the mutated RTL, as does the four-state
 simulation.
+
+The other, draw 19, holds ``A_REN`` of frequency-program bank 1 high,
+so that a write also loads the macro's output register, as the kit's model
+does when both enables are high. It changes no port in functional use. Writes
+go to the shadow bank only, and a sample reads the bank that was active when
+it was accepted, with two reads that replace the output register before the
+word registers take it. A written word can therefore reach the interpolation
+only if a write to bank 1 falls on one of those reads. That needs a swap in
+the cycle that accepts a bank 1 sample or in the next one, and a program write
+within 2 cycles of the swapping ``cycle_start``. The decoder's hold after an
+event puts the first program write 4 cycles after ``cycle_start``, and it
+never accepts samples in two cycles in a row. With ``test_mode`` high the
+clock gates stay open and the mutant shows.
+
+``make draw19-proof`` proves this for ``freq_program`` by k-induction with a
+depth of 24 solver steps (12 core cycles). The miter holds the unit as written
+and the mutated copy with shared inputs and one shared 512x32 array per bank,
+which follows the kit's behavioural model. It asserts that both copies drive
+the same SRAM inputs and agree on the bank outputs and on every register that
+feeds the interpolation step. The step, resolve and frequency registers are
+left out because a miter across two multipliers is beyond the solver. They
+are the same logic in both copies and are fed by nothing else. The inputs are
+constrained as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - source
+   * - ``test_mode`` low
+     - functional use, *Interface and programming model*, section Ports
+   * - inputs change only at a rising edge of ``core_clk`` and are low in reset
+     - they are registers of ``cfg_regs`` on the core reset
+   * - ``btrain_valid`` never high in two cycles in a row
+     - one sample every two core cycles, *Interface and programming model*,
+       section Frequency program, and two words per B-train packet
+   * - no program write in the 2 cycles after ``cycle_start``
+     - the decoder hold after an event, *Interface and programming model*,
+       section Registers, which leaves 3 cycles free
+
+The last two are proven in the same target on ``cfg_regs``, with
+``freq_program`` answering its events, for any stream of inbound words, link
+resets and phase-pair answers. The decoder leaves exactly 3 free cycles after
+``cycle_start``, since a claim of 4 fails at step 16 (``make draw19-proof
+DRAW19_DECODER_TASK=tight``). With the hold dropped from the miter (``make
+draw19-proof DRAW19_TASK=unheld``), bounded model checking fails at step 14.
+The trace swaps to bank 1, accepts a sample in the cycle of the swap back to
+bank 0, and writes bank 1 on the sample's first read.
+
+All ten bench runs pass on the mutated RTL. The ``banks`` run comes closest,
+with a sample accepted one cycle before a swapping ``cycle_start`` and the
+first program write 4 cycles after it. No port sequence that the
+specification allows can do better, so no bench case is added for draw 19.
 
 Sign-off runs the ``signoff`` command on ``signoff/miastko_llrf.toml``. The
 project's scripts add a scan shift simulation through every chain, a
