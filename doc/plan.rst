@@ -1515,8 +1515,10 @@ which follows the kit's behavioural model. It asserts that both copies drive
 the same SRAM inputs and agree on the bank outputs and on every register that
 feeds the interpolation step. The step, resolve and frequency registers are
 left out because a miter across two multipliers is beyond the solver. They
-are the same logic in both copies and are fed by nothing else. The inputs are
-constrained as follows:
+are the same logic in both copies, and the script checks on the netlist that
+the input cone of ``frequency``, cut at the compared registers, reaches only
+those registers, ``core_clk``, ``core_reset_n`` and ``test_mode``. The inputs
+are constrained as follows:
 
 .. list-table::
    :header-rows: 1

@@ -160,9 +160,9 @@ module draw19_miter (
 
   // the unit as written and with draw 19
   // The registers that feed the interpolation step are compared instead of
-  // frequency. The step, resolve and frequency registers are the same logic
-  // in both copies and take nothing else, so they follow. A miter across the
-  // two multipliers is beyond the solver. test_mode is tied low as in
+  // frequency, because a miter across the two multipliers is beyond the
+  // solver. The script checks that frequency depends on nothing else, and
+  // that logic is the same in both copies. test_mode is tied low as in
   // functional use (Interface and programming model, Ports). With it high
   // the clock gates stay open and the mutant shows.
   logic [31:0] point_low_original;
