@@ -130,7 +130,8 @@ INTERPOLATION_BOUND_LSB = 2.2
 CI_STEPS = "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
   "signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock --out build/signoff/ci_eco" \
   "bash scripts/xcheck.sh" \
-  "python3 model/interpolation_error.py --bound $(INTERPOLATION_BOUND_LSB)"
+  "python3 model/interpolation_error.py --bound $(INTERPOLATION_BOUND_LSB)" \
+  "$(MAKE) --no-print-directory draw19-proof"
 CI_FLOW_STEPS = "$(MAKE) --no-print-directory check-floorplan-global" \
   "$(MAKE) --no-print-directory early-global"
 CI_FLOW_LOG = build/ci_flow.log
