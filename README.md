@@ -49,8 +49,8 @@ brackets. The last column names the check that gives it.
 | drive samples per cycle, loop update, phase to drive | 1; 128 cycles; at most 12 cycles | 1; 128; 11 on every channel | testbench, `+test=workload`; sign-off `goals` |
 | scan | full scan, 8 chains, one clock each | 7 chains of 856 or 857 on `core_clk` [852, 853], 341 on `link_clk`; shift through all 8 passes on the final netlist | own check `scripts/scan_shift.sh` |
 | cells | about 33,000 (statement of work estimate) | 49,218 logic cells [51,174] and 6,337 flip-flops [6,309] at 3 channels | sign-off `size` |
-| coverage | 90% lines and branches | 100% lines [99.83%], 98.94% branches [98.69%] | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 [29], 20 of 20 | sign-off `mutants` |
+| coverage | 90% lines and branches | 100% lines [99.83%], 98.94% branches [98.69%]; the same after release 1.2 with the draw 19 proof in CI (run 37, bench-only) | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 [29], 20 of 20; the same in run 37 (bench-only), with draw 19 shown unobservable in functional use by `make draw19-proof` | sign-off `mutants` |
 | ECO: metal-only | no cell added, removed, moved or resized; at most 43 nets rerouted | 0, 0, 0, 0; 43 nets rerouted [36] | sign-off `frozen`, `goals` |
 
 ## Power by group
@@ -83,17 +83,20 @@ Release 1.2).
 
 ## What is open
 
-- A second mutant survives in release 1.2's mutation check (draw 19, in
-  the sign-offs of runs 35 and 36 and in CI): `A_REN` of frequency-program bank 1
-  held high during writes (`rtl/sram_512x32.sv`), with which the SRAM's model
-  writes through to its output. The sign-off ran it against `+test=banks`
-  only. Read from the RTL, not proven: loads go to the shadow bank, whose
-  output the read path does not select before a read replaces it, so the
-  mutant shows only where a load meets a bank swap within the two reads of a
-  B-train sample. No better test is written yet (the bench was held
-  unchanged for the release); the check passes at 28 of 30.
-- One mutant survives and changes no port: the lost reset of `x_shift_count`
-  in the vector unit (specification, section Verification, gives the reason).
+- Two mutants survive the mutation check (28 of 30 in runs 36 and 37) and
+  change no port in functional use. The lost reset of `x_shift_count` in the
+  vector unit is argued in the specification, section Verification. Draw 19,
+  `A_REN` of frequency-program bank 1 held high during writes
+  (`rtl/sram_512x32.sv`), makes the SRAM's model write through to its output.
+  No port sequence that the specification allows reaches it, and
+  `make draw19-proof`, which CI runs, proves by k-induction that the
+  frequency program's interpolation registers are the same with and without
+  it, under four input rules: `test_mode` low and the inputs as decoder
+  registers, taken from the specification and the RTL, and the sample spacing
+  and the hold after an event, proven on the decoder. The SRAM is an abstract
+  model that follows the kit's, and the frequency register is covered by a
+  netlist cone check rather than solved. With `test_mode` high the mutant
+  shows (`runs/draw19.txt`). The sign-off still counts it as a survivor.
 - Clock skew is 0.610 ns at slow (release 1.1: 0.264) and hold at fast
   +0.073 ns (+0.083), within the limits: the latest clock pins are behind
   clock gates, whose gate and local tree add to their tap's delay, and the
@@ -106,14 +109,12 @@ Release 1.2).
   `density was not checked`); the block draws filler cells only and leaves
   density and fill to the chip (integration notes).
 - The SRAMs are the kit's and are not checked inside by DRC or LVS.
-- The specification's floorplan derivation table gives run 19's figures, with
-  release 1.2's moved places in a note below it.
 
 ## Building and testing
 
 Tools: the installed `signoff` command (the project's sign-off; only its
 SIGNOFF PASS signs the block off), Yosys with `read_slang`, OpenROAD with
-OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module
+OpenSTA, Verilator, Icarus Verilog, SymbiYosys with yosys-smtbmc and Yices, KLayout with its Python module
 (`$PYTHON_EXE`), GNU make and Python 3 with NumPy, and the IHP SG13G2 kit in
 `$PDK_ROOT` with the OpenROAD flow's IHP SG13G2 platform in `$FLOW_HOME`.
 Nothing is fetched at build time. Build results go to `build/`, which is not
@@ -125,8 +126,8 @@ Test command (CI runs it through `.ci/run`):
 
 It runs `signoff run signoff/miastko_llrf.toml --only lock,design,bench,coverage,mutants`,
 the lock check on the ECO's configuration, the four-state check
-`scripts/xcheck.sh` and the interpolation error check
-`model/interpolation_error.py`, and beside them the flow through the stitched
+`scripts/xcheck.sh`, the interpolation error check
+`model/interpolation_error.py` and the draw 19 proofs (`make draw19-proof`), and beside them the flow through the stitched
 global placement (`make stitched`); then the floorplan check on that database
 (`make check-floorplan-global`, which names the halo and fence-outline items
 that only the legalized placement settles as LATER; `make check-floorplan`
@@ -146,6 +147,8 @@ placement, and ended `7 passed, 0 failed` (`runs/runs.rst`, Run 36).
 | `make view-checks` | the LEF against the GDS and the pin order, each Liberty model against flat timing |
 | `make layout-picture` | `runs/layout.png` from the ECO's GDS |
 | `make check-floorplan`, `make early` | the floorplan check and `signoff run --early` on the legalized placement |
+| `make floorplan-figures` | the specification's floorplan figures from the floorplan and legalized placement databases |
+| `make draw19-proof` | k-induction proofs that mutant draw 19 changes no interpolation register in functional use, and of the decoder timing they assume |
 | `make power-breakdown` | the sign-off's workload power by group and unit, after `make signoff` |
 | `make round-trial`, `make round-plant`, `make line-trial` | trials of the routing stage's repair rounds and of the repeater line spacing |
 | `make pin-order`, `make power-sources`, `make layer-rc` | regenerate the committed pin order, IR feed points and wire estimates |
@@ -162,6 +165,7 @@ placement, and ended `7 passed, 0 failed` (`runs/runs.rst`, Run 36).
 | `flow/` | Tcl stages, OpenDB scripts, tightening script, settings, view generators |
 | `eco/` | the clock trunk ECO |
 | `scripts/` | the project's own checks and reports |
+| `formal/` | the draw 19 proofs (SymbiYosys) |
 | `signoff/` | sign-off configurations (the released database's, and the ECO's in `signoff/eco/`), shared settings, locked limits, IR feed points |
 | `doc/` | specification, interface, unit interfaces, design review, integration notes, release notes |
 | `runs/` | run table and records, report excerpts, layout picture, sign-off record |
