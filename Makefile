@@ -4,33 +4,34 @@ SHELL = /bin/bash
 
 include flow/config.mk
 
-FLOW ?= build/flow
+FLOW ?= $(BUILD)/flow
 LOGS = $(FLOW)/logs
 REPORTS = $(FLOW)/reports
 TIGHTEN = $(FLOW)/tighten
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENROAD_PYTHON = openroad -python -no_splash -threads $(THREADS) -exit
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT = $(BUILD)/signoff
 # the final database, stream and netlist that the sign-off, the own checks and the views read: the clock trunk
 # ECO's (eco/eco.mk) on the released routed database
-FINAL = build/eco
+FINAL = $(BUILD)/eco
 
 # rtl as the design description lists it
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
 SDC_FILES = $(wildcard sdc/*.sdc)
 
-export DESIGN NUM_CHANNELS THREADS PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB FAST_LIB TYP_LIB MACROS MACRO_LEFS \
+export DESIGN NUM_CHANNELS THREADS BUILD DESIGN_FILE TOP_PREFIX PLATFORM_DIR TECH_LEF SC_LEF SLOW_LIB FAST_LIB TYP_LIB MACROS MACRO_LEFS \
   MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TYP_LIBS ABC_DELAY_PS ABC_DRIVER ABC_LOAD ABC_SCRIPT SYNTH_KEEP SYNTH_DONT_USE \
   CORE_WIDTH_UM CORE_HEIGHT_UM CORE_UTILIZATION CORE_ASPECT CORE_MARGIN_X_UM CORE_MARGIN_Y_UM MACRO_HALO_UM MACRO_CHANNEL_UM FENCE_GAP_UM LINK_SLICE_MIN_UM \
   PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_PITCH_UM RAIL_WIDTH_UM TOP_STRAP_WIDTH_UM TOP_STRAP_PITCH_UM \
   TOP_STRAP_OFFSET_UM MACRO_STRAP_WIDTH_UM MACRO_STRAP_PITCH_UM MACRO_STRAP_OFFSET_UM SCAN_CHAINS SCAN_LINK_CHAIN \
-  SCAN_FLOPS ASYNC_INPUTS PLACE_DENSITY MAX_WIRE_UM LAYER_RC RC_DETOUR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DONT_USE RTL_FILES
+  SCAN_FLOPS PHASE_BUS_HOLD_UM ASYNC_INPUTS PLACE_DENSITY MAX_WIRE_UM LAYER_RC RC_DETOUR MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DONT_USE RTL_FILES
 export FLOW_DIR = $(FLOW)
 export REPORT_DIR = $(REPORTS)
 export TIGHTEN_DIR = $(TIGHTEN)
 export TMPDIR = /tmp
 
-.PHONY: all synth floorplan stitched place check-floorplan check-floorplan-global floorplan-figures early early-global ci-flow ci own-checks draw19-proof signoff power-breakdown layout-picture pin-order power-sources layer-rc clean-flow FORCE
+.PHONY: all synth floorplan stitched place check-floorplan check-floorplan-global floorplan-figures early early-global early-synth ci-flow ci own-checks draw19-proof signoff power-breakdown layout-picture pin-order power-sources layer-rc clean-flow FORCE
 all: place
 
 synth: $(FLOW)/1_synth.v
@@ -62,27 +63,27 @@ $(FLOW)/1_synth.v: $(FLOW)/.synth.stamp
 
 $(FLOW)/.floorplan.stamp: $(FLOW)/1_synth.v FORCE
 	@$(STAMP) $@ --files flow/floorplan.py flow/scan.py flow/odb_design.py $(FLOW)/1_synth.v $(REPORTS)/synth_units.json \
-	  flow/config.mk --values "NUM_CHANNELS=$(NUM_CHANNELS)"
+	  $(CONFIG_FILES) --values "NUM_CHANNELS=$(NUM_CHANNELS)"
 
 $(FLOW)/2_1_floorplan.odb: $(FLOW)/.floorplan.stamp
 	$(OPENROAD_PYTHON) flow/floorplan.py > $(LOGS)/2_1_floorplan.log 2>&1 || { tail -30 $(LOGS)/2_1_floorplan.log; exit 1; }
 	@grep -E "^(floorplan|scan):" $(LOGS)/2_1_floorplan.log
 
 $(FLOW)/.pdn.stamp: $(FLOW)/2_1_floorplan.odb FORCE
-	@$(STAMP) $@ --files flow/pdn.tcl flow/common.tcl $(FLOW)/2_1_floorplan.odb flow/config.mk
+	@$(STAMP) $@ --files flow/pdn.tcl flow/common.tcl $(FLOW)/2_1_floorplan.odb $(CONFIG_FILES)
 
 $(FLOW)/2_floorplan.odb: $(FLOW)/.pdn.stamp
 	$(OPENROAD) flow/pdn.tcl > $(LOGS)/2_2_pdn.log 2>&1 || { tail -30 $(LOGS)/2_2_pdn.log; exit 1; }
 
 $(FLOW)/.global.stamp: $(FLOW)/2_floorplan.odb $(TIGHTEN)/tighten.json FORCE
 	@$(STAMP) $@ --files flow/global_place.tcl flow/common.tcl $(LAYER_RC) $(FLOW)/2_floorplan.odb $(SDC_FILES) \
-	  $(wildcard $(TIGHTEN)/*.tcl) flow/config.mk
+	  $(wildcard $(TIGHTEN)/*.tcl) $(CONFIG_FILES)
 
 $(FLOW)/3_1_global.odb: $(FLOW)/.global.stamp
 	$(OPENROAD) flow/global_place.tcl > $(LOGS)/3_1_global.log 2>&1 || { tail -30 $(LOGS)/3_1_global.log; exit 1; }
 
 $(FLOW)/.stitch.stamp: $(FLOW)/3_1_global.odb FORCE
-	@$(STAMP) $@ --files flow/scan.py flow/odb_design.py $(FLOW)/3_1_global.odb $(REPORTS)/synth_units.json flow/config.mk
+	@$(STAMP) $@ --files flow/scan.py flow/odb_design.py $(FLOW)/3_1_global.odb $(REPORTS)/synth_units.json $(CONFIG_FILES)
 
 $(FLOW)/3_2_stitched.odb: $(FLOW)/.stitch.stamp
 	$(OPENROAD_PYTHON) flow/scan.py > $(LOGS)/3_2_stitch.log 2>&1 || { tail -30 $(LOGS)/3_2_stitch.log; exit 1; }
@@ -90,7 +91,7 @@ $(FLOW)/3_2_stitched.odb: $(FLOW)/.stitch.stamp
 
 $(FLOW)/.place.stamp: $(FLOW)/3_2_stitched.odb FORCE
 	@$(STAMP) $@ --files flow/detail_place.tcl flow/report_place.tcl flow/common.tcl $(LAYER_RC) $(FLOW)/3_2_stitched.odb $(SDC_FILES) \
-	  $(wildcard $(TIGHTEN)/*.tcl) flow/config.mk
+	  $(wildcard $(TIGHTEN)/*.tcl) $(CONFIG_FILES)
 
 $(FLOW)/3_place.odb: $(FLOW)/.place.stamp
 	$(OPENROAD) flow/detail_place.tcl > $(LOGS)/3_place.log 2>&1 || { tail -40 $(LOGS)/3_place.log; exit 1; }
@@ -99,9 +100,10 @@ $(FLOW)/3_place.odb: $(FLOW)/.place.stamp
 
 # checks: the floorplan check on the legalized placement judges every item; on the stitched global placement it
 # leaves the halos and the fences' outlines, which legalizing settles, to the first (it names them as LATER)
+CHECK_FLOORPLAN_ARGS = --floorplan $(FLOW)/2_floorplan.odb --reports $(REPORTS) --config $(CONFIG_FILES) --pin-order $(PIN_ORDER)
 FLOORPLAN_CHECK_FILTER = grep -v -E "^(OpenROAD|Features|This program|Components|\[WARNING ORD-0039\])"
 check-floorplan: $(FLOW)/3_place.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/3_place.odb 2>&1 | $(FLOORPLAN_CHECK_FILTER)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/3_place.odb $(CHECK_FLOORPLAN_ARGS) 2>&1 | $(FLOORPLAN_CHECK_FILTER)
 
 # the specification's floorplan figures (section Floorplan), from the floorplan and the legalized placement
 floorplan-figures: $(FLOW)/2_1_floorplan.odb $(FLOW)/3_place.odb
@@ -109,13 +111,17 @@ floorplan-figures: $(FLOW)/2_1_floorplan.odb $(FLOW)/3_place.odb
 	  | $(FLOORPLAN_CHECK_FILTER)
 
 check-floorplan-global: $(FLOW)/3_2_stitched.odb
-	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/3_2_stitched.odb --level global 2>&1 | $(FLOORPLAN_CHECK_FILTER)
+	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW)/3_2_stitched.odb --level global $(CHECK_FLOORPLAN_ARGS) 2>&1 | $(FLOORPLAN_CHECK_FILTER)
 
 early: $(FLOW)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/3_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/3_place.odb --out $(SIGNOFF_OUT)/early
 
 early-global: $(FLOW)/3_2_stitched.odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/3_2_stitched.odb --out build/signoff/early_global
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/3_2_stitched.odb --out $(SIGNOFF_OUT)/early_global
+
+# constraints on the synthesized netlist, for a level that CI does not place
+early-synth: $(FLOW)/1_synth.v
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/1_synth.v --out $(SIGNOFF_OUT)/early_synth
 
 # the flow as CI runs it: through global placement with the scan chains stitched
 ci-flow: $(FLOW)/3_2_stitched.odb
@@ -127,14 +133,17 @@ INTERPOLATION_BOUND_LSB = 2.2
 
 # continuous integration: the flow through the stitched global placement runs in the background beside the first
 # steps, which need no layout; each step is run, then the count is printed
-CI_STEPS = "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci" \
-  "signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock --out build/signoff/ci_eco" \
+CI_STEPS = "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci" \
+  "signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only lock --out $(SIGNOFF_OUT)/ci_eco" \
   "bash scripts/xcheck.sh" \
   "python3 model/interpolation_error.py --bound $(INTERPOLATION_BOUND_LSB)" \
-  "$(MAKE) --no-print-directory draw19-proof"
+  "$(MAKE) --no-print-directory draw19-proof" \
+  "signoff run signoff/miastko_llrf_4ch.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/4ch/signoff/ci" \
+  "signoff run signoff/eco/miastko_llrf_4ch.toml -j $(THREADS) --only lock --out build/4ch/signoff/ci_eco" \
+  "$(MAKE) --no-print-directory DESIGN=miastko_llrf_4ch early-synth"
 CI_FLOW_STEPS = "$(MAKE) --no-print-directory check-floorplan-global" \
   "$(MAKE) --no-print-directory early-global"
-CI_FLOW_LOG = build/ci_flow.log
+CI_FLOW_LOG = $(BUILD)/ci_flow.log
 
 ci:
 	@mkdir -p build; start=$$(date +%s); \
@@ -160,12 +169,17 @@ ci:
 
 # own checks on the final design, beside the sign-off command, with its extracted corners; each is run, then the
 # count is printed
-OWN_CHECKS = "bash scripts/xcheck.sh" \
-  "sh scripts/lockstep.sh" \
-  "bash scripts/scan_shift.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.json build/own_checks/scan_shift_final" \
-  "SPEF_DIR=build/signoff/full/parasitics DATABASE=$(FINAL)/6_final.odb openroad -no_init -no_splash -exit scripts/check_transitions.tcl" \
-  "$(OPENROAD_PYTHON) scripts/check_clock_trunks.py $(FINAL)/6_final.odb --design design.json" \
-  "$(OPENROAD_PYTHON) scripts/check_targets.py"
+# (the lockstep simulation compares release 1.1's RTL with the present one, at release 1.2's level only)
+LOCKSTEP_CHECK = "sh scripts/lockstep.sh"
+OWN_CHECKS = "LEVEL_TOP=$(DESIGN) LEVEL_CHANNELS=$(NUM_CHANNELS) bash scripts/xcheck.sh $(CURDIR)/rtl $(CURDIR)/$(BUILD)/xcheck" \
+  $(LOCKSTEP_CHECK) \
+  "LEVEL_TOP=$(DESIGN) bash scripts/scan_shift.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.json $(BUILD)/own_checks/scan_shift_final" \
+  "SPEF_DIR=$(SIGNOFF_OUT)/full/parasitics DATABASE=$(FINAL)/6_final.odb REPORT=$(BUILD)/own_checks/transitions/6_final.rpt \
+    openroad -no_init -no_splash -exit scripts/check_transitions.tcl" \
+  "$(OPENROAD_PYTHON) scripts/check_clock_trunks.py $(FINAL)/6_final.odb --design $(DESIGN_FILE) \
+    --report $(BUILD)/own_checks/clock_trunks/6_final.rpt" \
+  "$(OPENROAD_PYTHON) scripts/check_targets.py --floorplan $(FLOW)/2_floorplan.odb --netlist $(FLOW)/1_synth.v \
+    --units $(REPORTS)/synth_units.json --signoff $(ECO_SIGNOFF_CONFIG)"
 
 own-checks: $(FINAL)/6_final.odb
 	@passed=0; failed=0; \
@@ -193,15 +207,15 @@ signoff: $(FLOW)/6_final.gds
 
 # the sign-off's workload power by group and unit, with the registers' toggle rates
 power-breakdown: $(FINAL)/6_final.odb
-	$(OPENROAD_PYTHON) scripts/power_breakdown.py $(FINAL)/6_final.odb build/signoff/full/power/instances.tsv \
-	  --activity build/signoff/full/activity/activity.tcl --out build/signoff/full/power_breakdown.txt
+	$(OPENROAD_PYTHON) scripts/power_breakdown.py $(FINAL)/6_final.odb $(SIGNOFF_OUT)/full/power/instances.tsv \
+	  --activity $(SIGNOFF_OUT)/full/activity/activity.tcl --out $(SIGNOFF_OUT)/full/power_breakdown.txt
 
 layout-picture: $(FINAL)/6_final.gds
 	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL)/6_final.gds -rd picture=runs/layout.png -rd width=1200
 
 # pin order for the neighbours, regenerated from the floorplan and committed
 pin-order: $(FLOW)/2_floorplan.odb
-	$(OPENROAD_PYTHON) flow/pin_order.py $(FLOW)/2_floorplan.odb flow/pin_order.csv
+	$(OPENROAD_PYTHON) flow/pin_order.py $(FLOW)/2_floorplan.odb $(PIN_ORDER)
 
 # IR feed points where the chip's TopMetal2 straps cross the supply pins, regenerated from the floorplan and committed
 IR_FEED_PITCH_UM = 75
@@ -212,7 +226,7 @@ power-sources: $(FLOW)/2_floorplan.odb
 RC_RUN ?= $(shell git rev-parse --short HEAD)
 layer-rc: $(FLOW)/6_final.odb
 	$(OPENROAD_PYTHON) flow/layer_rc.py --database $(FLOW)/6_final.odb \
-	  --spef build/signoff/full/parasitics/slow_1p08V_125C.spef --run "$(RC_RUN)" --output $(LAYER_RC)
+	  --spef $(SIGNOFF_OUT)/full/parasitics/slow_1p08V_125C.spef --run "$(RC_RUN)" --output $(LAYER_RC)
 
 clean-flow:
 	rm -rf $(FLOW)

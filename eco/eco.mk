@@ -2,7 +2,7 @@
 # folder. Each stage reruns when the content of its inputs changes. The ECO's stages have no make prerequisite on
 # the flow, so that eco-signoff works from an existing released database; signoff builds the flow first.
 
-ECO = build/eco
+ECO = $(BUILD)/eco
 # the thread count is pinned: the router's result repeats exactly at a fixed count
 ECO_THREADS = 8
 # rounds of the scratch routing: each frees the neighbours named in the last one's violations, or keeps a changed
@@ -17,7 +17,7 @@ ECO_OPENROAD_PYTHON = openroad -python -no_splash -threads $(ECO_THREADS) -exit
 eco-build: $(ECO)/6_final.gds $(ECO)/misses_after.json $(ECO)/record.txt
 
 $(ECO)/.misses.stamp: FORCE
-	@$(STAMP) $@ --files eco/misses.py eco/trunk_misses.py scripts/check_clock_trunks.py $(FLOW)/6_final.odb design.json \
+	@$(STAMP) $@ --files eco/misses.py eco/trunk_misses.py scripts/check_clock_trunks.py $(FLOW)/6_final.odb $(DESIGN_FILE) \
 	  $(SLOW_LIB) $(TECH_LEF)
 
 $(ECO)/misses_before.json: $(ECO)/.misses.stamp
@@ -81,5 +81,5 @@ $(ECO)/6_final.gds: $(ECO)/.gds.stamp
 
 # the ECO's sign-off and the own checks on the ECO database, from an existing released database
 eco-signoff: eco-build
-	-signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --record --out build/signoff/full
+	-signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT)/full
 	-$(MAKE) --no-print-directory own-checks

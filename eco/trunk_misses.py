@@ -1,4 +1,5 @@
 """Finds the trunk nets whose wiring leaves Metal4 and Metal5 outside pin access, by the clock trunk check's own rule."""
+import os
 import sys
 from pathlib import Path
 
@@ -49,7 +50,7 @@ def classify(block, net, box):
     return "short piece"
 
 
-def setup(tech_lef=None, liberty=None, design="design.json"):
+def setup(tech_lef=None, liberty=None, design=os.environ.get("DESIGN_FILE", "design.json")):
     import json
     widths = check.lef_widths(tech_lef or check.setting("TECH_LEF"))
     trunk_width = {name: check.WIDTH_FACTOR * widths[name] for name in check.TRUNK_LAYERS}

@@ -1,9 +1,12 @@
 # back end, from the placed database to the stream
 
 BACK_END_THREADS = 6
+ifdef LEVEL_BACK_END_THREADS
+BACK_END_THREADS = $(LEVEL_BACK_END_THREADS)
+endif
 OPENROAD_BACK_END = openroad -no_init -no_splash -threads $(BACK_END_THREADS) -exit
 OPENROAD_PYTHON_BACK_END = openroad -python -no_splash -threads $(BACK_END_THREADS) -exit
-BACK_END_FILES = flow/common.tcl flow/back_end.tcl $(LAYER_RC) flow/config.mk flow/back_end.mk $(SDC_FILES) $(wildcard $(TIGHTEN)/*.tcl)
+BACK_END_FILES = flow/common.tcl flow/back_end.tcl $(LAYER_RC) $(CONFIG_FILES) flow/back_end.mk $(SDC_FILES) $(wildcard $(TIGHTEN)/*.tcl)
 
 # clock trunk and local trees
 # The trunk buffers drive 7 loads, one under the kit's fanout limit of 8: a long rib gets a diode from antenna repair,
@@ -89,7 +92,7 @@ gds: $(FLOW)/6_final.gds
 
 $(FLOW)/.trunk.stamp: $(FLOW)/3_place.odb FORCE
 	@$(STAMP) $@ --files flow/clock_trunk.py flow/odb_design.py $(FLOW)/3_place.odb $(REPORTS)/floorplan.json \
-	  flow/config.mk flow/back_end.mk
+	  $(CONFIG_FILES) flow/back_end.mk
 
 $(FLOW)/4_1_trunk.odb: $(FLOW)/.trunk.stamp
 	$(OPENROAD_PYTHON_BACK_END) flow/clock_trunk.py > $(LOGS)/4_1_trunk.log 2>&1 || { tail -30 $(LOGS)/4_1_trunk.log; exit 1; }
@@ -148,7 +151,7 @@ $(FLOW)/6_final.gds: $(FLOW)/.gds.stamp
 	@grep -E "^gds:" $(LOGS)/6_gds.log
 
 # the routing stage's repair rounds, tried once on a scratch copy of the routed database with a miss put in by hand
-ROUND_TRIAL = build/round_trial
+ROUND_TRIAL = $(BUILD)/round_trial
 .PHONY: round-trial
 round-trial:
 	@test -f $(FLOW)/5_2_eco_0.odb || { echo "round-trial: no routed database $(FLOW)/5_2_eco_0.odb"; exit 1; }
@@ -159,7 +162,7 @@ round-trial:
 
 # The routing stage with a planted miss (a buffer made too weak for its loads after detailed routing), in its own
 # folder from the flow's globally routed database: its repair rounds run in the session that routed, as in a build.
-ROUND_PLANT_DIR = build/round_plant
+ROUND_PLANT_DIR = $(BUILD)/round_plant
 .PHONY: round-plant
 round-plant:
 	@test -f $(FLOW)/5_1_grt.odb || { echo "round-plant: no globally routed database $(FLOW)/5_1_grt.odb"; exit 1; }

@@ -87,8 +87,9 @@ proc join_fences {{candidates {}}} {
     set region [$group getRegion]
     if {$region eq "NULL"} continue
     set box [lindex [$region getBoundaries] 0]
-    lappend fences [list $group [$box xMin] [$box xMax] [$box yMax]]
+    lappend fences [list $group [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
+  set core_bottom [[$block getCoreArea] yMin]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -101,11 +102,11 @@ proc join_fences {{candidates {}}} {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
     foreach fence $fences {
-      lassign $fence group x0 x1 y1
+      lassign $fence group x0 x1 y0 y1
       if {$x < $x0 || $x >= $x1} continue
-      set inside [expr {$y < $y1}]
-      if {!$inside} {
-        # above the fence: join only from a halo, where no row is
+      set inside [expr {$y >= $y0 && $y < $y1}]
+      if {!$inside && $y >= $y1 && $y0 <= $core_bottom} {
+        # above a channel fence: join only from a halo, where no row is
         set inside 1
         foreach row $rows {
           lassign $row rx0 ry0 rx1 ry1

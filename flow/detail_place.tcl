@@ -21,8 +21,8 @@ proc remove_rebuffer_runs {} {
   }
 }
 
-# New cells below a fence's top join that fence, so that legalizing keeps them where repair put them. A fence
-# fills its slice from the south edge up to its table's halo. Their names don't decide, since repair names a
+# New cells inside a fence's span join that fence, so that legalizing keeps them where repair put them. A channel
+# fence fills its slice from the south edge up to its table's halo. Their names don't decide, since repair names a
 # buffer after the driver's module wherever it stands.
 proc adopt_into_fences {} {
   set block [ord::get_db_block]
@@ -31,22 +31,22 @@ proc adopt_into_fences {} {
     set region [$group getRegion]
     if {$region eq "NULL"} continue
     set box [lindex [$region getBoundaries] 0]
-    lappend fences [list $group [$box xMin] [$box xMax] [$box yMax]]
+    lappend fences [list $group [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
   set adopted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
     foreach fence $fences {
-      lassign $fence group x0 x1 y1
-      if {$x >= $x0 && $x < $x1 && $y < $y1} {
+      lassign $fence group x0 x1 y0 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
         $group addInst $inst
         incr adopted
         break
       }
     }
   }
-  puts "place: $adopted new cells joined the channel fences"
+  puts "place: $adopted new cells joined the fences"
 }
 
 load_design $::env(FLOW_DIR)/3_2_stitched.odb

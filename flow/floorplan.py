@@ -309,6 +309,37 @@ for k, path in enumerate(channel_units):
             group.addInst(inst)
 
 
+# The phase-bus root held near the middle of the centre slice, between the north and south macros' halos, where a
+# derivative sets PHASE_BUS_HOLD_UM (width and height of the fence): the broadcast then runs about as far to either
+# end channel. Unset, the placer puts the root where it will.
+phase_bus_fence = None
+if os.environ.get("PHASE_BUS_HOLD_UM"):
+    hold_w, hold_h = (float(value) for value in setting("PHASE_BUS_HOLD_UM").split())
+    band_low = core[1] + program_h + halo
+    band_high = core[3] - table_h - halo
+    band_middle = (band_low + band_high) / 2
+    low = core[1] + round((band_middle - hold_h / 2 - core[1]) / row_height) * row_height
+    high = low + round(hold_h / row_height) * row_height
+    left = snap(middle - hold_w / 2, site_width)
+    right = snap(middle + hold_w / 2, site_width)
+    if low < band_low - 1e-6 or high > band_high + 1e-6:
+        sys.exit(f"floorplan: the phase-bus fence {hold_w} x {hold_h} um does not fit between the macros' halos")
+    region = odb.dbRegion_create(block, "phase_bus")
+    region.setRegionType("EXCLUSIVE")
+    odb.dbBox_create(region, dbu(block, left), dbu(block, low), dbu(block, right), dbu(block, high))
+    group = odb.dbGroup_create(region, "phase_bus")
+    members = 0
+    for inst in block.getInsts():
+        holder = unit(inst)
+        if not inst.getMaster().isBlock() and holder is not None and modules[holder] == "phase_bus":
+            group.addInst(inst)
+            members += 1
+    if members == 0:
+        sys.exit("floorplan: no phase_bus cells for the phase-bus fence")
+    phase_bus_fence = (left, low, right, high)
+    print(f"floorplan: phase-bus fence x {left:.2f} to {right:.2f}, y {low:.2f} to {high:.2f}, {members} cells, "
+          f"centre slice middle x {middle:.2f}")
+
 # Ties land on their loads, inside macros too; leave every cell to the placer.
 for inst in block.getInsts():
     if not inst.getMaster().isBlock():
@@ -326,5 +357,7 @@ summary = {
     "macros": [{"kind": kind, "index": index, "name": inst.getName(), "orient": inst.getOrient()} for kind, index, inst in placed],
     "pins": {name: edge for name, (edge, _) in pins.items()},
 }
+if phase_bus_fence is not None:
+    summary["phase_bus_fence"] = phase_bus_fence
 (reports / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
 design.writeDb(str(flow / "2_1_floorplan.odb"))

@@ -1,7 +1,7 @@
 # hand-off views, from the final database (FINAL, the clock trunk ECO's) and the sign-off's extracted corners
 
 VIEWS = $(FINAL)/views
-VIEWS_SPEF_DIR ?= build/signoff/full/parasitics
+VIEWS_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
 VIEWS_THREADS ?= 1
 VIEWS_OPENROAD = THREADS=$(VIEWS_THREADS) openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 VIEWS_PYTHON = THREADS=$(VIEWS_THREADS) openroad -python -no_splash -threads $(VIEWS_THREADS) -exit
@@ -94,8 +94,8 @@ $(VIEWS)/spef/$(DESIGN)_fast_1p32V_m40C_min_rc.spef: $(VIEWS_SPEF_DIR)/fast_1p32
 	cp $< $@
 
 # pin order for the neighbours from the routed pins, against the committed file
-$(VIEWS)/pin_order.log: $(FINAL)/6_final.odb flow/pin_order.csv flow/views/pin_order.py
-	$(call view_record,$@,$(VIEWS_PYTHON) flow/views/pin_order.py $(FINAL)/6_final.odb flow/pin_order.csv $(VIEWS))
+$(VIEWS)/pin_order.log: $(FINAL)/6_final.odb $(PIN_ORDER) flow/views/pin_order.py
+	$(call view_record,$@,$(VIEWS_PYTHON) flow/views/pin_order.py $(FINAL)/6_final.odb $(PIN_ORDER) $(VIEWS))
 
 # scan chains as stitched, traced through the routed database
 $(VIEWS)/scan_chains.log: $(FINAL)/6_final.odb $(REPORTS)/scan_chains.json flow/views/scan_chains.py
@@ -104,7 +104,7 @@ $(VIEWS)/scan_chains.log: $(FINAL)/6_final.odb $(REPORTS)/scan_chains.json flow/
 
 # clock trunk report and transition results, measured on the routed design
 $(VIEWS)/clock_trunks.log: $(FINAL)/6_final.odb scripts/check_clock_trunks.py
-	$(call view_record,$@,$(VIEWS_PYTHON) scripts/check_clock_trunks.py $(FINAL)/6_final.odb --design design.json \
+	$(call view_record,$@,$(VIEWS_PYTHON) scripts/check_clock_trunks.py $(FINAL)/6_final.odb --design $(DESIGN_FILE) \
 	  --report $(abspath $(VIEWS))/clock_trunks.rpt)
 
 # the check runs its three corners side by side, one thread each
@@ -116,7 +116,7 @@ $(VIEWS)/transitions.log: $(FINAL)/6_final.odb $(VIEWS_SPEF) scripts/check_trans
 view-checks: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(VIEWS_LIBERTY) $(VIEWS)/lib/func_model.sdc \
   $(VIEWS)/lib/func_fresh_model.sdc
 	@passed=0; failed=0; \
-	for check in "$(PYTHON_EXE) scripts/check_lef.py $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds flow/pin_order.csv \
+	for check in "$(PYTHON_EXE) scripts/check_lef.py $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).gds $(PIN_ORDER) \
 	    --map $(KLAYOUT_MAP)" \
 	  "python3 scripts/check_liberty.py --views $(VIEWS) --netlist $(FINAL)/6_final.v --spef-dir $(VIEWS_SPEF_DIR) \
 	    --threads $(VIEWS_THREADS)"; do \

@@ -82,7 +82,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("placed")
     parser.add_argument("--floorplan", default="build/flow/2_floorplan.odb")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", default=["flow/config.mk"], nargs="+",
+                        help="the flow's settings, later files over earlier ones (a derivative's file after flow/config.mk)")
     parser.add_argument("--reports", default="build/flow/reports")
     parser.add_argument("--pin-order", default="flow/pin_order.csv")
     parser.add_argument("--level", choices=("legal", "global"), default="legal",
@@ -99,7 +100,9 @@ def main():
         print(f"LATER {what}: needs the legalized placement (make check-floorplan on the placed database)")
         return True
 
-    config = settings(args.config)
+    config = {}
+    for path in args.config:
+        config.update(settings(path))
     channels = int(os.environ.get("NUM_CHANNELS", config.get("NUM_CHANNELS", "0")))
     modules = json.loads((Path(args.reports) / "synth_units.json").read_text())["instances"]
 
@@ -175,7 +178,9 @@ def main():
 
     # fences: every channel's cells inside its own exclusive region
     regions = {region.getName(): region for region in block.getRegions()}
-    check(len(regions) == channels, "one region for each channel", f"{sorted(regions)}")
+    hold = config.get("PHASE_BUS_HOLD_UM", "").strip()
+    check(set(regions) == {f"channel{k}" for k in range(channels)} | ({"phase_bus"} if hold else set()),
+          "one region for each channel" + (" and the phase-bus fence" if hold else ""), f"{sorted(regions)}")
     for k, path in enumerate(channel_units):
         region = regions.get(f"channel{k}")
         if region is None:
@@ -205,6 +210,29 @@ def main():
         table = [inst for inst in tables if plain(inst.getName()).startswith(path + "/")]
         centre = (box_um(block, table[0].getBBox())[0] + box_um(block, table[0].getBBox())[2]) / 2 if table else None
         check(table and any(f[0] <= centre <= f[2] for f in fence), f"channel {k} table above its fence")
+
+    # phase-bus root near the middle of the centre slice, where the level sets its fence
+    if hold and "phase_bus" in regions:
+        region = regions["phase_bus"]
+        fence = [box_um(block, box) for box in region.getBoundaries()]
+        members = [inst for group in region.getGroups() for inst in group.getInsts()]
+        unit_cells = [inst for inst in cells if any(plain(inst.getName()).startswith(path + "/")
+                      for path, module in modules.items() if module == "phase_bus" and "/" not in path)
+                      and not re.match(r"sg13g2_(buf|inv)_\d+$", inst.getMaster().getName())]
+        member_names = {inst.getName() for inst in members}
+        strays = [inst for inst in unit_cells if inst.getName() not in member_names]
+        check(region.getRegionType() == "EXCLUSIVE" and members and not strays, "phase-bus cells in the fence's group",
+              f"{len(members)} cells, {len(strays)} of the unit's cells not in the group")
+        middle = (min(box_um(block, inst.getBBox())[2] for inst in programs)
+                  + max(box_um(block, inst.getBBox())[0] for inst in programs)) / 2 if len(programs) == 2 else None
+        span = (fence[0][0], fence[0][2]) if fence else (0.0, 0.0)
+        check(middle is not None and span[0] <= middle <= span[1], "phase-bus fence across the middle of the centre slice",
+              f"fence x {span[0]:.1f} to {span[1]:.1f} um, channel between the frequency-program banks at x {middle or 0:.1f} um")
+        outside = [inst for inst in members if not any(f[0] - 1e-6 <= box_um(block, inst.getBBox())[0]
+                   and box_um(block, inst.getBBox())[2] <= f[2] + 1e-6 and f[1] - 1e-6 <= box_um(block, inst.getBBox())[1]
+                   and box_um(block, inst.getBBox())[3] <= f[3] + 1e-6 for f in fence)]
+        if not legal_only("phase-bus cells inside their fence"):
+            check(not outside, "phase-bus cells inside their fence", f"{len(members)} cells, {len(outside)} outside")
 
     # pins: sides, places and layers
     sides = {}

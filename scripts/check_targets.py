@@ -195,7 +195,7 @@ def channel_latency(netlist, units):
     design.link(setting("DESIGN"))
     block = design.getBlock()
     modules = json.loads(Path(units).read_text())["instances"]
-    clock_ports = [clock["port"] for clock in json.loads(Path("design.json").read_text())["clocks"]]
+    clock_ports = [clock["port"] for clock in json.loads(Path(os.environ.get("DESIGN_FILE", "design.json")).read_text())["clocks"]]
     graph = Registers(block, clock_ports, clock_gates(setting("SLOW_LIB")))
 
     def inside(module, word):

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -18,7 +19,10 @@ parser = argparse.ArgumentParser(description="floorplan figures of the specifica
 parser.add_argument("odb", help="2_1_floorplan.odb or a later database of the same floorplan")
 parser.add_argument("summary", help="reports/floorplan.json of the same build")
 parser.add_argument("--placed", help="a placed database of the same floorplan, for the broadcast hop and the cells beside the tables")
+parser.add_argument("--prefix", default=os.environ.get("TOP_PREFIX", ""),
+                    help="path of miastko_llrf's instance in the level's top, such as u_llrf. (default: TOP_PREFIX)")
 args = parser.parse_args()
+prefix = args.prefix
 
 database = odb.dbDatabase.create()
 odb.read_db(database, args.odb)
@@ -164,8 +168,12 @@ def loads(inst):
     return found
 
 
+def plain(name):
+    return name.replace("\\", "")
+
+
 # longest broadcast hop as placed: a root register of the master phase to a channel's input register, through buffers
-roots = [inst for inst in block.getInsts() if inst.getName().startswith("u_phase_bus/bus_master_phase")]
+roots = [inst for inst in block.getInsts() if plain(inst.getName()).startswith(prefix + "u_phase_bus/bus_master_phase")]
 if not roots:
     sys.exit("floorplan_figures: no broadcast root register in the placed database")
 longest = None
@@ -186,10 +194,58 @@ for root in roots:
 if longest is None:
     sys.exit("floorplan_figures: no channel input register behind the broadcast roots")
 print(f"broadcast hop as placed {longest[0]:.0f} um, {longest[1]} at x {longest[3]:.0f} to {longest[2]} at x {longest[4]:.0f}")
+root_xs = sorted(centre_of(root)[0] for root in roots)
+channel_slices = [name for name in summary["slices"] if name.startswith("channel")]
+first, last = summary["slices"][channel_slices[0]], summary["slices"][channel_slices[-1]]
+print(f"broadcast root registers x {root_xs[0]:.0f} to {root_xs[-1]:.0f}, centre slice middle x {sum(summary['slices']['centre']) / 2:.0f}; "
+      f"to the near edge of {channel_slices[0]} {root_xs[0] - first[1]:.0f} um, of {channel_slices[-1]} {last[0] - root_xs[-1]:.0f} um")
+if "phase_bus_fence" in summary:
+    fence = summary["phase_bus_fence"]
+    outside = [root for root in roots if not (fence[0] <= centre_of(root)[0] <= fence[2] and fence[1] <= centre_of(root)[1] <= fence[3])]
+    print(f"phase-bus fence x {fence[0]:.2f} to {fence[2]:.2f}, y {fence[1]:.2f} to {fence[3]:.2f}, "
+          f"{len(roots) - len(outside)} of {len(roots)} root registers inside")
+
+
+def driver_of(iterm):
+    net = iterm.getNet()
+    if net is None:
+        return None
+    for other in net.getITerms():
+        if other.isOutputSignal():
+            return other.getInst()
+    return None
+
+
+# longest table-load hop as placed: a cfg_regs register to a channel table's address, data or control pin, through
+# buffers
+table_hops = {}
+for name, inst in macros.items():
+    kind, index = names[name]
+    if kind != "table":
+        continue
+    for iterm in inst.getITerms():
+        if not iterm.getMTerm().getName().startswith(("A_DIN", "A_ADDR", "A_WEN", "A_MEN")):
+            continue
+        source, steps = driver_of(iterm), 0
+        while source is not None and source.getMaster().getName().startswith(("sg13g2_buf", "sg13g2_dly")) and steps < 50:
+            source, steps = driver_of(next(item for item in source.getITerms() if item.isInputSignal())), steps + 1
+        if source is None or not plain(source.getName()).startswith(prefix + "u_cfg_regs/"):
+            continue
+        pin = iterm.getBBox()
+        pin_at = ((um(pin.xMin()) + um(pin.xMax())) / 2, (um(pin.yMin()) + um(pin.yMax())) / 2)
+        distance = abs(pin_at[0] - centre_of(source)[0]) + abs(pin_at[1] - centre_of(source)[1])
+        if index not in table_hops or distance > table_hops[index][0]:
+            table_hops[index] = (distance, plain(source.getName()), iterm.getMTerm().getName())
+if not table_hops:
+    sys.exit("floorplan_figures: no cfg_regs register drives a channel table")
+for index, (distance, source, pin) in sorted(table_hops.items()):
+    print(f"table-load hop as placed, channel {index}: {distance:.0f} um (x plus y), {source} to {pin}")
 
 # cells in the rows beside each channel's table, above its fence, by unit
 beside = {}
 for name, box in regions.items():
+    if name not in summary["slices"]:
+        continue
     left, right = summary["slices"][name]
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or inst.getMaster().getType() != "CORE":

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Scan shift simulation of every chain of a netlist, with the chain lengths that the stitch recorded.
 # Usage: scripts/scan_shift.sh [NETLIST] [CHAINS_JSON] [OUT_DIR]
-# Without a netlist, one is written from build/flow/3_place.odb.
+# Without a netlist, one is written from build/flow/3_place.odb. LEVEL_TOP names another level's top module.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,6 +10,7 @@ netlist=${1:-}
 chains=${2:-build/flow/reports/scan_chains.json}
 out=${3:-build/own_checks/scan_shift}
 threads=3
+top=${LEVEL_TOP:-miastko_llrf}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 liberty=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$kit/sg13g2_sram/verilog
@@ -60,7 +61,7 @@ for k in "${!length[@]}"; do plusargs+=("+length$k=${length[$k]}"); done
 
 rm -rf "$out/obj"
 verilator --binary --timing -j "$threads" --Mdir "$out/obj" -o scan_shift --top-module scan_shift_tb \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT +define+FUNCTIONAL \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT +define+FUNCTIONAL +define+LEVEL_TOP="$top" \
   tb/scan_shift_tb.sv tb/sg13g2_slgcp_1.sv "$out/cells.v" "$netlist" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" > "$out/verilator.log" 2>&1 \

@@ -1,11 +1,14 @@
 #!/bin/sh
 # Four-state simulation: no control output of miastko_llrf is unknown once reset has acted.
 # Usage: scripts/xcheck.sh [RTL_DIR] [OUT_DIR]
+# LEVEL_TOP and LEVEL_CHANNELS name another level's top, such as miastko_llrf_4ch and 4.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${1:-$root/rtl}
 out=${2:-$root/build/xcheck}
+top=${LEVEL_TOP:-miastko_llrf}
+channels=${LEVEL_CHANNELS:-3}
 kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 cells=$kit/sg13g2_stdcell/verilog
@@ -27,14 +30,14 @@ printf '(* blackbox *) module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog -lib $out/cell_stub.v;
   read_verilog -lib -DFUNCTIONAL $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v;
-  read_slang $rtl/*.sv --top miastko_llrf;
-  hierarchy -top miastko_llrf;
+  read_slang $rtl/*.sv --top $top;
+  hierarchy -top $top;
   proc;
   clean;
-  write_verilog -noattr $out/miastko_llrf_elab.v"
+  write_verilog -noattr $out/${top}_elab.v"
 
-iverilog -g2012 -o "$out/xcheck.vvp" -s miastko_llrf_xcheck_tb \
-  "$root/tb/miastko_llrf_xcheck_tb.sv" "$out/miastko_llrf_elab.v" \
+iverilog -g2012 -o "$out/xcheck.vvp" -s miastko_llrf_xcheck_tb -DLEVEL_TOP="$top" -DLEVEL_CHANNELS="$channels" \
+  "$root/tb/miastko_llrf_xcheck_tb.sv" "$out/${top}_elab.v" \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_512x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$out/sg13g2_slgcp_1.v" "$out/ihp_latch.v" \
   2> "$out/iverilog.log" || { cat "$out/iverilog.log"; exit 1; }

@@ -1,7 +1,11 @@
 `timescale 1ns/1ps
+`ifndef LEVEL_TOP
+`define LEVEL_TOP miastko_llrf
+`define LEVEL_CHANNELS 3
+`endif
 module miastko_llrf_xcheck_tb;
 
-  localparam integer CHANNELS = 3;
+  localparam integer CHANNELS = `LEVEL_CHANNELS;
   localparam real CORE_PERIOD = 8.695;
   localparam real LINK_PERIOD = 16.0;
   localparam real RESET_NS = 256.0;
@@ -23,7 +27,7 @@ module miastko_llrf_xcheck_tb;
   reg link_out_ready = 1'b1;
   wire [7:0] scan_out;
 
-  miastko_llrf dut (
+  `LEVEL_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .link_clk(link_clk),

@@ -1,4 +1,7 @@
 `timescale 1ns/1ps
+`ifndef LEVEL_TOP
+`define LEVEL_TOP miastko_llrf
+`endif
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -10,7 +13,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
-  miastko_llrf dut (
+  `LEVEL_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(1'b1),
     .link_clk(link_clk),
