@@ -6,7 +6,7 @@ specification. Packets reach the core at effect times that the caller gives,
 because the link crossing makes them uncertain by a few cycles. A Profile
 chooses every such time within its stated bounds, so that the case generator
 can run the same scenario at the extremes and keep only what all of them
-agree on.
+agree on. A scenario carries the channel count, 3 unless it is given.
 """
 
 import math
@@ -47,22 +47,28 @@ RADIAL_ERROR = 0x0014
 BEAM_PHASE = 0x0020
 CHANNEL_STATE = 0x0028
 
-RW_FIELDS = {
-    CHANNEL_STOP: (1 << NUM_CHANNELS) - 1,
-    LOOP_ENABLE: 0x7,
-    LOOP_CHANNEL: 0x7,
-    PHASE_SETPOINT: MASK16,
-    RADIAL_SETPOINT: MASK16,
-    PHASE_KP: MASK16,
-    PHASE_KI: MASK16,
-    SYNCHRO_KP: MASK16,
-    SYNCHRO_KI: MASK16,
-    RADIAL_KP: MASK16,
-    RADIAL_KI: MASK16,
-}
+def rw_fields(channels):
+    return {
+        CHANNEL_STOP: (1 << channels) - 1,
+        LOOP_ENABLE: 0x7,
+        LOOP_CHANNEL: 0x7,
+        PHASE_SETPOINT: MASK16,
+        RADIAL_SETPOINT: MASK16,
+        PHASE_KP: MASK16,
+        PHASE_KI: MASK16,
+        SYNCHRO_KP: MASK16,
+        SYNCHRO_KI: MASK16,
+        RADIAL_KP: MASK16,
+        RADIAL_KI: MASK16,
+    }
 
-RW_RESET = {address: 0 for address in RW_FIELDS}
-RW_RESET[CHANNEL_STOP] = (1 << NUM_CHANNELS) - 1
+
+# every channel starts stopped
+def rw_reset(channels):
+    reset = {address: 0 for address in rw_fields(channels)}
+    reset[CHANNEL_STOP] = (1 << channels) - 1
+    return reset
+
 
 # STATUS bits
 LOAD_REFUSED = 0
@@ -380,7 +386,9 @@ class CoreModel:
         self.scenario = scenario
         self.profile = profile
         self.cycles = scenario.end
-        self.channels = NUM_CHANNELS
+        self.channels = scenario.channels
+        self.rw_fields = rw_fields(scenario.channels)
+        self.rw_reset = rw_reset(scenario.channels)
 
     # packet effects, in packet order
 
@@ -402,8 +410,8 @@ class CoreModel:
         self.program_banks = [list(bank) for bank in scenario.initial_program]
         self.phase_banks = [list(bank) for bank in scenario.initial_phase]
 
-        registers = {address: Timeline(RW_RESET[address]) for address in RW_FIELDS}
-        current = dict(RW_RESET)
+        registers = {address: Timeline(self.rw_reset[address]) for address in self.rw_fields}
+        current = dict(self.rw_reset)
         self.registers = registers
         self.sticky = [Timeline(0) for _ in range(4)]
         sticky_now = [0, 0, 0, 0]
@@ -429,8 +437,8 @@ class CoreModel:
             if kind == TYPE_WRITE:
                 address = header & MASK16
                 value = words[1]
-                if address in RW_FIELDS:
-                    value &= RW_FIELDS[address]
+                if address in self.rw_fields:
+                    value &= self.rw_fields[address]
                     current[address] = value
                     registers[address].set(cycle, value)
                     if address == CHANNEL_STOP:
@@ -576,7 +584,7 @@ class CoreModel:
 
         frequency = self.step_array(self.frequency_changes)
         steer = self.step_array(self.steer_changes)
-        stop_bits = self.step_array(self.stop_changes, RW_RESET[CHANNEL_STOP])
+        stop_bits = self.step_array(self.stop_changes, self.rw_reset[CHANNEL_STOP])
         loads = dict()
         for when, value in self.reference_loads:
             loads[max(when, 0)] = value
@@ -679,7 +687,7 @@ class CoreModel:
 
             # loops, with the settings taken once in the next frame
             sample_time = (frame + 1) * FRAME + profile.pick(*Profile.LOOP_SAMPLE)
-            setting = {address: self.registers[address].at(sample_time) for address in RW_FIELDS}
+            setting = {address: self.registers[address].at(sample_time) for address in self.rw_fields}
             self.radial[frame] = radial_error(product_sum, square_sum, setting[RADIAL_SETPOINT])
             enable = setting[LOOP_ENABLE]
             loop_channel = setting[LOOP_CHANNEL]
@@ -761,7 +769,7 @@ class CoreModel:
             for cycle in range(low, high + 1):
                 done.add(self.sequencer_done.at(cycle) << SEQUENCER_DONE)
             return {value | bit for value in ordered for bit in done}
-        if address in RW_FIELDS or address in (FREQUENCY, ID, CHANNELS, COMMIT):
+        if address in self.rw_fields or address in (FREQUENCY, ID, CHANNELS, COMMIT):
             low, high = own_low, own_high
         for cycle in range(low, high + 1):
             found.update(self.register_at(address, cycle))
@@ -774,7 +782,7 @@ class CoreModel:
             return {self.channels}
         if address == STATUS:
             return {self.status_at(cycle)}
-        if address in RW_FIELDS:
+        if address in self.rw_fields:
             return {self.registers[address].at(cycle)}
         if address == FREQUENCY:
             return {self.frequency.at(cycle) >> 16}
