@@ -190,7 +190,7 @@ for root in roots:
             elif "/input_phase" in target.getName() and sink.getMTerm().getName() == "D":
                 distance = abs(centre_of(target)[0] - centre_of(root)[0])
                 if longest is None or distance > longest[0]:
-                    longest = (distance, root.getName(), target.getName(), centre_of(root)[0], centre_of(target)[0])
+                    longest = (distance, plain(root.getName()), plain(target.getName()), centre_of(root)[0], centre_of(target)[0])
 if longest is None:
     sys.exit("floorplan_figures: no channel input register behind the broadcast roots")
 print(f"broadcast hop as placed {longest[0]:.0f} um, {longest[1]} at x {longest[3]:.0f} to {longest[2]} at x {longest[4]:.0f}")
