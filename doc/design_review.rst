@@ -8,6 +8,8 @@ revised plan. Every case was held, and the fix stands in *MIASTKO-LLRF
 specification* and *Interface and programming model*. F1 to F4 were found
 later, in testing, synthesis, layout and sign-off. P1 to P3 come from the
 review of the changed clock plan of release 1.2 (section Power of the
+specification), before it was built. D1 to D4 come from the review of the
+four-channel derivative's plan (section Four-channel derivative of the
 specification), before it was built. Each case names the
 testbench run or flow run that covers it. The testbench runs named below pass
 on the RTL and on the synthesized and final netlists in the sign-off of run 19,
@@ -242,6 +244,59 @@ A case that nothing covers is marked open.
        only behind valid bits that reset.
      - ``scripts/xcheck.sh`` (no control output unknown after reset) and
        ``scripts/lockstep.sh`` from a start of ones
+   * - D1
+     - The broadcast hop was measured between slice middles (1,435 um from
+       the centre's middle to channel 3's). Release 1.2's placer put the
+       phase-bus root 13 um inside the centre slice's west edge, and at 4
+       channels the hop from there to channel 3's input registers would be
+       about 1,750 um, 35% longer than any closed so far. The table-load path
+       from ``cfg_regs`` to the farthest table grows from about 2,800 to
+       3,100 um.
+     - medium
+     - The phase-bus root stands in an exclusive fence in the middle of the
+       centre slice (``PHASE_BUS_HOLD_UM``), about 1,060 um from both end
+       channels' fences. The broadcast and table-load slacks are read at the
+       first placement.
+     - run 38 at placement: longest placed broadcast hop 1,263 um, broadcast
+       setup slack +6.12 to +6.58 ns on channels 0 to 3, table load to
+       channel 3's table +2.44 ns at the slow corner with aging
+       (``runs/place_4ch_run38.txt``); the floorplan check holds the fence
+       across the centre slice's middle and the phase bus inside it
+   * - D2
+     - The wrapper moves every register one instance deeper. Included by the
+       derivative, the 3-channel shared settings name crossings
+       (``u_core_reset_sync.capture``, ``u_inbound_fifo.read_gray`` and
+       others) that match nothing, name the 3-channel design file, and hold a
+       power goal of 59.5 mW that fails at about 59.6 mW. The floorplan
+       figures script stops with no broadcast root register.
+     - medium
+     - The derivative has its own shared settings
+       (``signoff/miastko_llrf_4ch.common.toml``) with the crossings under
+       ``u_llrf``, its own design file and no power goal. The scripts that
+       find cells by name take the top instance prefix as a setting.
+     - ``crossings`` in the derivative's sign-off (run 38); the floorplan
+       figures script on the derivative's databases (run 38)
+   * - D3
+     - The slice widths overran the core by 37 um: 310 + 4 x 555 + 1,205 =
+       3,735 um against a core 3,698 um wide.
+     - low
+     - The floorplan script derives the widths from the channel count with
+       the equal-density rule, and the specification quotes its figures.
+     - run 38's floorplan: 308.64, 4 x 546.24 and 1,207.68 um in a core
+       3,701.28 um wide, each slice at 48.4% of its free rows; clock entry
+       152.88 um east of the core's middle, front-end gap 231.84 um; floorplan
+       check passed at the legal level
+   * - D4
+     - The cell and flip-flop estimate mixed two netlists (the frozen
+       netlist's 51,178 cells and 921 flip-flops a channel against release
+       1.2's 49,218 and 955), and gave 7,150 flip-flops with chains of 990,
+       which disagree with each other.
+     - low
+     - About 59,800 logic cells and 7,375 flip-flops: the fourth channel and
+       83 shared registers; seven core chains of about 1,005.
+     - run 38's synthesis, 59,905 logic cells and 7,375 flip-flops
+       (``runs/synth_units_4ch_run38.txt``); its stitch, seven core chains of
+       1,004 or 1,005 flip-flops and one of 341
 
 Checked and found sound
 -----------------------

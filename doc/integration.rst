@@ -104,6 +104,70 @@ of 2.52 um. The pin-order file gives the edge, order, layer and position of
 every signal pin, and the neighbours take their pin order from it. The function
 of each port is given in *Interface and programming model*, section Ports.
 
+Four-channel derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``miastko_llrf_4ch`` has the ports of ``miastko_llrf`` with ``drv_sample``
+64 bits wide, 184 signal pins in all, on its own outline of 3,741.60 x
+748.44 um (2.8004 mm2, derived from run 38's netlist and not yet frozen). Its
+pins follow the same rules, edges and layers. Its pin-order file is
+``flow/pin_order_4ch.csv``, generated from its floorplan.
+
+.. list-table:: Signal pins of the four-channel derivative (run 38)
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+     - position (um)
+   * - north
+     - Metal2
+     - ``fe_sum[13:0]``, ``fe_delta[13:0]``, ``fe_valid``
+     - 29
+     - x = 1,439.04 to 1,506.24, between channel 1's table and the phase
+       tables
+   * - south
+     - Metal2
+     - ``drv_sample[15:0]``
+     - 16
+     - x = 583.68 to 620.16, below channel 0's table
+   * - south
+     - Metal2
+     - ``drv_sample[31:16]``, ``drv_valid``
+     - 17
+     - x = 1,128.96 to 1,167.36, below channel 1's table
+   * - south
+     - Metal2
+     - ``core_clk``, ``core_rst_n``
+     - 2
+     - x = 2,023.68 and 2,026.56, between the frequency-program banks
+   * - south
+     - Metal2
+     - ``drv_sample[47:32]``
+     - 16
+     - x = 2,883.84 to 2,920.32, below channel 2's table
+   * - south
+     - Metal2
+     - ``drv_sample[63:48]``
+     - 16
+     - x = 3,430.56 to 3,466.56, below channel 3's table
+   * - west
+     - Metal3
+     - as release 1.2
+     - 70
+     - y = 287.28 to 461.16
+   * - east
+     - Metal3
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 16
+     - one pair in each eighth of the edge, from y = 48.72 to 699.72
+   * - east
+     - Metal3
+     - ``test_mode``, ``scan_en``
+     - 2
+     - y = 372.96 and 375.48
+
 Clocks and resets
 -----------------
 

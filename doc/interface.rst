@@ -6,8 +6,8 @@ document gives what is seen at its ports and in its registers and tables,
 exactly enough to build a testbench from. The plan of the block, its floorplan
 and clocking are in the MIASTKO-LLRF specification.
 
-Parameter
----------
+Parameter and levels
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,41 @@ Parameter
      - value built
    * - ``NUM_CHANNELS``
      - 3 to 5
-     - 3, see the specification for the cell count that chose it
+     - 3 in ``miastko_llrf`` (release 1.2), see the specification for the
+       cell count that chose it; 4 in ``miastko_llrf_4ch``
+
+The block is built at two levels. Release 1.2 is ``miastko_llrf`` itself at
+its default of 3 channels. The four-channel derivative has its own top,
+``miastko_llrf_4ch``, which instantiates ``miastko_llrf`` with
+``NUM_CHANNELS = 4`` as ``u_llrf`` and adds no logic, since neither the
+testbench nor the sign-off can set a parameter. Both levels have the ports
+below and the same registers, packets and tables. They differ only in the
+width of ``drv_sample``, in the value of the ``CHANNELS`` register and in the
+reset value of ``CHANNEL_STOP`` (all channels stopped), as the table gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - top module
+     - ``drv_sample``
+     - ``CHANNELS``
+     - ``CHANNEL_STOP`` after reset
+     - signal pins
+   * - release 1.2
+     - ``miastko_llrf``
+     - 48 bits, channels 0 to 2
+     - 3
+     - ``0x7``
+     - 168
+   * - four-channel derivative
+     - ``miastko_llrf_4ch``
+     - 64 bits, channels 0 to 3
+     - 4
+     - ``0xF``
+     - 184
+
+Each level has its own pin order, given in *Integration notes*, section Pins.
 
 Ports
 -----

@@ -1656,3 +1656,203 @@ reads, table loads, B-train samples, events, front-end samples and both
 resets at random times, and compares every output port before every edge of
 either clock. It passes 20,000 core cycles and fails at core cycle 2,514 on a
 copy whose forced read after a write is removed.
+
+Four-channel derivative
+-----------------------
+
+``miastko_llrf_4ch`` is the block at the statement of work's planned size: 4
+harmonic channels, eight SRAMs (four quarter-wave tables, the two
+frequency-program banks and the two phase tables) and four 16-bit drive
+samples on the south edge. Its top instantiates ``miastko_llrf`` with
+``NUM_CHANNELS = 4`` as ``u_llrf`` and adds no logic. Clocks, modes, port
+budgets, transition limits, layers, the IR limit with the block's share of
+0.5% per rail, and every other target are those of release 1.2, which stays
+as released. The derivative has its own outline, floorplan, pin order, clock
+trunk ECO and sign-off configuration (``signoff/miastko_llrf_4ch.toml`` and
+its ECO's), and the flow builds it under ``build/4ch`` with
+``make DESIGN=miastko_llrf_4ch``, whose settings stand in
+``flow/designs/miastko_llrf_4ch.mk``. Its workload power is recorded with no
+goal.
+
+Every register of ``miastko_llrf`` sits one instance deeper, under
+``u_llrf``. The derivative's shared sign-off settings therefore name the
+crossings under that instance, and the floorplan figures script and the own
+checks take the top instance prefix and the level's top as settings
+(``TOP_PREFIX``, ``LEVEL_TOP``).
+
+Synthesis
+~~~~~~~~~
+
+The first synthesis (run 38, ``runs/synth_units_4ch_run38.txt``) gives
+59,905 logic cells and 7,375 flip-flops, against the estimate of about 59,800
+and 7,375 from release 1.2's 49,218 and 6,337. The fourth channel brings 955
+flip-flops and the shared units 83 more: 24 in each of the phase bus and the
+sequencer for the channel's switch harmonic and offset, 32 in the vector unit
+for its beam phase and magnitude, and 3 in ``cfg_regs``. Each channel maps
+to 10,339 logic cells, 60 more than at 3 channels, for the same 955
+flip-flops.
+
+Outline
+~~~~~~~
+
+The outline is derived from the derivative's netlist as release 1.2's was,
+at 52% starting utilization and 5:1. Until the derivative's RTL is frozen the
+flow derives it again at each floorplan, so the figures below follow the
+netlist of run 38. At the freeze the outline is held and the die area joins
+the derivative's limits as a goal.
+
+.. list-table:: Outline (floorplan of run 38)
+   :header-rows: 1
+
+   * - item
+     - value
+   * - cells with scan flip-flops, ties split to their loads
+     - 969,490 um2
+   * - SRAMs
+     - 456,371 um2
+   * - (cells + SRAMs) / 0.52
+     - 2,742,040 um2
+   * - core height, in whole rows of 3.78 um
+     - 740.88 um (196 rows)
+   * - core width, in sites of 0.48 um
+     - 3,701.28 um
+   * - core area and starting utilization
+     - 2,742,204 um2, 52.00%
+   * - die, with 20.16 um added west and east and 3.78 um north and south
+     - 3,741.60 x 748.44 um
+   * - die area
+     - 2,800,363 um2 (2.8004 mm2)
+   * - aspect of core and die
+     - 4.996 and 4.999
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows release 1.2's rules, derived by the same script from
+the channel count. From west to east the strip holds the link slice, channels
+0 and 1, the centre slice, and channels 2 and 3, each slice filling the rows
+that its logic may use to the same density, 48.4%. The figures are read by
+``scripts/floorplan_figures.py`` (``make DESIGN=miastko_llrf_4ch
+floorplan-figures``) from run 38's floorplan and legalized placement.
+
+.. list-table:: Slices (run 38)
+   :header-rows: 1
+
+   * - slice
+     - x (um)
+     - width (um)
+     - logic (um2)
+   * - link
+     - 20.16 to 328.80
+     - 308.64
+     - 110,595
+   * - channel 0
+     - 328.80 to 875.04
+     - 546.24
+     - 148,140
+   * - channel 1
+     - 875.04 to 1,421.28
+     - 546.24
+     - 148,140
+   * - centre
+     - 1,421.28 to 2,628.96
+     - 1,207.68
+     - 252,835
+   * - channel 2
+     - 2,628.96 to 3,175.20
+     - 546.24
+     - 148,140
+   * - channel 3
+     - 3,175.20 to 3,721.44
+     - 546.24
+     - 148,140
+
+Each channel's fence is 526.08 um wide, from the south edge up to its table's
+halo (153 rows, y = 3.78 to 582.12 um), with 20.16 um between neighbouring
+fences. The four quarter-wave tables stand in R0 on the north edge above
+their fences, the phase tables in R0 and the frequency-program banks in MX in
+the middle of the centre slice, all 40 um from their neighbours with 40 um
+halos.
+
+.. list-table:: Macros (run 38)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x (um)
+     - y (um)
+   * - table of channel 0
+     - R0
+     - 393.60 to 810.24
+     - 625.88 to 744.66
+   * - table of channel 1
+     - R0
+     - 939.84 to 1,356.48
+     - 625.88 to 744.66
+   * - phase tables 0 and 1
+     - R0
+     - 1,588.32 to 2,004.96 and 2,045.28 to 2,461.92
+     - 625.88 to 744.66
+   * - frequency-program banks 0 and 1
+     - MX
+     - 1,588.32 to 2,004.96 and 2,045.28 to 2,461.92
+     - 3.78 to 195.12
+   * - table of channel 2
+     - R0
+     - 2,693.76 to 3,110.40
+     - 625.88 to 744.66
+   * - table of channel 3
+     - R0
+     - 3,240.00 to 3,656.64
+     - 625.88 to 744.66
+
+The core clock and reset enter on the south edge between the program banks,
+at x = 2,023.68 um, 152.88 um east of the core's middle. The 29 front-end
+pins stand in the 231.84 um gap between channel 1's table and the phase
+tables, and each channel's 16 drive pins below its table, with
+``drv_valid`` beside channel 1's. The west and east pins are release 1.2's
+in number and order. The derivative's own pin order for the chip is
+``flow/pin_order_4ch.csv`` (``make DESIGN=miastko_llrf_4ch pin-order``).
+
+Broadcast and table load
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast is budgeted on placed distances. Release 1.2's placer put the
+phase-bus root at the west edge of its centre slice, and the hop to channel 3
+would then be about 1,750 um. The phase-bus root is therefore held in an
+exclusive fence of 199.68 x 120.96 um in the middle of the centre slice
+(x = 1,925.28 to 2,124.96 um, y = 351.54 to 472.50 um, between the macros'
+halos), set by ``PHASE_BUS_HOLD_UM``. It holds the 146 cells of
+``phase_bus``, and 327 cells with the repair buffers that stand in it once
+placement is legalized.
+
+.. list-table:: Placed hops (run 38, legalized placement)
+   :header-rows: 1
+
+   * - path
+     - length
+     - setup slack at placement
+   * - broadcast, phase-bus root to the farthest channel input register
+       (channel 0)
+     - 1,263 um in x; the root registers stand 1,060 um from channel 0's
+       fence and 1,065 um from channel 3's
+     - +6.12 ns (channel 0) to +6.58 ns (channel 3)
+   * - table load, ``cfg_regs`` to channel 3's table
+     - 4,269 um in x plus y, ``table_data[31]`` to ``A_DIN[31]``
+     - +2.44 ns, ``table_write`` to ``A_ADDR[6]``
+   * - table load, ``cfg_regs`` to channel 0's table
+     - 1,423 um
+     - +3.13 ns
+
+The slacks are read at the slow corner with aging, OCV and 0.26 ns of
+uncertainty, ideal clocks and placement parasitics, with scan flip-flops and
+clock gates in (``runs/place_4ch_run38.txt``). The block's worst endpoint at
+placement is -0.100 ns (total -0.29 ns), inside the channels' own datapaths
+(``channel_phase`` and the demodulation products), within 5% of the period,
+and neither the broadcast nor the table load needs a change.
+
+Scan
+~~~~
+
+Scan keeps eight chains: seven on ``core_clk`` of 1,004 or 1,005
+flip-flops and one of 341 on ``link_clk`` (run 38's stitch).
