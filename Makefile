@@ -120,7 +120,7 @@ early-global: $(FLOW)/3_2_stitched.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/3_2_stitched.odb --out $(SIGNOFF_OUT)/early_global
 
 # constraints on the synthesized netlist, for a level that CI does not place
-early-synth: $(FLOW)/1_synth.v
+early-synth: $(FLOW)/1_synth.v $(TIGHTEN)/tighten.json
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW)/1_synth.v --out $(SIGNOFF_OUT)/early_synth
 
 # the flow as CI runs it: through global placement with the scan chains stitched

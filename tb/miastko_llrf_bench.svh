@@ -33,6 +33,7 @@
   localparam logic [15:0] REG_CORRECTION = 16'h0011;
   localparam logic [15:0] REG_MASTER_PHASE = 16'h0012;
   localparam logic [15:0] REG_RADIAL_ERROR = 16'h0014;
+  localparam logic [15:0] REG_BEAM_PHASE = 16'h0020;
 
   // reply kinds in the case files
   localparam int REPLY_EXACT = 0;
@@ -1374,6 +1375,14 @@
     end
   endtask
 
+  // I = Q = 0 leaves x = y = 0, so every rotation takes the y >= 0 branch and z ends at the sum of t(i)
+  function automatic logic [15:0] zero_input_phase();
+    int total = 0;
+    for (int i = 0; i < 16; i++)
+      total += int'($floor(65536.0 * $atan(2.0 ** (-i)) / (2.0 * 3.14159265358979) + 0.5));
+    return 16'(total);
+  endfunction
+
   task automatic test_loop_limits();
     int unused;
     logic [31:0] words [$];
@@ -1393,6 +1402,12 @@
       read_register(REG_RADIAL_ERROR, radial_full_scale(setpoints[i]));
       wait_replies(400);
     end
+
+    // stopped channels demodulate with sin = cos = 0, so even a full-scale beam sum leaves every
+    // channel at the zero-input phase and magnitude 0
+    for (int channel = 0; channel < CHANNELS; channel++)
+      read_register(REG_BEAM_PHASE + 16'(channel), {16'h0, zero_input_phase()});
+    wait_replies(400);
 
     // a disabled loop gives u = 0 whatever its gains and error, so with only the enabled loop's
     // gains at zero the correction stays zero
@@ -1495,7 +1510,8 @@
         // channel, table reload and interpolation sweep; banks: R4, refusals, register map; program: R8,
         // R9, reference accumulator; loops: loop arithmetic; backpressure: R6; reset_*: R5 and the reset cases;
         // commit_hold: a COMMIT write held behind a machine-cycle-start event; loop_limits: radial error at
-        // full scale and disabled loops; test_mode: resets passed straight through in test mode
+        // full scale, beam phase of stopped channels and disabled loops; test_mode: resets passed straight
+        // through in test mode
         case (test_name)
           "workload": begin
             run_case("workload");
