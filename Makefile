@@ -211,7 +211,7 @@ power-breakdown: $(FINAL)/6_final.odb
 	  --activity $(SIGNOFF_OUT)/full/activity/activity.tcl --out $(SIGNOFF_OUT)/full/power_breakdown.txt
 
 layout-picture: $(FINAL)/6_final.gds
-	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL)/6_final.gds -rd picture=runs/layout.png -rd width=1200
+	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL)/6_final.gds -rd picture=$(LAYOUT_PICTURE) -rd width=1200
 
 # pin order for the neighbours, regenerated from the floorplan and committed
 pin-order: $(FLOW)/2_floorplan.odb

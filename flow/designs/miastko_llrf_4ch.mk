@@ -22,3 +22,4 @@ PIN_ORDER = flow/pin_order_4ch.csv
 
 # back-end thread count, pinned so that runs repeat
 LEVEL_BACK_END_THREADS = 8
+LAYOUT_PICTURE = runs/layout_4ch.png
