@@ -31,3 +31,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the nets that the clock trunk ECO lists for the derivative's first pass (run 38: 34 trunk nets with pieces outside
+# the rule and 7 freed by a violation or named by the second pass's check)
+[[goal]]
+figure = "nets_rerouted"
+max = 41
