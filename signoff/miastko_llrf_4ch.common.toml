@@ -6,25 +6,27 @@ design = "designs/miastko_llrf_4ch.json"
 # some 70,000 cells and eight SRAMs: every tool gets three times its usual time
 patience = 3
 
+# The constraints read the derates and limits that the flow tightens (flow/tighten.py) from TIGHTEN_DIR, which is the
+# derivative's own build folder here, wherever the sign-off is started from.
 [[mode]]
 name = "func"
 sdc = ["sdc/func.sdc"]
-vars = { AGING = "1" }
+vars = { AGING = "1", TIGHTEN_DIR = "build/4ch/flow/tighten" }
 
 [[mode]]
 name = "func_fresh"
 sdc = ["sdc/func.sdc"]
-vars = { AGING = "0" }
+vars = { AGING = "0", TIGHTEN_DIR = "build/4ch/flow/tighten" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/shift.sdc"]
-vars = { AGING = "1" }
+vars = { AGING = "1", TIGHTEN_DIR = "build/4ch/flow/tighten" }
 
 [[mode]]
 name = "shift_fresh"
 sdc = ["sdc/shift.sdc"]
-vars = { AGING = "0" }
+vars = { AGING = "0", TIGHTEN_DIR = "build/4ch/flow/tighten" }
 
 # The scan ports also carry their chain ends in functional mode, timed to a quarter of their clock's period.
 [[timing.port]]
