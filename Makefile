@@ -169,8 +169,9 @@ ci:
 
 # own checks on the final design, beside the sign-off command, with its extracted corners; each is run, then the
 # count is printed
-# (the lockstep simulation compares release 1.1's RTL with the present one, at release 1.2's level only)
-LOCKSTEP_CHECK = "sh scripts/lockstep.sh"
+# (the lockstep simulation compares release 1.1's RTL with the present one, at release 1.2's level only; a
+# derivative's settings leave it out)
+LOCKSTEP_CHECK ?= "sh scripts/lockstep.sh"
 OWN_CHECKS = "LEVEL_TOP=$(DESIGN) LEVEL_CHANNELS=$(NUM_CHANNELS) bash scripts/xcheck.sh $(CURDIR)/rtl $(CURDIR)/$(BUILD)/xcheck" \
   $(LOCKSTEP_CHECK) \
   "LEVEL_TOP=$(DESIGN) bash scripts/scan_shift.sh $(FINAL)/6_final.v $(REPORTS)/scan_chains.json $(BUILD)/own_checks/scan_shift_final" \

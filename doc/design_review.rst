@@ -274,8 +274,9 @@ A case that nothing covers is marked open.
        (``signoff/miastko_llrf_4ch.common.toml``) with the crossings under
        ``u_llrf``, its own design file and no power goal. The scripts that
        find cells by name take the top instance prefix as a setting.
-     - ``crossings`` in the derivative's sign-off (run 38); the floorplan
-       figures script on the derivative's databases (run 38)
+     - ``crossings`` passed 9 of 9 items in the derivative's sign-off (run
+       38), after its modes were given the derivative's ``TIGHTEN_DIR``; the
+       floorplan figures script on the derivative's databases (run 38)
    * - D3
      - The slice widths overran the core by 37 um: 310 + 4 x 555 + 1,205 =
        3,735 um against a core 3,698 um wide.

@@ -1856,3 +1856,25 @@ Scan
 
 Scan keeps eight chains: seven on ``core_clk`` of 1,004 or 1,005
 flip-flops and one of 341 on ``link_clk`` (run 38's stitch).
+
+Testbench and sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench body is shared by both levels. On the derivative it reads the
+cases that the model writes at 4 channels (``tests/cases_4ch``) and checks
+every drive sample of the four channels against them, the phase-to-drive
+latency on each channel (11 cycles on all four), the switch taking effect in
+the same cycle on every channel, and channel 3 stopped in the switch and
+backpressure cases. Two runs are the derivative's own: ``loop_limits``
+(radial error under a full-scale beam sum, each loop alone, and every
+stopped channel's beam phase) and ``test_mode`` (the reset bypass brings
+``drv_valid`` two cycles earlier).
+
+The first full pass, run 38, went through the derivative's clock trunk ECO
+and ``signoff run`` on its ECO configuration in every mode. Setup is met by
++0.7550 ns at the slow corner with aging and hold by +0.0698 ns at the fast
+corner. The workload draws 61.22 mW at typical, and the worst rail drops
+1.03 mV (0.085%). One net breaks the antenna rule after the ECO, a trunk
+rib that the ECO rerouted on Metal4 (ratio 676 against 200), and the DRC of
+the ECO's stream was still running when the pass was recorded. Both stand
+in the sign-off's pending list (``runs/runs.rst``, Run 38).

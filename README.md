@@ -7,7 +7,10 @@ frequency program, harmonic channels turn its phase into one 16-bit drive sample
 per core cycle from quarter-wave tables, demodulate the beam and feed a shared
 vectoring unit, and phase, synchro and radial loops correct the frequency every
 128 cycles. The host reaches it over a 32-bit valid/ready link on its own clock.
-It is built with 3 channels and seven SRAMs, on a 5:1 strip.
+It is built with 3 channels and seven SRAMs, on a 5:1 strip. A second level,
+the four-channel derivative `miastko_llrf_4ch` (4 channels, eight SRAMs, four
+drive samples), wraps the same RTL and is built and signed off on its own
+configuration; it is not released (section Four-channel derivative below).
 
 ![layout of run 36, release 1.2's release run of 75d9a8f, metal layers](runs/layout.png)
 
@@ -109,6 +112,48 @@ Release 1.2).
   `density was not checked`); the block draws filler cells only and leaves
   density and fill to the chip (integration notes).
 - The SRAMs are the kit's and are not checked inside by DRC or LVS.
+- The four-channel derivative is not signed off: its first pass (run 38)
+  fails `antenna` on one trunk rib that its clock trunk ECO rerouted, its
+  DRC had not ended when this was written, and mutant 6 survives until the
+  specification gives the outcome of a COMMIT caught by a link reset (table
+  above; `signoff/pending`).
+
+## Four-channel derivative
+
+`miastko_llrf_4ch` is `miastko_llrf` at `NUM_CHANNELS = 4` behind a wrapper
+top with no logic (`rtl/miastko_llrf_4ch.sv`), with its own design file
+(`designs/miastko_llrf_4ch.json`), locked limits, sign-off and ECO
+configurations (`signoff/miastko_llrf_4ch.*`, `signoff/eco/miastko_llrf_4ch.toml`),
+flow settings (`flow/designs/miastko_llrf_4ch.mk`), pin order
+(`flow/pin_order_4ch.csv`) and build folder (`build/4ch`). Every make target
+builds it with `make DESIGN=miastko_llrf_4ch TARGET`. Release 1.2's rows above
+are unchanged by it. Its plan, outline and floorplan are in the
+specification, section Four-channel derivative, and its review findings D1
+to D4 in `doc/design_review.rst`.
+
+Its first full pass is run 38 (`runs/runs.rst`, Run 38): synthesis to GDS
+with the commits up to 4ea228d for the flow, the clock trunk ECO, and
+`signoff run signoff/eco/miastko_llrf_4ch.toml` on f3acd37 in every mode
+with every check but `drc`, which runs separately on the ECO's GDS. It is
+not signed off. Every miss stands in `signoff/pending`.
+
+| item | derivative, run 38 | status |
+|---|---|---|
+| size | 59,905 logic cells, 7,375 flip-flops (plan: about 59,800 and 7,375); 8 SRAMs; 64 drive bits | done |
+| outline at 52% from its netlist, 5:1 | core 3,701.28 x 740.88 um; die 3,741.60 x 748.44 um, 2,800,363 um2 (2.8004 mm2) | derived; joins the limits at the derivative's freeze |
+| floorplan | slices 308.64, 4 x 546.24, 1,207.68 um at 48.4%; phase-bus root fenced in the centre slice's middle; floorplan check passes | done |
+| timing at placement | worst -0.100 ns (within 5% of the period); broadcast +6.12 to +6.58 ns, table load to channel 3 +2.44 ns | done |
+| sign-off, every mode (ECO database) | `SIGNOFF FAIL`: 28 passed, failed `antenna`, `drc` run separately | open |
+| setup / hold | +0.7550 ns slow aged (+1.1700 fresh) / +0.0698 ns fast aged | met |
+| antenna | 1 net: `clock_rib_core_26_out` on Metal4, ratio 676.45 against 200, left by the clock trunk ECO | miss, pending |
+| DRC | the kit's decks on the ECO's GDS, and on the flow's GDS as a stand-in, each in a run of its own of about three hours; not ended when this was written | open, pending |
+| LVS, equivalence, netlist simulation, crossings, IR, electrical, clocks | pass; IR 1.03 mV (0.085%) | met |
+| workload power | 61.22 mW at typical (no goal) | recorded |
+| clock trunk ECO | 39 pieces on 34 of 1,181 trunk nets before, none after; 41 nets rerouted, its own goal | done |
+| testbench on both levels | 12 runs pass on the derivative (10 on release 1.2); latency 11 on every channel | done |
+| coverage, mutants | lines 99.67%, branches 99.20%; 28 of 30, 19 of 20 (survivors 6, 14 and 100, `runs/runs.rst`, Run 38) | met; mutant 6 needs a specified outcome |
+| own checks | four-state, scan shift through 8 chains (7,375 flip-flops), transitions at every corner (worst 0.597 ns data, 0.224 ns clock at slow), 1,181 trunks on Metal4 and Metal5, outline, derates and latency: 6 passed, 0 failed (the count includes release 1.2's lockstep check, which the derivative's settings now leave out) | met |
+| pin order for the chip | `flow/pin_order_4ch.csv`, 184 pins | done |
 
 ## Building and testing
 
@@ -127,14 +172,23 @@ Test command (CI runs it through `.ci/run`):
 It runs `signoff run signoff/miastko_llrf.toml --only lock,design,bench,coverage,mutants`,
 the lock check on the ECO's configuration, the four-state check
 `scripts/xcheck.sh`, the interpolation error check
-`model/interpolation_error.py` and the draw 19 proofs (`make draw19-proof`), and beside them the flow through the stitched
+`model/interpolation_error.py`, the draw 19 proofs (`make draw19-proof`),
+then the same sign-off checks on the four-channel derivative
+(`signoff/miastko_llrf_4ch.toml`), the lock check on its ECO's configuration
+and `signoff run --early` on its synthesized netlist
+(`make DESIGN=miastko_llrf_4ch early-synth`), and beside them the flow of
+release 1.2's level through the stitched
 global placement (`make stitched`); then the floorplan check on that database
 (`make check-floorplan-global`, which names the halo and fence-outline items
 that only the legalized placement settles as LATER; `make check-floorplan`
 judges them) and `signoff run --early` on it (`make early-global`). It ends
-with a `N passed, N failed` line. On the tag `v1.2`, alone on the machine with
-an empty HOME, it took 1,299 s (21.7 minutes), 18.6 of them in global
-placement, and ended `7 passed, 0 failed` (`runs/runs.rst`, Run 36).
+with a `N passed, N failed` line. On 502b45f, in a clean clone with an empty
+HOME, it ended `11 passed, 0 failed` in 2,119 s (35.3 minutes), but not alone
+on the machine: the derivative's sign-off and two DRC runs took most of the
+cores meanwhile, and its flow alone took 1,978 s. It has not been timed alone
+since the derivative's steps joined it (release 1.2's tag took 1,299 s
+alone); the derivative's steps took about 10 minutes beside the flow
+(`runs/runs.rst`, Run 38).
 
 | target | what it does |
 |---|---|
@@ -152,20 +206,22 @@ placement, and ended `7 passed, 0 failed` (`runs/runs.rst`, Run 36).
 | `make power-breakdown` | the sign-off's workload power by group and unit, after `make signoff` |
 | `make round-trial`, `make round-plant`, `make line-trial` | trials of the routing stage's repair rounds and of the repeater line spacing |
 | `make pin-order`, `make power-sources`, `make layer-rc` | regenerate the committed pin order, IR feed points and wire estimates |
+| `make DESIGN=miastko_llrf_4ch TARGET` | any target above for the four-channel derivative, in `build/4ch` (`early-synth`: `signoff run --early` on its synthesized netlist) |
 
 ## Repository
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench, four-state check bench, scan shift bench |
-| `model/` | reference model, the generator of `tests/cases/`, the interpolation error check |
-| `tests/cases/` | test inputs that the model writes |
+| `rtl/` | SystemVerilog, one module per file; `miastko_llrf_4ch.sv` is the derivative's top |
+| `designs/` | the derivative's design file (release 1.2's is `design.json`) |
+| `tb/` | the top-level testbench (`miastko_llrf_bench.svh`, with a bench top for each level), four-state check bench, scan shift bench |
+| `model/` | reference model, the generator of `tests/cases/` and `tests/cases_4ch/`, the interpolation error check |
+| `tests/cases/`, `tests/cases_4ch/` | test inputs that the model writes, at 3 and 4 channels |
 | `sdc/` | constraints by mode |
-| `flow/` | Tcl stages, OpenDB scripts, tightening script, settings, view generators |
+| `flow/` | Tcl stages, OpenDB scripts, tightening script, settings (the derivative's in `flow/designs/`), pin orders, view generators |
 | `eco/` | the clock trunk ECO |
 | `scripts/` | the project's own checks and reports |
 | `formal/` | the draw 19 proofs (SymbiYosys) |
-| `signoff/` | sign-off configurations (the released database's, and the ECO's in `signoff/eco/`), shared settings, locked limits, IR feed points |
+| `signoff/` | sign-off configurations of each level (the released database's, and the ECO's in `signoff/eco/`), shared settings, locked limits, IR feed points |
 | `doc/` | specification, interface, unit interfaces, design review, integration notes, release notes |
 | `runs/` | run table and records, report excerpts, layout picture, sign-off record |
