@@ -182,10 +182,11 @@ global placement (`make stitched`); then the floorplan check on that database
 (`make check-floorplan-global`, which names the halo and fence-outline items
 that only the legalized placement settles as LATER; `make check-floorplan`
 judges them) and `signoff run --early` on it (`make early-global`). It ends
-with a `N passed, N failed` line. On 502b45f, in a clean clone with an empty
-HOME, it ended `11 passed, 0 failed` in 2,119 s (35.3 minutes), but not alone
-on the machine: the derivative's sign-off and two DRC runs took most of the
-cores meanwhile, and its flow alone took 1,978 s. It has not been timed alone
+with a `N passed, N failed` line. On 9538126, in a clean clone with an empty
+HOME, it ended `11 passed, 0 failed` in 1,747 s (29.1 minutes), but not alone
+on the machine: it ran at a lower priority beside two DRC runs and a rebuild
+of release 1.2's level (on 502b45f, beside the derivative's sign-off and the
+DRC runs: `11 passed, 0 failed` in 2,119 s). It has not been timed alone
 since the derivative's steps joined it (release 1.2's tag took 1,299 s
 alone); the derivative's steps took about 10 minutes beside the flow
 (`runs/runs.rst`, Run 38).
