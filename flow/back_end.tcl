@@ -104,7 +104,8 @@ proc join_fences {{candidates {}}} {
     foreach fence $fences {
       lassign $fence group x0 x1 y0 y1
       if {$x < $x0 || $x >= $x1} continue
-      set inside [expr {$y >= $y0 && $y < $y1}]
+      # a fence on the core's bottom row reaches down to the die edge, where the port buffers stand
+      set inside [expr {$y < $y1 && ($y >= $y0 || $y0 <= $core_bottom)}]
       if {!$inside && $y >= $y1 && $y0 <= $core_bottom} {
         # above a channel fence: join only from a halo, where no row is
         set inside 1

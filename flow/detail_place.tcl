@@ -33,13 +33,15 @@ proc adopt_into_fences {} {
     set box [lindex [$region getBoundaries] 0]
     lappend fences [list $group [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
+  # a fence on the core's bottom row reaches down to the die edge, where the port buffers stand
+  set core_bottom [[$block getCoreArea] yMin]
   set adopted 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
     lassign [$inst getLocation] x y
     foreach fence $fences {
       lassign $fence group x0 x1 y0 y1
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      if {$x >= $x0 && $x < $x1 && $y < $y1 && ($y >= $y0 || $y0 <= $core_bottom)} {
         $group addInst $inst
         incr adopted
         break
