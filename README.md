@@ -112,9 +112,15 @@ Release 1.2).
   `density was not checked`); the block draws filler cells only and leaves
   density and fill to the chip (integration notes).
 - The SRAMs are the kit's and are not checked inside by DRC or LVS.
+- A fence test changed for the derivative shut release 1.2's port buffers
+  out of the channel fences: a rebuild of release 1.2's level from 9538126
+  differed from run 36 from the legalized placement on (setup +0.603 ns
+  against +0.751 at the released database). f8dbebe restores the old test
+  for fences on the core's bottom row; rerun from the same stitched database, the legalized placement is byte for byte run 36's again. The later stages were not rebuilt again (`runs/runs.rst`, Run 38).
 - The four-channel derivative is not signed off: its first pass (run 38)
-  fails `antenna` on one trunk rib that its clock trunk ECO rerouted, its
-  DRC had not ended when this was written, and mutant 6 survives until the
+  fails `antenna` on one trunk rib that its clock trunk ECO rerouted, the
+  DRC of its ECO's GDS did not end in the session (the flow's GDS passes),
+  it was placed with the fence test that f8dbebe corrected, and mutant 6 survives until the
   specification gives the outcome of a COMMIT caught by a link reset (table
   above; `signoff/pending`).
 
@@ -146,7 +152,7 @@ not signed off. Every miss stands in `signoff/pending`.
 | sign-off, every mode (ECO database) | `SIGNOFF FAIL`: 28 passed, failed `antenna`, `drc` run separately | open |
 | setup / hold | +0.7550 ns slow aged (+1.1700 fresh) / +0.0698 ns fast aged | met |
 | antenna | 1 net: `clock_rib_core_26_out` on Metal4, ratio 676.45 against 200, left by the clock trunk ECO | miss, pending |
-| DRC | the kit's decks on the ECO's GDS, and on the flow's GDS as a stand-in, each in a run of its own of about three hours; not ended when this was written | open, pending |
+| DRC | on the flow's released GDS: `PASS drc 3 of 3`, 15,008 s (stand-in); on the ECO's GDS the run had not ended when the session closed | open, pending |
 | LVS, equivalence, netlist simulation, crossings, IR, electrical, clocks | pass; IR 1.03 mV (0.085%) | met |
 | workload power | 61.22 mW at typical (no goal) | recorded |
 | clock trunk ECO | 39 pieces on 34 of 1,181 trunk nets before, none after; 41 nets rerouted, its own goal | done |
