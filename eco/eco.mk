@@ -80,6 +80,9 @@ $(ECO)/6_final.gds: $(ECO)/.gds.stamp
 	@grep -E "^gds:" $(ECO)/logs/6_gds.log
 
 # the ECO's sign-off and the own checks on the ECO database, from an existing released database
+# Both run whatever the other gives, and the target fails if either failed.
 eco-signoff: eco-build
-	-signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT)/full
-	-$(MAKE) --no-print-directory own-checks
+	@signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT)/full; signoff_status=$$?; \
+	$(MAKE) --no-print-directory own-checks; checks_status=$$?; \
+	echo "eco-signoff: signoff exit $$signoff_status, own checks exit $$checks_status"; \
+	test $$signoff_status -eq 0 && test $$checks_status -eq 0
