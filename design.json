@@ -67,7 +67,9 @@
    "+test=reset_core",
    "+test=reset_link",
    "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
-   "+test=commit_hold"
+   "+test=commit_hold",
+   "+test=status_event",
+   "+test=state_switch"
   ]
  },
  "spec": "doc/plan.rst",

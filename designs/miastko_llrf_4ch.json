@@ -68,9 +68,9 @@
    "+test=reset_core",
    "+test=reset_link",
    "+test=reset_both +verilator+rand+reset+2 +verilator+seed+5",
-   "+test=commit_hold",
    "+test=loop_limits",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=commit_hold,status_event,state_switch"
   ]
  },
  "spec": "doc/plan.rst",

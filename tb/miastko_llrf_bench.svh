@@ -34,6 +34,7 @@
   localparam logic [15:0] REG_MASTER_PHASE = 16'h0012;
   localparam logic [15:0] REG_RADIAL_ERROR = 16'h0014;
   localparam logic [15:0] REG_BEAM_PHASE = 16'h0020;
+  localparam logic [15:0] REG_CHANNEL_STATE = 16'h0028;
 
   // reply kinds in the case files
   localparam int REPLY_EXACT = 0;
@@ -1232,9 +1233,8 @@
     return {TYPE_LOAD, code, 6'h0, 9'd0, 9'(words - 1)};
   endfunction
 
-  task automatic read_any(logic [15:0] address);
-    int unused;
-    logic [31:0] words [$];
+  // replies that the test judges itself, from poll_value and poll_cycle
+  task automatic expect_any(logic [15:0] address);
     reply_t reply;
     reply.kind = REPLY_RANGE;
     reply.poll = 1'b1;
@@ -1242,8 +1242,22 @@
     reply.first = 32'h0;
     reply.second = 32'hFFFFFFFF;
     expected.push_back(reply);
+  endtask
+
+  task automatic read_any(logic [15:0] address);
+    int unused;
+    logic [31:0] words [$];
+    expect_any(address);
     words = {read_header(address)};
     send_packet(words, unused);
+  endtask
+
+  // the read header goes as the next word, with no idle link cycle before or after it
+  task automatic read_next(logic [15:0] address);
+    int transfer;
+    expect_any(address);
+    send_word(read_header(address), transfer);
+    read_sent_cycle.push_back(transfer);
   endtask
 
   task automatic hold_round(logic [31:0] write_words [$], output logic [31:0] travel);
@@ -1341,6 +1355,277 @@
     send_packet(words, unused);
     read_register(REG_PHASE_SETPOINT, 32'h0123);
     wait_replies(400);
+  endtask
+
+  // STATUS read right behind a machine-cycle-start event
+  // A read follows the event in packet order, so it must show the whole of the event's effect however
+  // few core cycles behind it the read is decoded. Both phase banks hold one record with the longest
+  // wait, so that the sequencer never switches and sequencer_done stays low.
+  realtime core_rise = 0.0;
+
+  always @(posedge core_clk)
+    core_rise = $realtime;
+
+  // waits for a rising link edge in the given sixth of the core period
+  task automatic align_link(int step);
+    do
+      @(posedge link_clk);
+    while (int'($floor(($realtime - core_rise) / core_period * 6.0)) != step);
+  endtask
+
+  function automatic logic [31:0] status_word(logic [1:0] bank, logic [1:0] committed, logic [1:0] kept);
+    return {24'h0, bank, committed, kept, 2'b00};
+  endfunction
+
+  // bit 0 is the frequency program, bit 1 the phase table
+  logic [1:0] bank_state = 2'b00;
+  logic [1:0] kept_state = 2'b00;
+
+  task automatic machine_cycle_start(logic [1:0] commit);
+    int unused;
+    logic [31:0] words [$];
+    if (commit != 2'b00)
+      write_register(REG_COMMIT, 32'(commit));
+    words = {event_header(8'h01), 32'h0};
+    send_packet(words, unused);
+    bank_state ^= commit;
+    kept_state |= ~commit;
+  endtask
+
+  task automatic test_status_event();
+    int unused;
+    logic [31:0] words [$];
+    int distances [16] = '{default: 0};
+    int cases = 0;
+    int wrong = 0;
+    start_domains();
+
+    // one record that never ends in both phase banks
+    words = {load_header(4'd9, 8), 32'h00FF_FFFF};
+    repeat (7)
+      words.push_back(32'h0);
+    send_packet(words, unused);
+    machine_cycle_start(2'b10);
+    send_packet(words, unused);
+    read_register(REG_STATUS, status_word(bank_state, 2'b00, kept_state));
+    wait_replies(400);
+
+    for (int commit = 0; commit < 4; commit++)
+      for (int banks = 0; banks < 4; banks++)
+        for (int kept = 0; kept < 2; kept++)
+          for (int variant = 0; variant < 10; variant++) begin
+            int setup;
+            int gap;
+            int step;
+            int event_cycle;
+            logic [1:0] new_bank;
+            logic [1:0] new_kept;
+            logic [31:0] old_status;
+            logic [31:0] new_status;
+            string label;
+            string kept_text;
+
+            // start state: the banks given, both kept bits set or both clear
+            if (bank_state != 2'(banks))
+              machine_cycle_start(bank_state ^ 2'(banks));
+            if (kept == 1 && kept_state != 2'b11)
+              machine_cycle_start(2'b00);
+            if (kept == 0 && kept_state != 2'b00) begin
+              write_register(REG_STATUS, 32'h0000_000C);
+              kept_state = 2'b00;
+            end
+            old_status = status_word(bank_state, 2'(commit), kept_state);
+            new_bank = bank_state ^ 2'(commit);
+            new_kept = kept_state | ~2'(commit);
+            new_status = status_word(new_bank, 2'b00, new_kept);
+            // every sixth of the core period with the reads right behind the event, two with idle cycles
+            setup = 8 * commit + 2 * banks + kept;
+            if (variant < 6) begin
+              gap = 0;
+              step = variant;
+            end else begin
+              gap = (variant - 4) / 2;
+              step = (setup + 3 * (variant % 2)) % 6;
+            end
+            if (kept == 1)
+              kept_text = "set";
+            else
+              kept_text = "clear";
+            label = $sformatf("COMMIT %0d, program bank %0d, phase bank %0d, kept bits %s, %0d idle link cycles",
+                              commit, bank_state[0], bank_state[1], kept_text, gap);
+            label = {label, $sformatf(", %08x before the event", old_status)};
+
+            // COMMIT, event and two reads at one word a link cycle, then a late read
+            poll_value = {};
+            poll_cycle = {};
+            align_link(step);
+            words = {write_header(REG_COMMIT), 32'(commit), event_header(8'h01), 32'h0};
+            send_packet(words, event_cycle, 1'b1);
+            if (gap > 0) begin
+              link_idle();
+              repeat (gap)
+                @(negedge link_clk);
+            end
+            read_next(REG_STATUS);
+            read_next(REG_STATUS);
+            link_idle();
+            repeat (8)
+              @(posedge link_clk);
+            read_any(REG_STATUS);
+            wait_replies(400);
+
+            if (poll_value.size() != 3)
+              fail($sformatf("%s: %0d STATUS replies, expected 3", label, poll_value.size()));
+            foreach (poll_value[i]) begin
+              automatic int distance = poll_cycle[i] - event_cycle;
+              if (i < 2 && distance >= 0 && distance < 16)
+                distances[distance]++;
+              if (poll_value[i] !== new_status) begin
+                wrong++;
+                fail($sformatf("%s: read taken in core cycle %0d (event + %0d) returns STATUS %08x, due %08x",
+                               label, poll_cycle[i], distance, poll_value[i], new_status));
+              end
+            end
+            bank_state = new_bank;
+            kept_state = new_kept;
+            cases++;
+          end
+
+    // the reads must have met the event at every distance from 1 to 8 core cycles
+    begin
+      string counts = "";
+      for (int distance = 1; distance <= 8; distance++) begin
+        counts = {counts, $sformatf(" %0d:%0d", distance, distances[distance])};
+        if (distances[distance] == 0)
+          fail($sformatf("no read taken %0d core cycles behind an event", distance));
+      end
+      $display("status_event: %0d cases, %0d wrong replies, reads by core cycles behind the event%s", cases, wrong,
+               counts);
+    end
+  endtask
+
+  // CHANNEL_STATE reads across switches
+  // Every record has wait 0, so a switch comes at every frame boundary, and each record gives every
+  // channel a harmonic number and an offset that no other record uses, so that a reply mixing two
+  // records matches none. The burst of reads at each boundary starts one core cycle later than the
+  // one before, so the bursts sweep the switch.
+  localparam int RECORDS = 32;
+  localparam int BURST = 4;
+  localparam int SWEEP_START = -12;
+
+  function automatic logic [31:0] record_state(int record, int channel);
+    return {16'((record + 1) * 16'h0745 + channel * 16'h2000), 8'h0, 8'(1 + record + RECORDS * channel)};
+  endfunction
+
+  function automatic int record_of(logic [31:0] value, int channel);
+    for (int record = 0; record < RECORDS; record++)
+      if (value === record_state(record, channel))
+        return record;
+    return -1;
+  endfunction
+
+  task automatic test_state_switch();
+    int unused;
+    logic [31:0] words [$];
+    logic [31:0] held [CHANNELS];
+    start_domains();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      read_register(REG_CHANNEL_STATE + 16'(channel), 32'h0);
+      held[channel] = 32'h0;
+    end
+    wait_replies(400);
+
+    // records for all seven channel words, a switch at the end of each
+    words = {load_header(4'd9, 8 * RECORDS)};
+    for (int record = 0; record < RECORDS; record++) begin
+      words.push_back(32'h0);
+      for (int word = 1; word < 8; word++)
+        words.push_back(record_state(record, word - 1));
+    end
+    send_packet(words, unused);
+    write_register(REG_COMMIT, 32'h2);
+
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      int event_cycle;
+      int first;
+      int old_offset = -1000;
+      int new_offset = 1000;
+      int first_change = 1000;
+      int earliest = 1000;
+      int latest = -1000;
+      int wrong = 0;
+      bit read_at [int];
+      write_register(REG_CHANNEL_STOP, 32'(((1 << CHANNELS) - 1) & ~(1 << channel)));
+
+      // the event early in a frame, so that the first switch comes at the next boundary
+      wait_core_cycle(FRAME * (cycle / FRAME + 1) + 24);
+      words = {event_header(8'h01), 32'h0};
+      send_packet(words, event_cycle);
+      first = FRAME * (event_cycle / FRAME + 1);
+
+      poll_value = {};
+      poll_cycle = {};
+      for (int record = 0; record < RECORDS; record++) begin
+        wait_core_cycle(first + FRAME * record + SWEEP_START + record);
+        repeat (BURST)
+          read_next(REG_CHANNEL_STATE + 16'(channel));
+        link_idle();
+      end
+      wait_replies(800);
+
+      if (poll_value.size() != BURST * RECORDS)
+        fail($sformatf("channel %0d: %0d CHANNEL_STATE replies, expected %0d", channel, poll_value.size(),
+                       BURST * RECORDS));
+      else
+        foreach (poll_value[i]) begin
+          automatic int record = i / BURST;
+          automatic int offset = poll_cycle[i] - (first + FRAME * record);
+          automatic logic [31:0] old_state = record == 0 ? held[channel] : record_state(record - 1, channel);
+          automatic logic [31:0] new_state = record_state(record, channel);
+          automatic string taken;
+          taken = $sformatf("channel %0d, switch of record %0d: read taken in core cycle %0d (boundary %0d %s %0d)",
+                            channel, record, poll_cycle[i], first + FRAME * record, offset < 0 ? "-" : "+",
+                            offset < 0 ? -offset : offset);
+          read_at[offset] = 1'b1;
+          if (offset < earliest)
+            earliest = offset;
+          if (offset > latest)
+            latest = offset;
+          if (poll_value[i] !== old_state && offset < first_change)
+            first_change = offset;
+          if (poll_value[i] === new_state) begin
+            if (offset < new_offset)
+              new_offset = offset;
+          end else if (poll_value[i] === old_state) begin
+            if (i % BURST > 0 && poll_value[i - 1] !== old_state) begin
+              wrong++;
+              fail($sformatf("%s returns to the old state %08x", taken, old_state));
+            end
+            if (offset > old_offset)
+              old_offset = offset;
+          end else begin
+            automatic int found = record_of(poll_value[i], channel);
+            wrong++;
+            fail($sformatf("%s returns CHANNEL_STATE %08x (%s), %08x before the switch and %08x after it",
+                           taken, poll_value[i], found < 0 ? "no record's pair" : $sformatf("record %0d", found),
+                           old_state, new_state));
+          end
+        end
+
+      // the sweep must cross the switch and cover the cycles around it
+      if (old_offset == -1000 || new_offset == 1000)
+        fail($sformatf("channel %0d: the reads never see both sides of a switch", channel));
+      else
+        for (int offset = first_change - 4; offset <= first_change + 4; offset++)
+          if (!read_at.exists(offset))
+            fail($sformatf("channel %0d: no read %0d core cycles from a boundary", channel, offset));
+      $display("state_switch: channel %0d, %0d wrong replies, reads from %0d to %0d core cycles after the boundaries",
+               channel, wrong, earliest, latest);
+      $display("state_switch: channel %0d, first change at %0d, old state last at %0d, new state first at %0d",
+               channel, first_change, old_offset, new_offset);
+      for (int other = 0; other < CHANNELS; other++)
+        held[other] = record_state(RECORDS - 1, other);
+    end
   endtask
 
   // radial error at full scale, and loops enabled one at a time
@@ -1499,47 +1784,73 @@
   endtask
 
   // selection and watchdog
+  // A run can name several tests, separated by commas. They run in order, each from its own reset of both
+  // domains, and the watchdog allows each its own time.
+
+  string test_list;
+  string run_tests [$];
+
+  function automatic void split_tests();
+    int first = 0;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    for (int index = 0; index <= test_list.len(); index++)
+      if (index == test_list.len() || test_list[index] == ",") begin
+        run_tests.push_back(test_list.substr(first, index - 1));
+        first = index + 1;
+      end
+  endfunction
+
+  task automatic run_test();
+    // workload: sustained run and its figures; switch: R1, R2, repeated machine cycle, stopped
+    // channel, table reload and interpolation sweep; banks: R4, refusals, register map; program: R8,
+    // R9, reference accumulator; loops: loop arithmetic; backpressure: R6; reset_*: R5 and the reset cases;
+    // commit_hold: a COMMIT write held behind a machine-cycle-start event; loop_limits: radial error at
+    // full scale, beam phase of stopped channels and disabled loops; test_mode: resets passed straight
+    // through in test mode; status_event: STATUS read right behind a machine-cycle-start event;
+    // state_switch: CHANNEL_STATE reads swept across switches
+    case (test_name)
+      "workload": begin
+        run_case("workload");
+        report_figures();
+      end
+      "switch", "banks", "program", "loops", "backpressure":
+        run_case(test_name);
+      "reset_core":
+        test_reset_core();
+      "reset_link":
+        test_reset_link();
+      "reset_both":
+        test_reset_both();
+      "commit_hold":
+        test_commit_hold();
+      "loop_limits":
+        test_loop_limits();
+      "test_mode":
+        test_test_mode();
+      "status_event":
+        test_status_event();
+      "state_switch":
+        test_state_switch();
+      default:
+        fail({"unknown test ", test_name});
+    endcase
+  endtask
 
   initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    split_tests();
     void'($value$plusargs("dump_frame=%d", dump_frame));
     trace_traffic = $test$plusargs("trace_traffic");
-    begin
-        // workload: sustained run and its figures; switch: R1, R2, repeated machine cycle, stopped
-        // channel, table reload and interpolation sweep; banks: R4, refusals, register map; program: R8,
-        // R9, reference accumulator; loops: loop arithmetic; backpressure: R6; reset_*: R5 and the reset cases;
-        // commit_hold: a COMMIT write held behind a machine-cycle-start event; loop_limits: radial error at
-        // full scale, beam phase of stopped channels and disabled loops; test_mode: resets passed straight
-        // through in test mode
-        case (test_name)
-          "workload": begin
-            run_case("workload");
-            report_figures();
-          end
-          "switch", "banks", "program", "loops", "backpressure":
-            run_case(test_name);
-          "reset_core":
-            test_reset_core();
-          "reset_link":
-            test_reset_link();
-          "reset_both":
-            test_reset_both();
-          "commit_hold":
-            test_commit_hold();
-          "loop_limits":
-            test_loop_limits();
-          "test_mode":
-            test_test_mode();
-          default:
-            fail({"unknown test ", test_name});
-        endcase
+    foreach (run_tests[index]) begin
+      test_name = run_tests[index];
+      run_test();
     end
     finish_run();
   end
 
   initial begin
-    #(watchdog_ns * 1ns);
+    #1ps;
+    #(watchdog_ns * run_tests.size() * 1ns);
     fail("watchdog expired");
     finish_run();
   end
