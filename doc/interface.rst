@@ -526,7 +526,8 @@ a write to it is ignored. Fields not listed read 0.
      - ``CHANNEL_STATE``
      - RO
      - 0
-     - channel k, 31:16 phase offset, 7:0 harmonic number
+     - channel k, 31:16 phase offset, 7:0 harmonic number, both from before a
+       switch or both from after it
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
@@ -576,9 +577,12 @@ Writing 1 to a sticky bit clears it. A set and a clear in the same cycle
 leave the bit set.
 
 After a machine-cycle-start event the decoder holds a table load to the
-frequency program or the phase table, a ``COMMIT`` write and another event
-until both table pairs have answered the event, which takes 2 core cycles.
-This keeps the committed flags exact for the packets behind the event.
+frequency program or the phase table, a ``COMMIT`` write, another
+machine-cycle-start event and a register read of any address until both table
+pairs have answered the event, which takes 2 core cycles. This keeps the
+committed flags exact for the packets behind the event, and a ``STATUS`` read
+behind the event shows its whole effect, with the swaps, the cleared committed
+flags and the kept bits together.
 
 Register reads wait in a read queue of 4 entries. The host must not have more
 than 4 reads whose status packets it has not yet taken. Behind the queue stand

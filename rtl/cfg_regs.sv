@@ -259,9 +259,10 @@ module cfg_regs #(
   end
 
   // a packet behind a machine-cycle-start event that depends on the swap
-  // waits until both table pairs have answered the event
+  // waits until both table pairs have answered the event. A read waits too,
+  // because the banks turn a cycle before the committed and kept bits follow.
   assign load_hold = kind == TYPE_LOAD && ((code == TABLE_PROGRAM && program_pending) || (code == TABLE_PHASE && phase_pending));
-  assign read_hold = kind == TYPE_READ && read_used[2];
+  assign read_hold = kind == TYPE_READ && (read_used[2] || program_pending || phase_pending);
   assign swap_hold = (program_pending || phase_pending) && ((state == WRITE_VALUE && write_select.commit) || (state == EVENT_ARGUMENT && event_select.cycle_start));
   assign hold = header ? (load_hold || read_hold) : swap_hold;
 

@@ -46,6 +46,7 @@ module harmonic_channel #(
   logic        offset_clk;
   logic [31:0] base_master;
   logic [7:0]  new_harmonic;
+  logic [7:0]  harmonic_factor;
   logic [15:0] new_offset;
   logic [31:0] base_phase;
 
@@ -209,6 +210,8 @@ module harmonic_channel #(
   end
 
   // rebase, harmonic number for multiply 1
+  // Multiply 1 takes the new harmonic number three cycles before the offset
+  // changes, so it keeps its own copy and harmonic_now follows with the offset.
   clock_gate harmonic_gate (
     .clk       (core_clk),
     .enable    (switch_stage[2]),
@@ -218,9 +221,9 @@ module harmonic_channel #(
 
   always_ff @(posedge harmonic_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
-      harmonic_now <= '0;
+      harmonic_factor <= '0;
     end else begin
-      harmonic_now <= new_harmonic;
+      harmonic_factor <= new_harmonic;
     end
   end
 
@@ -229,7 +232,7 @@ module harmonic_channel #(
 
   // phase multiply, partial products reduced to carry-save form in multiply 1
   booth_encoder #(.WIDTH(9)) harmonic_encoder (
-    .multiplier ({1'b0, harmonic_now}),
+    .multiplier ({1'b0, harmonic_factor}),
     .digits     (harmonic_digits)
   );
 
@@ -321,9 +324,11 @@ module harmonic_channel #(
     if (!core_reset_n) begin
       base_phase <= '0;
       offset_now <= '0;
+      harmonic_now <= '0;
     end else begin
       base_phase <= rebase_phase;
       offset_now <= new_offset;
+      harmonic_now <= new_harmonic;
     end
   end
 
