@@ -264,9 +264,11 @@ trees of ``sg13g2_buf_4``, arrives 0.254 ns later, and the chip balances its
 neighbours against the figures above.
 
 The two resets can be asserted and released in any order, alone or together,
-provided each is held for at least 256 ns with both clocks running. The
-minimum length is derived in *MIASTKO-LLRF specification*, section Resets. The
-block clears its FIFO pointers by counting clock cycles, so a reset held
+provided each is held for at least 256 ns with both clocks running. After
+power-up both must be asserted before the first transfer, because a core reset
+alone leaves the link framing and ``link_out_valid`` in their power-up state.
+The minimum length is derived in *MIASTKO-LLRF specification*, section Resets.
+The block clears its FIFO pointers by counting clock cycles, so a reset held
 shorter, or with a stopped clock, can leave a FIFO with a stale word. No port
 of the block takes or offers a transfer while the logic behind it is in reset.
 After a core reset ``drv_valid`` rises in core cycle 11.
@@ -530,8 +532,9 @@ Left to the chip
   the IR limit.
 * Clock sources and distribution up to the block's pins, and the balance of
   the neighbours' clocks against the block's insertion delay.
-* Reset generation at the minimum length with both clocks running, and the
-  release of the neighbours.
+* Reset generation at the minimum length with both clocks running, both
+  resets asserted after power-up, in either order, before the first transfer,
+  and the release of the neighbours.
 * ``test_mode`` and ``scan_en`` held low in function, tester access to the
   scan ports, and the test patterns.
 * The antenna check of the nets that cross the block's edge, with the figures
@@ -542,3 +545,6 @@ Left to the chip
 * A host that keeps the link rules of *Interface and programming model*: a
   B-train packet of two words, and at most 4 reads whose status packets it
   has not taken.
+* A signal to the host of every core reset, which the link does not show. The
+  host then stops counting the reads that the reset lost, and takes a status
+  packet padded with ``0x00000000`` as carrying no register value.

@@ -172,13 +172,16 @@ clock runs during a reset.
 
 Each reset must be held low for at least 256 ns, which covers 16 ``link_clk``
 cycles and 29 ``core_clk`` cycles. The derivation is in the specification
-(section "Resets").
+(section "Resets"). After power-up both resets must be asserted, in either
+order, before the first transfer. A core reset alone keeps the link framing and
+``link_out_valid``, which are random after power-up until the first link reset.
 
 A reset takes effect at the ports of its own domain at once. At the ports of
 the other domain it takes effect after its synchronized copy, 1 to 3 cycles of
 that domain's clock, and a word that moves in that window is lost with the
 FIFOs. A link reset also empties the read queue, so reads sent before it get no
-status packet.
+status packet. Any other packet whose last word was taken 2 or more link cycles
+before ``link_rst_n`` falls takes effect, and one taken later may be lost.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -214,11 +217,17 @@ status packet.
 SRAM contents are not cleared by a reset.
 
 After a core reset the inbound words that complete a packet cut by the reset
-are accepted from the host and dropped. A status packet that was cut is
-completed with ``0x00000000`` words once the core reset has ended, ahead of any
-new packet. A payload word that had already reached the output register of
-``link_port`` is sent as it is. After a link reset the host starts with a
+are accepted from the host and dropped. A word that had already reached the
+output register of ``link_port``, header or payload, is sent as it is once the
+core reset has ended. A status packet whose header had left the outbound FIFO
+and whose payload had not is then completed with a ``0x00000000`` payload
+word, ahead of any new packet. After a link reset the host starts with a
 header.
+
+The link carries no sign of a core reset, so the system must tell the host of
+one. Of the reads sent before the reset, at most one status packet, or the rest
+of one, arrives after it. The other reads are lost and no longer count against
+the 4, and a padded status packet carries no register value.
 
 Core cycle numbering
 ~~~~~~~~~~~~~~~~~~~~
@@ -278,9 +287,22 @@ whose bits 31:28 give the type. Words of one packet need not be back to back.
      -
      -
 
-An unknown type is dropped and sets ``bad_packet``. Header bits that no field
-uses are ignored. An event with an unknown code sets ``bad_packet`` when its
-argument word is decoded.
+An unknown type is dropped and sets ``bad_packet``. Header and payload bits
+that no field uses are ignored, among them bits 31:24 of a B-train sample. An
+event with an unknown code sets ``bad_packet`` when its argument word is
+decoded.
+
+The core acts on a packet on the fourth or fifth rising edge of ``core_clk``
+after the ``link_clk`` edge that takes its last word, 3 to 4 core periods
+later, and this edge is the packet's effect time. The word passes the pointer
+synchronizer of the inbound FIFO in two edges, or three when the pointer
+changes too close to the first, and then takes one edge into the decoder and
+one to act. Behind a machine-cycle-start event the decoder's hold (section
+Registers) delays the effect time by up to 2 core cycles, and a full read
+queue delays it until an entry is free. At the effect time a register takes a
+written value, and a table word, an event or a B-train sample passes to its
+unit. A read returns the value that its register holds in the cycle after its
+effect time.
 
 .. list-table:: Outbound packet
    :header-rows: 1
@@ -293,7 +315,7 @@ argument word is decoded.
    * - 0x8
      - status
      - 2
-     - 15:0 register address
+     - 15:0 register address, 27:16 are 0
      - the register value
 
 A status packet answers each register read, in the order of the reads.
@@ -345,7 +367,8 @@ Tables
      - 256
      - the shadow bank
 
-Addresses count up from the start address and wrap at the table's depth.
+Addresses count up from the start address and wrap at the table's depth, and
+the start address is taken modulo the depth.
 
 A table load is refused whole, with every word dropped and ``load_refused``
 set, when its table code is not in the list, when its channel is not stopped
@@ -391,7 +414,7 @@ The phase table holds up to 32 step records of 8 words, record s at addresses
      - 7:0
      - harmonic number of channel k, unsigned
 
-Words that no channel uses are ignored.
+Words and bits that no field uses are ignored.
 
 Ping-pong banks
 ~~~~~~~~~~~~~~~
@@ -434,7 +457,7 @@ a write to it is ignored. Fields not listed read 0.
      - see below
    * - 0x0003
      - ``COMMIT``
-     - WO
+     - WO, reads 0
      -
      - 0 commits the frequency-program shadow, 1 the phase-table shadow
    * - 0x0004
@@ -652,10 +675,14 @@ Table look-up and interpolation, from ``phi``:
 * by q: 0 gives ``(sin, cos) = (s1, c1)``, 1 gives ``(c1, -s1)``, 2 gives
   ``(-s1, -c1)`` and 3 gives ``(-c1, s1)``
 
-The drive sample of a running channel is ``sin``. A stopped channel drives 0 and
-demodulates with ``sin = cos = 0``, while its phase keeps running and it takes
-every switch. Stopping and starting take effect at a sample boundary, within 16
-core cycles of the register write's effect time.
+``c1`` is not limited and lies between -401 and 65535, so ``sin`` and ``cos``
+are 17-bit two's complement values. The demodulation takes them whole, and the
+drive sample of a running channel is the low 16 bits of ``sin``. A stopped
+channel drives 0 and demodulates with ``sin = cos = 0``, while its phase keeps
+running and it takes every switch. Stopping and starting take effect at a
+sample boundary, within 16 core cycles of the register write's effect time.
+Between the write that starts a channel and the write that stops it, the
+channel reads its table as the packets before the starting write left it.
 
 Demodulation over frame n, with x(b) the ``fe_sum`` value sampled at core cycle
 b when ``fe_valid`` is high, else 0:
@@ -679,9 +706,9 @@ that is active after the event's swap, in every case, also when no new table
 was loaded. For each record it waits ``wait`` frames and then makes a switch at
 a frame boundary. The switch strobe travels with the sample that opens the
 frame, and carries the record's h and o for every channel. The first switch of
-a machine cycle comes at the ``wait + 1``-th frame boundary after the event
-reaches the sequencer, counting only boundaries at least 16 core cycles after
-it. Each later record's switch comes at the ``wait + 1``-th frame boundary after
+a machine cycle comes at the ``wait + 1``-th frame boundary after the event's
+effect time, counting only boundaries at least 16 core cycles after it. Each
+later record's switch comes at the ``wait + 1``-th frame boundary after
 the previous switch. After the switch of a record with ``last`` set, or of
 record 31, the sequencer stops until the next event and ``sequencer_done`` is
 high. After a core reset the sequencer is stopped and every channel has
@@ -757,6 +784,9 @@ Where requests meet
        demodulated at the old h and o, the frame that starts at the new
    * - a register write and a read of the same register
      - done in packet order
+   * - a read behind a B-train sample or an event
+     - the value from before or after the packet's effect. ``STATUS`` shows
+       the whole effect of a machine-cycle-start event ahead of the read
    * - reads while ``link_out_ready`` is low
      - up to 4 wait in the read queue while later writes, events, loads and
        B-train samples take effect. A fifth holds up the decoder, without loss

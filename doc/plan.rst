@@ -363,19 +363,23 @@ must never reach a side that is still reading or writing, because that side
 would then act on a stale word. The running domain therefore stops first and
 the pointers clear after, in this order:
 
-1. The resetting domain stops at once. Its FIFO sides neither push nor pop, and
-   its ports accept nothing.
+1. The resetting domain stops at once. Its ports accept and offer nothing, and
+   its FIFO sides push nothing. Its FIFO side still pops until the reset has
+   passed its own ``sync_2ff`` in ``link_port`` or ``cfg_regs``, within three
+   of its periods, and drops the words it pops.
 2. The copy reaches the running domain within three of that domain's periods.
    From that edge the running side neither pushes nor pops, and on a link reset
    ``cfg_regs`` clears its packet parser.
-3. One cycle later the running side clears its pointers and its synchronized
-   copies of the far pointers, and holds them clear while the copy is asserted.
-4. The resetting side clears its pointers a fixed number K of its own cycles
-   after its reset asserts, and holds them clear until its release. K must be
-   large enough that (K - 1) of its periods cover the copy's three periods
-   in the running domain, so that the clear comes after the running side's
-   last access.
-5. After the release both sides start from empty FIFOs, in either order.
+3. One cycle later the running side clears its own pointers and holds them
+   clear while the copy is asserted. Its synchronized copies of the far
+   pointers have no reset and follow the far pointers.
+4. The resetting side clears its pointers on the K-th edge of its own clock
+   after its reset asserts, and holds them clear until its release. K is 4 in
+   ``link_port`` and 7 in ``cfg_regs``. K must be large enough that (K - 1) of
+   its periods cover the copy's three periods in the running domain, so that
+   the clear comes after the running side's last access.
+5. By the release the synchronized copies on both sides show the cleared
+   pointers, and both sides start from empty FIFOs, in either order.
 
 On a core reset alone ``link_port`` keeps its word counts, so the framing of
 the link survives, as *Interface and programming model* states in section
@@ -399,11 +403,14 @@ and two-flop synchronizers.
    * - K, the smallest with (K - 1) periods at least the copy time
      - 3 link cycles
      - 7 core cycles
+   * - K in the RTL
+     - 4 link cycles
+     - 7 core cycles
    * - resetting side's pointers cleared, at most
-     - 3 Tl = 48.0 ns
+     - 4 Tl = 64.0 ns
      - 7 Tc = 60.9 ns
    * - shortest reset that holds both clears
-     - 48.0 ns
+     - 64.0 ns
      - 60.9 ns
 
 The resetting domain is released more than one of its periods after the pin
@@ -411,11 +418,22 @@ rises, so the running side's clear at 64.0 ns falls inside any core reset of
 55.3 ns or more. Both resets together need no more than the longer of the two.
 
 The minimum length of 256 ns, given in *Interface and programming model*, is
-16.0 link periods and 29.4 core periods. It holds either clear with a margin of
-about four. The counts K in the RTL are the design's and are to be confirmed
-against this table. Any count from 3 to 16 link cycles, and from 7 to 29 core
-cycles, keeps its clear inside a reset of 256 ns. Both clocks must run during a
-reset, because the counts and the copies are clocked.
+16.0 link periods and 29.4 core periods. It is four times the latest clear
+(64.0 ns). Any count from 3 to 16 link cycles, and from 7 to 29 core cycles,
+keeps its clear inside a reset of 256 ns. Both clocks must run during a reset,
+because the counts and the copies are clocked.
+
+A link reset can catch a packet whose words the link has already taken. The
+core's copy of the reset rises on the second core edge after ``link_rst_n``
+falls at the earliest, and the word in the decoder in the cycle after that edge
+still acts. A packet therefore takes effect if ``link_rst_n`` falls no earlier
+than 3 Tc before its effect time. The effect time comes at most 4 Tc after the
+link edge that takes the packet's last word, and at most 6 Tc after it behind
+a machine-cycle-start event, each plus a setup time (*Interface and
+programming model*, section Link protocol). Every packet but a read thus takes
+effect when ``link_rst_n`` falls more than 3 Tc = 26.1 ns after its last word,
+which 2 Tl = 32.0 ns covers at the specified periods. A read is lost with the
+read queue.
 
 The core pipelines and registers clear asynchronously with the core reset, and
 SRAM contents are kept. ``drv_valid`` and both link valid and ready outputs are
