@@ -9,6 +9,9 @@ from pathlib import Path
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from splice import patch_boxes  # noqa: E402
+
 def layer_boxes(net, layer_name):
     """The net's wire and via shapes on one layer, in um."""
     boxes = []
@@ -30,6 +33,9 @@ def layer_boxes(net, layer_name):
                         boxes.append((box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y))
             elif shape.getTechLayer().getName() == layer_name:
                 boxes.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    for layer, x0, y0, x1, y1 in patch_boxes(wire):
+        if layer.getName() == layer_name:
+            boxes.append((x0, y0, x1, y1))
     return [tuple(block.dbuToMicrons(value) for value in box) for box in boxes]
 
 
@@ -84,6 +90,46 @@ for item in found:
         item["inside_own_metal"] = covered(item["box_um"], layer_boxes(net, item["layer"]))
 if text.count("violation type:") != len(found):
     sys.exit(f"drc_nets: FAIL {args.report} has {text.count('violation type:')} violations, {len(found)} parsed")
+
+# The router's check leaves out corner to corner spacing on the trunk layers, which the kit's rules measure as a
+# distance (run 39: a rerouted rib's jog 0.193 um from a leaf clock net's line end on Metal4, seen by the sign-off's
+# routing check and in the stream). Shapes of two nets whose corners stand closer than the layer's spacing are
+# listed as a violation of their own.
+corners = 0
+for layer_name in ("Metal4", "Metal5"):
+    layer = block.getDataBase().getTech().findLayer(layer_name)
+    spacing = block.dbuToMicrons(layer.getSpacing())
+    cells = {}
+    shapes = []
+    for net in block.getNets():
+        if net.getWire() is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        for box in layer_boxes(net, layer_name):
+            index = len(shapes)
+            shapes.append((net.getName(), box))
+            for gx in range(int((box[0] - spacing) // 2), int((box[2] + spacing) // 2) + 1):
+                for gy in range(int((box[1] - spacing) // 2), int((box[3] + spacing) // 2) + 1):
+                    cells.setdefault((gx, gy), []).append(index)
+    seen = set()
+    for members in cells.values():
+        for first in members:
+            for second in members:
+                if first >= second or (first, second) in seen:
+                    continue
+                seen.add((first, second))
+                (net_a, a), (net_b, b) = shapes[first], shapes[second]
+                if net_a == net_b:
+                    continue
+                dx = max(a[0] - b[2], b[0] - a[2])
+                dy = max(a[1] - b[3], b[1] - a[3])
+                if dx <= 0 or dy <= 0 or dx * dx + dy * dy >= spacing * spacing - 1e-9:
+                    continue
+                box = [min(a[2], b[2]), min(a[3], b[3]), max(a[0], b[0]), max(a[1], b[1])]
+                found.append({"type": "Corner Spacing", "nets": sorted({net_a, net_b}),
+                              "sources": [f"net:{name}" for name in sorted({net_a, net_b})], "box_um": box,
+                              "layer": layer_name, "inside_own_metal": False})
+                corners += 1
 Path(args.out).write_text(json.dumps({"database": args.database, "violations": found}, indent=1) + "\n")
 print(f"drc_nets: {len(found)} violations in {args.database}, "
-      f"{sum(item['inside_own_metal'] for item in found)} of them spacing markers inside their own net's metal")
+      f"{sum(item['inside_own_metal'] for item in found)} of them spacing markers inside their own net's metal, "
+      f"{corners} corner spacings on the trunk layers")

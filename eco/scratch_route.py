@@ -13,7 +13,9 @@ from openroad import Design, Tech
 ROOT = Path(__file__).resolve().parent.parent
 os.chdir(ROOT)
 sys.path.insert(0, str(ROOT / "scripts"))
+sys.path.insert(0, str(ROOT / "eco"))
 from check_clock_trunks import PIN_ACCESS_UM  # noqa: E402
+from splice import patch_boxes  # noqa: E402
 
 
 # a keep-out stops this far short of a changed net's pin, which keeps room for the via stack on it
@@ -47,6 +49,9 @@ def hold_net(net):
                     box = shape.getBox()
                     odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
                 count += 1
+        for layer, x0, y0, x1, y1 in patch_boxes(wire):
+            odb.dbSBox_create(swire, layer, x0, y0, x1, y1, "NONE")
+            count += 1
         odb.dbWire_destroy(wire)
     net.setSpecial()
     return count

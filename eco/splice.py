@@ -23,6 +23,32 @@ def raw_rects(wire):
     return rects
 
 
+def patch_boxes(wire):
+    """The wire's patches as (layer, x0, y0, x1, y1) in dbu. The path iterator of shapes leaves them out, and a
+    router's minimum-area patch at a line end is metal like any other (run 39)."""
+    rects = raw_rects(wire)
+    boxes = []
+    decoder = D()
+    decoder.begin(wire)
+    x = y = None
+    while True:
+        code = decoder.next()
+        if code == D.END_DECODE:
+            break
+        if code == D.POINT:
+            x, y = decoder.getPoint()[:2]
+        elif code == D.POINT_EXT:
+            x, y = decoder.getPoint_ext()[:2]
+        elif code == D.RECT:
+            if not rects or x is None:
+                sys.exit("splice: FAIL a patch without its offsets or its point")
+            x0, y0, x1, y1 = rects.pop(0)
+            boxes.append((decoder.getLayer(), x + x0, y + y0, x + x1, y + y1))
+    if rects:
+        sys.exit("splice: FAIL more patches stored than decoded")
+    return boxes
+
+
 WOP_RULE, WOP_VIA, WOP_TECH_VIA, WOP_ITERM, WOP_BTERM, WOP_BLOCK_RULE = 3, 7, 8, 9, 10, 0x80
 
 
