@@ -5,12 +5,15 @@ Integration notes
 converter front end, to its north, and the cavity-loop controller, to its
 south, with the link to the host at its west end. It is built with 3 harmonic
 channels and seven SRAMs. The outline has not changed since run 12. The
-pins, scan chains and the figures that sign-off measures are those of release
-1.2's layout, from run 35, a clean checkout of f8d5d60 built to the clock
-trunk ECO and signed off; each table names its run. Run 36, release 1.2's
-release run from 75d9a8f, rebuilt run 35's released and ECO databases byte
-for byte with every sign-off figure equal, so run 35's tables hold for the
-release.
+tables give release 1.2's layout, from run 35, a clean checkout of f8d5d60
+built to the clock trunk ECO and signed off, unless they name another run.
+Run 36, release 1.2's release run from 75d9a8f, rebuilt run 35's released
+and ECO databases byte for byte with every sign-off figure equal, so run
+35's tables hold for the release. The candidate that mends two register
+reads (run 41, not yet released) keeps the outline, ports, layers and
+budgets; its pins stand where the floorplan of run 39, a clean checkout of
+35a1deb, puts them (the pin table below), its core chains hold 860
+flip-flops each, and its sign-off figures are in ``runs/runs.rst``, Run 41.
 
 .. list-table:: Outline (run 35)
    :header-rows: 1
@@ -41,7 +44,7 @@ Within a group the pins run in the order listed, bit 0 first, from west to east
 on the north and south edges and from south to north on the west and east
 edges.
 
-.. list-table:: Signal pins (release 1.2, run 35)
+.. list-table:: Signal pins (run 39)
    :header-rows: 1
 
    * - edge
@@ -59,7 +62,7 @@ edges.
      - Metal2
      - ``drv_sample[15:0]``
      - 16
-     - x = 637.44 to 673.92, below channel 0's table
+     - x = 637.44 to 673.44, below channel 0's table
    * - south
      - Metal2
      - ``drv_sample[31:16]``, ``drv_valid``
@@ -74,7 +77,7 @@ edges.
      - Metal2
      - ``drv_sample[47:32]``
      - 16
-     - x = 3,137.28 to 3,173.76, below channel 2's table
+     - x = 3,137.28 to 3,172.80, below channel 2's table
    * - west
      - Metal3
      - ``link_in_data[31:0]``, ``link_in_valid``, ``link_in_ready``,
@@ -97,23 +100,25 @@ edges.
 Release 1.2 moved the 29 north pins, the 48 drive sample pins, ``drv_valid``,
 ``core_clk`` and ``core_rst_n`` west by 3.84 to 15.36 um, since its channel
 fences are wider (583.68 um against 576.48) and stand further west; edges,
-order and layers are release 1.1's, and the west and east pins did not move.
-North and south pins lie on the 0.48 um track grid, about 2.4 um apart on
-average in steps of 1.92, 2.40 and 2.88 um. West and east pins lie at a pitch
-of 2.52 um. The pin-order file gives the edge, order, layer and position of
-every signal pin, and the neighbours take their pin order from it. The function
-of each port is given in *Interface and programming model*, section Ports.
+order and layers are release 1.1's, and the west and east pins did not move. In
+run 39, 18 drive sample pins of channels 0 and 2 stand 0.48 to 0.96 um further
+west than in release 1.2. North and south pins lie on the 0.48 um track grid,
+about 2.4 um apart on average in steps of 1.92, 2.40 and 2.88 um. West and east
+pins lie at a pitch of 2.52 um. The pin-order file gives the edge, order, layer
+and position of every signal pin, and the neighbours take their pin order from
+it. The function of each port is given in *Interface and programming model*,
+section Ports.
 
 Four-channel derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``miastko_llrf_4ch`` has the ports of ``miastko_llrf`` with ``drv_sample``
-64 bits wide, 184 signal pins in all, on its own outline of 3,741.60 x
-748.44 um (2.8004 mm2, derived from run 38's netlist and not yet frozen). Its
+64 bits wide, 184 signal pins in all, on its own outline of 3,742.08 x
+748.44 um (2.8007 mm2, derived from run 40's netlist and not yet frozen). Its
 pins follow the same rules, edges and layers. Its pin-order file is
 ``flow/pin_order_4ch.csv``, generated from its floorplan.
 
-.. list-table:: Signal pins of the four-channel derivative (run 38)
+.. list-table:: Signal pins of the four-channel derivative (run 40)
    :header-rows: 1
 
    * - edge

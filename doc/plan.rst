@@ -665,15 +665,15 @@ floorplan sees it, with scan flip-flops in place and ties split to their loads.
 The outline is now held at these figures. The flow takes the core size as
 given rather than deriving it from utilization, and a locked sign-off goal
 holds the die area between 2.40e6 and 2.42e6 um2. A later change of the netlist
-therefore changes the utilization, not the outline. Release 1.2's netlist
-covers 813,212 um2 at the floorplan, with its scan flip-flops and with ties
-split to their loads, which gives a starting utilization of 51.60% in the held
+therefore changes the utilization, not the outline. The netlist of run 39
+covers 814,773 um2 at the floorplan, with its scan flip-flops and with ties
+split to their loads, which gives a starting utilization of 51.66% in the held
 core.
 
-The figures below are those of release 1.2's floorplan as the build makes it,
-read from the floorplan and placed databases of run 36 by
-``scripts/floorplan_figures.py`` (``make floorplan-figures``). The floorplan
-database of run 36 is byte for byte run 35's.
+The figures below are those of the floorplan as the build makes it, read from
+the floorplan and placed databases of run 39 by
+``scripts/floorplan_figures.py`` (``make floorplan-figures``). Run 39 built
+the level from a clean checkout of 35a1deb.
 
 From west to east the strip holds the link slice, channels 0 and 1, the centre
 slice and channel 2. Every slice fills the rows that its logic may use to the
@@ -684,19 +684,19 @@ four macros with their halos, 953.28 x 390.12 um. The link slice keeps its
 whole height.
 
 The rows beside each table, above its channel's fence, are open to any cell,
-and global placement puts link-side logic there. In run 36 they hold 964
-cells: 522 from ``cfg_regs``, ``loop_ctrl``, ``phase_bus``, ``sequencer`` and
-``vector_unit``, and 442 repair buffers. A cell
-that the back end adds joins a fence only where it stands inside the fence's
-box, or in the cut rows of the table's halo just above it, where no row outside
-is near. Antenna diodes follow the same rule: the fences are inclusive while
-antenna repair places them, and each new diode then joins the fence it stands
-in. Run 12's tree stage tested the slice's width alone and pulled the cells
-beside the tables down into the fences, which spread channel 1's phase add and
-left it at -1.53 ns at sign-off; with the rule, runs 13 and 14 read +0.53 and
-+0.60 ns on the extracted routing before repair.
+and global placement puts link-side logic there. In run 39 they hold 1,093
+cells: 674 from ``cfg_regs``, ``loop_ctrl``, ``phase_bus``, ``sequencer`` and
+``vector_unit``, and 419 repair buffers. A cell that the back end adds joins a
+fence only where it stands inside the fence's box, or in the cut rows of the
+table's halo just above it, where no row outside is near. Antenna diodes
+follow the same rule: the fences are inclusive while antenna repair places
+them, and each new diode then joins the fence it stands in. Run 12's tree
+stage tested the slice's width alone and pulled the cells beside the tables
+down into the fences, which spread channel 1's phase add and left it at
+-1.53 ns at sign-off; with the rule, runs 13 and 14 read +0.53 and +0.60 ns
+on the extracted routing before repair.
 
-.. list-table:: Slices (release 1.2, run 36)
+.. list-table:: Slices (run 39)
    :header-rows: 1
 
    * - slice
@@ -705,39 +705,39 @@ left it at -1.53 ns at sign-off; with the rule, runs 13 and 14 read +0.53 and
      - logic (um2)
      - contents
    * - link
-     - 20.16 to 353.76
-     - 333.60
-     - 109,827
+     - 20.16 to 353.28
+     - 333.12
+     - 109,864
      - ``link_port``, both FIFOs, ``cfg_regs``
    * - channel 0
-     - 353.76 to 957.60
-     - 603.84
-     - 147,754
+     - 353.28 to 957.60
+     - 604.32
+     - 148,262
      - its ``harmonic_channel`` and quarter-wave table
    * - channel 1
-     - 957.60 to 1,561.44
-     - 603.84
-     - 147,754
+     - 957.60 to 1,561.92
+     - 604.32
+     - 148,262
      - the same
    * - centre
-     - 1,561.44 to 2,853.60
-     - 1,292.16
+     - 1,561.92 to 2,852.64
+     - 1,290.72
      - 247,408
      - frequency program, master, sequencer, phase bus root, radial detector,
        vectoring unit, loop controller, front-end input registers, both phase
        tables and both program banks
    * - channel 2
-     - 2,853.60 to 3,457.44
-     - 603.84
-     - 147,754
+     - 2,852.64 to 3,457.44
+     - 604.80
+     - 148,262
      - its ``harmonic_channel`` and quarter-wave table
 
-Every slice fills 47.8% of its free rows (the link slice 47.9%). For a channel
-the free area is (603.84 - 20) x 529.18 = 308,956 um2, and 147,754 / 308,956 is
-47.8%. For the centre it is 1,292.16 x 687.96 - 953.28 x 390.12 = 517,061 um2,
-which its 247,408 um2 fill to 47.8%.
+Every slice fills 47.9% of its free rows. For channels 0 and 1 the free area
+is (604.32 - 20) x 529.18 = 309,210 um2, and 148,262 / 309,210 is 47.9%. For
+the centre it is 1,290.72 x 687.96 - 953.28 x 390.12 = 516,070 um2, which its
+247,408 um2 fill to 47.9%.
 
-.. list-table:: Macros (release 1.2, run 36)
+.. list-table:: Macros (run 39)
    :header-rows: 1
 
    * - macro
@@ -746,7 +746,7 @@ which its 247,408 um2 fill to 47.8%.
      - y (um)
    * - quarter-wave table, channel 0
      - R0
-     - 447.36 to 864.00
+     - 446.88 to 863.52
      - 572.96 to 691.74
    * - quarter-wave table, channel 1
      - R0
@@ -754,7 +754,7 @@ which its 247,408 um2 fill to 47.8%.
      - 572.96 to 691.74
    * - quarter-wave table, channel 2
      - R0
-     - 2,947.20 to 3,363.84
+     - 2,946.72 to 3,363.36
      - 572.96 to 691.74
    * - phase table, bank 0
      - R0
@@ -784,11 +784,11 @@ least 40 um apart and the gaps between them free for routing.
 Each harmonic channel is kept in its slice by an exclusive region, 10 um inside
 each edge of the slice on the 0.48 um site grid, from the south edge of the
 core up to 40 um below its table (y = 3.78 to 529.20 um, 139 rows). The regions
-are 583.68 um wide and lie at x = 363.84 to 947.52, 967.68 to 1,551.36 and
-2,863.68 to 3,447.36 um. The 20.16 um between neighbouring regions is left to
-the router and the clock ribs.
+are 584.16 um wide (channel 2's 584.64 um) and lie at x = 363.36 to 947.52,
+967.68 to 1,551.84 and 2,862.72 to 3,447.36 um. The 20.16 um between
+neighbouring regions is left to the router and the clock ribs.
 
-.. list-table:: Heights and distances (release 1.2, run 36)
+.. list-table:: Heights and distances (run 39)
    :header-rows: 1
 
    * - item
@@ -810,11 +810,11 @@ the router and the clock ribs.
      - 384.0
      - the spine's height
    * - longest broadcast hop, between slice middles
-     - 1,551.84, from x = 2,207.52 to 655.68
+     - 1,551.84, from x = 2,207.28 to 655.44
      - centre slice to channel 0
    * - longest broadcast hop, as placed
-     - 1,298 along the strip, from the root register of master phase bit 28 at
-       x = 1,574 to channel 2's input register of that bit at x = 2,873
+     - 1,293 along the strip, from the root register of master phase bit 31 at
+       x = 1,579 to channel 2's input register of that bit at x = 2,872
      - placed database, cell centres
    * - front-end pin gap
      - 302.88, x = 1,467.84 to 1,770.72
@@ -822,8 +822,8 @@ the router and the clock ribs.
 
 The front-end pins sit in the middle of that gap, at x = 1,585.92 to 1,653.12
 um, so the beam samples enter near the phase bus root. The drive pins of each
-channel sit on the south edge centred below its table (x = 637.44 to 673.92,
-1,240.32 to 1,276.32 and 3,137.28 to 3,173.76 um), with ``drv_valid`` after
+channel sit on the south edge centred below its table (x = 637.44 to 673.44,
+1,240.32 to 1,276.32 and 3,137.28 to 3,172.80 um), with ``drv_valid`` after
 channel 1's bits at x = 1,278.72 um, and ``core_clk`` and ``core_rst_n`` sit
 between the program banks at x = 2,206.56 and 2,208.96 um. The link pins are
 centred on the west edge (y = 260.82 to 434.70 um). The scan pins take one
@@ -838,7 +838,7 @@ Clock plan
 
 The core clock enters at the south edge in the 40 um gap between the
 frequency-program banks, at the middle of the centre slice (x = 2,206.56 um,
-467.76 um east of the core's middle in release 1.2, run 36). The entry runs north on Metal4
+467.76 um east of the core's middle in run 39). The entry runs north on Metal4
 to the spine.
 
 The spine is a horizontal Metal5 trunk along the middle of the logic band, at
@@ -1701,14 +1701,13 @@ checks take the top instance prefix and the level's top as settings
 Synthesis
 ~~~~~~~~~
 
-The first synthesis (run 38, ``runs/synth_units_4ch_run38.txt``) gives
-59,905 logic cells and 7,375 flip-flops, against the estimate of about 59,800
-and 7,375 from release 1.2's 49,218 and 6,337. The fourth channel brings 955
-flip-flops and the shared units 83 more: 24 in each of the phase bus and the
-sequencer for the channel's switch harmonic and offset, 32 in the vector unit
-for its beam phase and magnitude, and 3 in ``cfg_regs``. Each channel maps
-to 10,339 logic cells, 60 more than at 3 channels, for the same 955
-flip-flops.
+The synthesis of run 40 gives 59,690 logic cells and 7,407 flip-flops,
+against the estimate of about 59,800 and 7,375 from release 1.2's 49,218 and
+6,337. The fourth channel brings 963 flip-flops and the shared units 83 more:
+24 in each of the phase bus and the sequencer for the channel's switch
+harmonic and offset, 32 in the vector unit for its beam phase and magnitude,
+and 3 in ``cfg_regs``. Each channel maps to 10,284 logic cells, 3 fewer than
+at 3 channels (run 39), for the same 963 flip-flops.
 
 Outline
 ~~~~~~~
@@ -1716,32 +1715,32 @@ Outline
 The outline is derived from the derivative's netlist as release 1.2's was,
 at 52% starting utilization and 5:1. Until the derivative's RTL is frozen the
 flow derives it again at each floorplan, so the figures below follow the
-netlist of run 38. At the freeze the outline is held and the die area joins
+netlist of run 40. At the freeze the outline is held and the die area joins
 the derivative's limits as a goal.
 
-.. list-table:: Outline (floorplan of run 38)
+.. list-table:: Outline (floorplan of run 40)
    :header-rows: 1
 
    * - item
      - value
    * - cells with scan flip-flops, ties split to their loads
-     - 969,490 um2
+     - 969,735 um2
    * - SRAMs
      - 456,371 um2
    * - (cells + SRAMs) / 0.52
-     - 2,742,040 um2
+     - 2,742,512 um2
    * - core height, in whole rows of 3.78 um
      - 740.88 um (196 rows)
    * - core width, in sites of 0.48 um
-     - 3,701.28 um
+     - 3,701.76 um
    * - core area and starting utilization
-     - 2,742,204 um2, 52.00%
+     - 2,742,560 um2, 52.00%
    * - die, with 20.16 um added west and east and 3.78 um north and south
-     - 3,741.60 x 748.44 um
+     - 3,742.08 x 748.44 um
    * - die area
-     - 2,800,363 um2 (2.8004 mm2)
+     - 2,800,722 um2 (2.8007 mm2)
    * - aspect of core and die
-     - 4.996 and 4.999
+     - 4.996 and 5.000
 
 Floorplan
 ~~~~~~~~~
@@ -1749,11 +1748,12 @@ Floorplan
 The floorplan follows release 1.2's rules, derived by the same script from
 the channel count. From west to east the strip holds the link slice, channels
 0 and 1, the centre slice, and channels 2 and 3, each slice filling the rows
-that its logic may use to the same density, 48.4%. The figures are read by
-``scripts/floorplan_figures.py`` (``make DESIGN=miastko_llrf_4ch
-floorplan-figures``) from run 38's floorplan and legalized placement.
+that its logic may use to the same density, 48.4% (channel 3 48.3%). The
+figures are read by ``scripts/floorplan_figures.py`` (``make
+DESIGN=miastko_llrf_4ch floorplan-figures``) from run 40's floorplan and
+legalized placement.
 
-.. list-table:: Slices (run 38)
+.. list-table:: Slices (run 40)
    :header-rows: 1
 
    * - slice
@@ -1763,36 +1763,36 @@ floorplan-figures``) from run 38's floorplan and legalized placement.
    * - link
      - 20.16 to 328.80
      - 308.64
-     - 110,595
+     - 110,609
    * - channel 0
      - 328.80 to 875.04
      - 546.24
-     - 148,140
+     - 148,197
    * - channel 1
      - 875.04 to 1,421.28
      - 546.24
-     - 148,140
+     - 148,197
    * - centre
      - 1,421.28 to 2,628.96
      - 1,207.68
-     - 252,835
+     - 252,840
    * - channel 2
      - 2,628.96 to 3,175.20
      - 546.24
-     - 148,140
+     - 148,197
    * - channel 3
-     - 3,175.20 to 3,721.44
-     - 546.24
-     - 148,140
+     - 3,175.20 to 3,721.92
+     - 546.72
+     - 148,197
 
-Each channel's fence is 526.08 um wide, from the south edge up to its table's
-halo (153 rows, y = 3.78 to 582.12 um), with 20.16 um between neighbouring
-fences. The four quarter-wave tables stand in R0 on the north edge above
-their fences, the phase tables in R0 and the frequency-program banks in MX in
-the middle of the centre slice, all 40 um from their neighbours with 40 um
-halos.
+Each channel's fence is 526.08 um wide (channel 3's 526.56 um), from the south
+edge up to its table's halo (153 rows, y = 3.78 to 582.12 um), with 20.16 um
+between neighbouring fences. The four quarter-wave tables stand in R0 on the
+north edge above their fences, the phase tables in R0 and the
+frequency-program banks in MX in the middle of the centre slice, all 40 um
+from their neighbours with 40 um halos.
 
-.. list-table:: Macros (run 38)
+.. list-table:: Macros (run 40)
    :header-rows: 1
 
    * - macro
@@ -1825,7 +1825,7 @@ halos.
      - 625.88 to 744.66
 
 The core clock and reset enter on the south edge between the program banks,
-at x = 2,023.68 um, 152.88 um east of the core's middle. The 29 front-end
+at x = 2,023.68 um, 152.64 um east of the core's middle. The 29 front-end
 pins stand in the 231.84 um gap between channel 1's table and the phase
 tables, and each channel's 16 drive pins below its table, with
 ``drv_valid`` beside channel 1's. The west and east pins are release 1.2's
@@ -1841,19 +1841,19 @@ would then be about 1,750 um. The phase-bus root is therefore held in an
 exclusive fence of 199.68 x 120.96 um in the middle of the centre slice
 (x = 1,925.28 to 2,124.96 um, y = 351.54 to 472.50 um, between the macros'
 halos), set by ``PHASE_BUS_HOLD_UM``. It holds the 146 cells of
-``phase_bus``, and 327 cells with the repair buffers that stand in it once
+``phase_bus``, and 364 cells with the repair buffers that stand in it once
 placement is legalized.
 
-.. list-table:: Placed hops (run 38, legalized placement)
+.. list-table:: Placed hops (run 40, legalized placement)
    :header-rows: 1
 
    * - path
      - length
-     - setup slack at placement
+     - setup slack at placement (run 38)
    * - broadcast, phase-bus root to the farthest channel input register
-       (channel 0)
-     - 1,263 um in x; the root registers stand 1,060 um from channel 0's
-       fence and 1,065 um from channel 3's
+       (channel 3)
+     - 1,271 um in x; the root registers stand 1,060 um from channel 0's
+       fence and 1,064 um from channel 3's
      - +6.12 ns (channel 0) to +6.58 ns (channel 3)
    * - table load, ``cfg_regs`` to channel 3's table
      - 4,269 um in x plus y, ``table_data[31]`` to ``A_DIN[31]``
@@ -1862,18 +1862,18 @@ placement is legalized.
      - 1,423 um
      - +3.13 ns
 
-The slacks are read at the slow corner with aging, OCV and 0.26 ns of
-uncertainty, ideal clocks and placement parasitics, with scan flip-flops and
-clock gates in (``runs/place_4ch_run38.txt``). The block's worst endpoint at
-placement is -0.100 ns (total -0.29 ns), inside the channels' own datapaths
+The slacks are run 38's, read at the slow corner with aging, OCV and 0.26 ns
+of uncertainty, ideal clocks and placement parasitics, with scan flip-flops
+and clock gates in (``runs/place_4ch_run38.txt``). The block's worst endpoint
+at placement is -0.100 ns (total -0.29 ns), inside the channels' own datapaths
 (``channel_phase`` and the demodulation products), within 5% of the period,
 and neither the broadcast nor the table load needs a change.
 
 Scan
 ~~~~
 
-Scan keeps eight chains: seven on ``core_clk`` of 1,004 or 1,005
-flip-flops and one of 341 on ``link_clk`` (run 38's stitch).
+Scan keeps eight chains: seven on ``core_clk`` of 1,009 or 1,010
+flip-flops and one of 341 on ``link_clk`` (run 40's stitch).
 
 Testbench and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1888,11 +1888,22 @@ backpressure cases. Two runs are the derivative's own: ``loop_limits``
 stopped channel's beam phase) and ``test_mode`` (the reset bypass brings
 ``drv_valid`` two cycles earlier).
 
-The first full pass, run 38, went through the derivative's clock trunk ECO
-and ``signoff run`` on its ECO configuration in every mode. Setup is met by
-+0.7550 ns at the slow corner with aging and hold by +0.0698 ns at the fast
-corner. The workload draws 61.22 mW at typical, and the worst rail drops
-1.03 mV (0.085%). One net breaks the antenna rule after the ECO, a trunk
-rib that the ECO rerouted on Metal4 (ratio 676 against 200), and the DRC of
-the ECO's stream was still running when the pass was recorded. Both stand
-in the sign-off's pending list (``runs/runs.rst``, Run 38).
+Three mutants survive on the derivative and change no port in functional use.
+Mutant 14 fixes bit 0 of the master phase sum, which is always 0 and never
+read, since the programmed frequency's low bit and the correction's low four
+bits are 0 and only bits 47 to 16 of the master phase leave the unit. Mutant
+100 removes the reset of ``data_first``, which loads ``read_second`` on every
+clock, and ``read_second`` is reset. Mutant 6 lets a ``COMMIT`` write that
+the decoder holds behind a machine-cycle-start event act while it is held.
+That differs from the design only when a link reset reaches the decoder in
+the cycle of the hold, which needs ``link_rst_n`` to fall within 2 link
+cycles of the packet's last word (section Resets), where *Interface and
+programming model* leaves the outcome free.
+
+The layout of the mended RTL, run 40, went through the derivative's clock
+trunk ECO and ``make DESIGN=miastko_llrf_4ch signoff``. Setup is met by
++0.7084 ns at the slow corner with aging and hold by +0.0704 ns at the fast
+corner. The workload draws 61.45 mW at typical, and the worst rail drops
+1.26 mV (0.11%). No net breaks the antenna rule. The DRC of the ECO's stream
+had not ended when the run was recorded and stands in the sign-off's pending
+list (``runs/runs.rst``, Runs 40 and 42).

@@ -5,6 +5,48 @@ What changed in each release of ``miastko_llrf`` and why. The figures of each
 release come from its release run, whose record in ``runs/runs.rst`` gives the
 sign-off's lines; trials are recorded there as numbered runs.
 
+Candidate after release 1.2: register reads
+-------------------------------------------
+
+Two register reads of release 1.2 return values that the block never holds,
+at every channel count. A ``STATUS`` read decoded one core cycle behind a
+machine-cycle-start event shows the swapped banks with the committed and kept
+bits from before the event, because the banks turn one edge before the flags
+follow. A ``CHANNEL_STATE`` read in the three cycles after a switch pairs the
+new harmonic number, which multiply 1 takes first, with the old offset. The
+candidate changes no port, outline, clock or target.
+
+The candidate is run 41: run 39's checkout of 5ac952b to the released
+database and the clock trunk ECO of e48ed04 on it, signed off with ``make
+signoff`` on e48ed04. Every check but ``drc`` passed; the DRC run had not
+ended when these notes were written, so the candidate has no tag
+(``runs/runs.rst``, Runs 39 and 41).
+
+RTL (*Interface and programming model*, section Registers):
+
+* The decoder holds a register read behind a machine-cycle-start event until
+  both table pairs have answered the event, as it holds table loads,
+  ``COMMIT`` writes and events.
+* Multiply 1 keeps its own copy of the harmonic number, and the reported
+  ``harmonic_now`` loads with ``offset_now``. Eight flip-flops a channel.
+
+Bench: ``status_event`` and ``state_switch`` fail on release 1.2's RTL and
+pass on the candidate's. A bench run can name several tests; the derivative
+runs ``commit_hold``, ``status_event`` and ``state_switch`` in one, which
+keeps it at the sign-off's 12 runs.
+
+Flow:
+
+* ``make signoff`` fails when the sign-off or the own checks fail; both
+  ran with their exit status ignored.
+* The clock trunk ECO holds each neighbour's patches in its scratch session,
+  and its second pass's check judges patches and corner spacings on Metal4
+  and Metal5. Run 39's ECO routed a rib 0.193 um from a patch that the
+  scratch session did not hold, which failed ``routing`` and ``M4.b``.
+
+Interface: 18 drive-sample pins of channels 0 and 2 move by 0.48 to 0.96 um
+(``flow/pin_order.csv``), as their slices widen for the new flip-flops.
+
 Release 1.2: power
 ------------------
 
