@@ -1849,24 +1849,23 @@ placement is legalized.
 
    * - path
      - length
-     - setup slack at placement (run 38)
+     - setup slack at placement (run 40)
    * - broadcast, phase-bus root to the farthest channel input register
        (channel 3)
      - 1,271 um in x; the root registers stand 1,060 um from channel 0's
        fence and 1,064 um from channel 3's
-     - +6.12 ns (channel 0) to +6.58 ns (channel 3)
+     - +6.45 ns (channel 0) to +6.62 ns (channel 2)
    * - table load, ``cfg_regs`` to channel 3's table
      - 4,269 um in x plus y, ``table_data[31]`` to ``A_DIN[31]``
-     - +2.44 ns, ``table_write`` to ``A_ADDR[6]``
+     - +1.16 ns, to ``A_MEN``
    * - table load, ``cfg_regs`` to channel 0's table
      - 1,423 um
-     - +3.13 ns
+     - +2.99 ns
 
-The slacks are run 38's, read at the slow corner with aging, OCV and 0.26 ns
-of uncertainty, ideal clocks and placement parasitics, with scan flip-flops
-and clock gates in (``runs/place_4ch_run38.txt``). The block's worst endpoint
-at placement is -0.100 ns (total -0.29 ns), inside the channels' own datapaths
-(``channel_phase`` and the demodulation products), within 5% of the period,
+The slacks are read at the slow corner with aging, OCV and 0.26 ns of
+uncertainty, ideal clocks and placement parasitics, with scan flip-flops and
+clock gates in (``runs/place_4ch_run40.txt``). The block's worst endpoint at
+placement is -0.061 ns (total -0.29 ns), within 5% of the period,
 and neither the broadcast nor the table load needs a change.
 
 Scan
