@@ -18,7 +18,7 @@ configuration; it is not released (section Four-channel derivative below).
 
 | release | what it brought | built by | built from | tag | sign-off |
 |---|---|---|---|---|---|
-| candidate | mended `STATUS` and `CHANNEL_STATE` reads; `make signoff` fails when the sign-off or the own checks fail | run 41 (flow of run 39) | e48ed04 | none | every check but `drc` passes; the DRC run had not ended at landing |
+| candidate | mended `STATUS` and `CHANNEL_STATE` reads; `make signoff` fails when the sign-off or the own checks fail | run 41 (flow of run 39) | e48ed04 | none | every check but `drc` passes; in `drc`, seven of its nine decks had ended with no marker at landing, the two longest extra decks had not |
 | 1.2 | workload power 49.90 mW (70.04 in 1.1): gated register clocks, lighter clock trees | run 36 | 75d9a8f | `v1.2` on 94f72f6 | SIGNOFF PASS, none pending; views and view checks pass |
 | 1.1 | clock trunk ECO: every trunk net on Metal4 and Metal5 | run 22 | aaecb24 | `v1.1` on 7958d0b | SIGNOFF PASS, none pending |
 | 1.0 | first release | run 20 | 39de0ee | `v1.0` on 372c90d | SIGNOFF PASS; the own clock trunk check failed (27 misses on 25 of 1,031 trunk nets, listed as pending) |
@@ -52,7 +52,7 @@ check that gives it.
 | layers | Metal1 to TopMetal1; TopMetal2 to the chip | signal wire on Metal2 to TopMetal1, none on TopMetal2 | sign-off `routing` |
 | clock trunks | Metal4 and Metal5 only, double width and spacing | met on all 1,262 trunk nets [1,156], by the clock trunk ECO (41 pieces on 33 nets before it) | own check `scripts/check_clock_trunks.py` |
 | routing, antennas, LVS, equivalence, netlist simulation, crossings | kit decks, no waiver | each passes | sign-off |
-| DRC | kit decks, no waiver | the run had not ended at landing [passes, main and extra rules; density not run] | sign-off `drc` |
+| DRC | kit decks, no waiver | no marker in the seven decks that had ended at landing; the two longest extra decks still running [passes, main and extra rules; density not run] | sign-off `drc` |
 | static IR drop | 2% per rail; block's share 0.5% | 0.99 mV (0.08%) on VDD [1.10], 1.55 mV (0.13%) on VSS [1.28] | sign-off `ir`, `goals` |
 | power | workload activity; goal at most 59.5 mW | 50.02 mW at typical [49.90] | sign-off `power`, `goals` |
 | clock tree | clock slew 150 ps at typical; port skew 0.5 ns | met (`clocks` 32 of 32 items) | sign-off `clocks` |
@@ -157,7 +157,7 @@ ECO, which then routes one net of run 40's 38 differently (run 42), so run
 | sign-off, every mode (ECO database) | every ended check passes but `antenna`, which fails only on run 38's stale pending row (removed since); `drc` running at landing. Run 42's ECO database (what e48ed04 builds): the same, with `drc` not run | open |
 | setup / hold | +0.7084 ns slow aged (+1.1162 fresh) / +0.0704 ns fast aged (+0.0921 fresh) | met |
 | antenna | no net over the ratio; all 7 lift diodes set touching their loads | met |
-| DRC | the run had not ended at landing | open, pending |
+| DRC | no marker in the seven decks that had ended at landing; the two longest extra decks still running | open, pending |
 | LVS, equivalence, netlist simulation, crossings, IR, electrical, clocks, routing | pass; IR 1.05 mV (0.09%) on VDD, 1.26 mV (0.11%) on VSS | met |
 | workload power | 61.45 mW at typical (no goal) | recorded |
 | clock trunk ECO | 43 pieces on 32 of 1,314 trunk nets before, none after; 38 nets rerouted (goal 41) | done |
