@@ -154,10 +154,10 @@ ECO, which then routes one net of run 40's 38 differently (run 42), so run
 | outline at 52% from its netlist, 5:1 | core 3,701.76 x 740.88 um; die 3,742.08 x 748.44 um, 2,800,722 um2 (2.8007 mm2) | derived; joins the limits at the derivative's freeze |
 | floorplan | slices 308.64, 3 x 546.24 and 546.72, 1,207.68 um at 48.4%; phase-bus root fenced in the centre slice's middle; floorplan check passes | done |
 | timing at placement | worst -0.061 ns (within 5% of the period) | done |
-| sign-off, every mode (ECO database) | every ended check passes but `antenna`, which fails only on run 38's stale pending row (removed since); `drc` running at landing. Run 42's ECO database (what e48ed04 builds): the same, with `drc` not run | open |
+| sign-off, every mode (ECO database) | every check that ended passes but `antenna`, which fails only on run 38's stale pending row (removed since); `drc` ended by the out-of-memory killer (exit 137), so `make` exited 2 after the own checks (5 passed). Run 42's ECO database (what e48ed04 builds): the same, with `drc` not run | open |
 | setup / hold | +0.7084 ns slow aged (+1.1162 fresh) / +0.0704 ns fast aged (+0.0921 fresh) | met |
 | antenna | no net over the ratio; all 7 lift diodes set touching their loads | met |
-| DRC | no marker in the seven decks that had ended at landing; the two longest extra decks still running | open, pending |
+| DRC | not concluded: the machine's out-of-memory killer ended run 40's sign-off at 23:21 during the two longest extra decks; the seven decks that had ended found no marker | open, pending |
 | LVS, equivalence, netlist simulation, crossings, IR, electrical, clocks, routing | pass; IR 1.05 mV (0.09%) on VDD, 1.26 mV (0.11%) on VSS | met |
 | workload power | 61.45 mW at typical (no goal) | recorded |
 | clock trunk ECO | 43 pieces on 32 of 1,314 trunk nets before, none after; 38 nets rerouted (goal 41) | done |
