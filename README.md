@@ -192,11 +192,10 @@ global placement (`make stitched`); then the floorplan check on that database
 (`make check-floorplan-global`, which names the halo and fence-outline items
 that only the legalized placement settles as LATER; `make check-floorplan`
 judges them) and `signoff run --early` on it (`make early-global`). It ends
-with a `N passed, N failed` line. On e48ed04, in a clean clone with an empty
-HOME, it ended `11 passed, 0 failed` in 1,421 s (23.7 minutes), at a lower
-priority beside run 41's sign-off, run 40's DRC, run 42's ECO and the views;
-it has not been timed alone since the derivative's steps joined it (release
-1.2's tag took 1,299 s alone).
+with a `N passed, N failed` line. On 012a859, in a clean clone with an empty
+HOME, it ended `11 passed, 0 failed` in 1,086 s (18.1 minutes), with only
+run 41's two single-threaded DRC decks beside it (on e48ed04, beside run 41's
+sign-off, run 40's DRC, run 42's ECO and the views: 1,421 s).
 
 | target | what it does |
 |---|---|
