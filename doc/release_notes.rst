@@ -18,9 +18,11 @@ candidate changes no port, outline, clock or target.
 
 The candidate is run 41: run 39's checkout of 5ac952b to the released
 database and the clock trunk ECO of e48ed04 on it, signed off with ``make
-signoff`` on e48ed04. Every check but ``drc`` passed; the DRC run had not
-ended when these notes were written, so the candidate has no tag
-(``runs/runs.rst``, Runs 39 and 41).
+signoff`` on e48ed04, which gave SIGNOFF PASS with every check run and none
+pending for this level, and the own checks, the views and the view checks
+pass. It has no tag: its flow build was made at da2e146 and 35a1deb (the
+same RTL, flow and constraints) and its ECO at e48ed04, not in one clean
+checkout (``runs/runs.rst``, Runs 39 and 41).
 
 RTL (*Interface and programming model*, section Registers):
 

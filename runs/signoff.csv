@@ -2,19 +2,19 @@ name,figure,value
 miastko_llrf,bench_channel_samples_per_cycle,1
 miastko_llrf,bench_loop_update_cycles,128
 miastko_llrf,bench_phase_to_drive_cycles,11
-miastko_llrf,cell_area_um2,982097
+miastko_llrf,cell_area_um2,979101
 miastko_llrf,core_area_um2,2.36471e+06
 miastko_llrf,die_area_um2,2.41874e+06
 miastko_llrf,excepted_endpoints,704
 miastko_llrf,exceptions,11
-miastko_llrf,hold_slack_ns,0.07287
+miastko_llrf,hold_slack_ns,0.070123
 miastko_llrf,max_delays_ns,8.695
 miastko_llrf,period_ns,8.695
-miastko_llrf,power_mw,49.9019
-miastko_llrf,setup_slack_ns,0.745501
-miastko_llrf,synth_cells,52827
-miastko_llrf,timed_endpoints,63754
-miastko_llrf,wire_length_um,3.40569e+06
+miastko_llrf,power_mw,50.0185
+miastko_llrf,setup_slack_ns,0.346797
+miastko_llrf,synth_cells,52843
+miastko_llrf,timed_endpoints,63942
+miastko_llrf,wire_length_um,3.3386e+06
 miastko_llrf_4ch,bench_channel_samples_per_cycle,1
 miastko_llrf_4ch,bench_loop_update_cycles,128
 miastko_llrf_4ch,bench_phase_to_drive_cycles,11

@@ -18,7 +18,7 @@ configuration; it is not released (section Four-channel derivative below).
 
 | release | what it brought | built by | built from | tag | sign-off |
 |---|---|---|---|---|---|
-| candidate | mended `STATUS` and `CHANNEL_STATE` reads; `make signoff` fails when the sign-off or the own checks fail | run 41 (flow of run 39) | e48ed04 | none | every check but `drc` passes; in `drc`, seven of its nine decks had ended with no marker at landing, the two longest extra decks had not |
+| candidate | mended `STATUS` and `CHANNEL_STATE` reads; `make signoff` fails when the sign-off or the own checks fail | run 41 (flow of run 39) | e48ed04 | none | SIGNOFF PASS, 30 checks, none pending for this level; own checks pass; views and view checks pass |
 | 1.2 | workload power 49.90 mW (70.04 in 1.1): gated register clocks, lighter clock trees | run 36 | 75d9a8f | `v1.2` on 94f72f6 | SIGNOFF PASS, none pending; views and view checks pass |
 | 1.1 | clock trunk ECO: every trunk net on Metal4 and Metal5 | run 22 | aaecb24 | `v1.1` on 7958d0b | SIGNOFF PASS, none pending |
 | 1.0 | first release | run 20 | 39de0ee | `v1.0` on 372c90d | SIGNOFF PASS; the own clock trunk check failed (27 misses on 25 of 1,031 trunk nets, listed as pending) |
@@ -52,15 +52,15 @@ check that gives it.
 | layers | Metal1 to TopMetal1; TopMetal2 to the chip | signal wire on Metal2 to TopMetal1, none on TopMetal2 | sign-off `routing` |
 | clock trunks | Metal4 and Metal5 only, double width and spacing | met on all 1,262 trunk nets [1,156], by the clock trunk ECO (41 pieces on 33 nets before it) | own check `scripts/check_clock_trunks.py` |
 | routing, antennas, LVS, equivalence, netlist simulation, crossings | kit decks, no waiver | each passes | sign-off |
-| DRC | kit decks, no waiver | no marker in the seven decks that had ended at landing; the two longest extra decks still running [passes, main and extra rules; density not run] | sign-off `drc` |
+| DRC | kit decks, no waiver | passes, main and extra rules (9,246 s); density not run [the same] | sign-off `drc` |
 | static IR drop | 2% per rail; block's share 0.5% | 0.99 mV (0.08%) on VDD [1.10], 1.55 mV (0.13%) on VSS [1.28] | sign-off `ir`, `goals` |
 | power | workload activity; goal at most 59.5 mW | 50.02 mW at typical [49.90] | sign-off `power`, `goals` |
-| clock tree | clock slew 150 ps at typical; port skew 0.5 ns | met (`clocks` 32 of 32 items) | sign-off `clocks` |
+| clock tree | clock slew 150 ps at typical; port skew 0.5 ns | clock slew 99.9 ps [98.1], latency 1.929 ns mean at slow [1.874], port skew 0.150 ns [0.109], skew 0.572 ns [0.610] | sign-off `clocks` |
 | drive samples per cycle, loop update, phase to drive | 1; 128 cycles; at most 12 cycles | 1; 128; 11 on every channel | testbench, `+test=workload`; sign-off `goals` |
 | scan | full scan, 8 chains, one clock each | 7 chains of 860 on `core_clk` [856, 857], 341 on `link_clk`; shift through all 8 passes on the final netlist | own check `scripts/scan_shift.sh` |
 | cells | about 33,000 (statement of work estimate) | 49,247 logic cells [49,218] and 6,361 flip-flops [6,337] at 3 channels | sign-off `size` |
-| coverage | 90% lines and branches | passes (`coverage` 3 of 3 items) | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | passes; survivors `x_shift_count` and draw 19, as in release 1.2 | sign-off `mutants` |
+| coverage | 90% lines and branches | 100% lines [100%], 98.94% branches [98.94%] | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | 28 of 30 [28], 20 of 20 [20]; survivors `x_shift_count` and draw 19, as in release 1.2 | sign-off `mutants` |
 | ECO: metal-only | no cell added, removed, moved or resized; at most 43 nets rerouted | 0, 0, 0, 0; 35 nets rerouted [43] | sign-off `frozen`, `goals` |
 
 The setup slack fell from +0.7455 to +0.3468 ns with the new placement: the
@@ -97,10 +97,12 @@ notes, Release 1.2).
 
 ## What is open
 
-- The candidate is not signed off until the DRC of run 41's ECO stream has
-  ended: the sign-off's `drc` was still running at landing
-  (`signoff/pending`). Run 39's ECO stream failed `M4.b` and `routing` at
-  one Metal4 corner, which run 41's ECO no longer draws.
+- The candidate (run 41) is signed off but not released: it was not built in
+  one clean checkout of one commit. Run 41 took run 39's flow build, made
+  from da2e146 and 35a1deb with the RTL, flow and constraints of e48ed04
+  (make reran no flow stage), and ran the ECO of e48ed04 on it. Run 39's
+  own ECO stream failed `M4.b` and `routing` at one Metal4 corner, which run
+  41's ECO no longer draws.
 - Two mutants survive the mutation check and change no port in functional
   use. The lost reset of `x_shift_count` in the vector unit is argued in the
   specification, section Verification. Draw 19, `A_REN` of frequency-program
