@@ -680,7 +680,10 @@ are 17-bit two's complement values. The demodulation takes them whole, and the
 drive sample of a running channel is the low 16 bits of ``sin``. A stopped
 channel drives 0 and demodulates with ``sin = cos = 0``, while its phase keeps
 running and it takes every switch. Stopping and starting take effect at a
-sample boundary, within 16 core cycles of the register write's effect time.
+sample boundary, for the drive and the demodulation alike: the first drive
+sample that shows the change leaves the port within 16 core cycles after the
+register write's effect time, and that sample may have been made before the
+effect time.
 Between the write that starts a channel and the write that stops it, the
 channel reads its table as the packets before the starting write left it.
 
