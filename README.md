@@ -128,6 +128,12 @@ notes, Release 1.2).
   `density was not checked`); the block draws filler cells only and leaves
   density and fill to the chip (integration notes).
 - The SRAMs are the kit's and are not checked inside by DRC or LVS.
+- The bench does not pin the stop and start bound (Interface, Harmonic
+  channel: 16 core cycles after the effect time). Its window around a stop or
+  start is the model's effect-time spread plus that bound, and the spread
+  dominates: with the model's bound set to 2 core cycles, below the design's
+  3, the regenerated cases still pass all 16 bench runs (a probe on 43784d5,
+  not committed).
 - A 5-channel build was simulated with a bench top outside the tree for the
   two new bench runs only; no 5-channel level is built.
 - The four-channel derivative is not signed off (section below).
