@@ -1473,7 +1473,11 @@ against the model. Its runs cover:
 * the cases of *Design review*;
 * a held ``COMMIT`` write behind a backlog in the inbound FIFO
   (``+test=commit_hold``), where the decoder's hold until both table pairs
-  answer costs one visible cycle of master-phase travel.
+  answer costs one visible cycle of master-phase travel;
+* every channel stop and start of the model's cases whose effect time the link
+  fixes, timed from the ``link_clk`` edge that takes the ``CHANNEL_STOP``
+  write's last word to the first drive sample that shows it, against the bound
+  of *Interface and programming model*, section Harmonic channel.
 
 The testbench compares each drive sample with the model's arithmetic, not with
 an exact sine. The interpolation error is therefore measured on the model, at

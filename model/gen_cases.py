@@ -845,6 +845,9 @@ def scenario_loops(channels):
         read(s, mm.RADIAL_ERROR)
         read(s, mm.BEAM_PHASE + 2)
         read(s, mm.MASTER_PHASE)
+        # channel 0, which no loop reads, stopped behind the reads and started three frames later
+        if index in (6, 9):
+            write(s, mm.CHANNEL_STOP, 0x1 if index == 6 else 0x0)
     read(s, mm.REFERENCE_PHASE)
     s.end = times[-1] + 6 * FRAME
     return s

@@ -248,7 +248,7 @@ class Profile:
     SEQUENCER_DELAY = 8
     REFERENCE_DELAY = 8
     READ_DELAY = 4
-    STOP_DRIVE = 27
+    STOP_DRIVE = 16
     STATE_DELAY = (-4, 12)
     DONE_DELAY = (-8, 12)
     RESULT_DELAY = (1, 127)

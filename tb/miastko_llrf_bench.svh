@@ -214,9 +214,189 @@
     end
   end
 
+  // Stops and starts timed at the ports. A CHANNEL_STOP write acts on the fourth or fifth core_clk edge
+  // after the link_clk edge that takes its last word, and the first drive sample that shows the change
+  // must leave the port within stop_start_bound cycles after that edge. A write is left out where its
+  // effect time is open: behind a machine-cycle-start event, with more than 4 reads unanswered (a read
+  // may then wait for a queue entry and hold up the words behind it), or while the words piled up behind
+  // such a wait or a held-off inbound word may still be draining.
+  int stop_start_bound = 16;
+  localparam int EARLIEST_EFFECT = 4;
+  localparam int LATEST_EFFECT = 5;
+  localparam int READ_QUEUE = 4;
+  localparam int NEVER = -(1 << 30);
+
+  // The hold lasts 2 cycles, but the words that arrive during it are decoded late as well, so a write
+  // counts as behind the event for 16 cycles. The decoder takes a word every core cycle and the link
+  // brings one every 1.84, so even a full inbound FIFO has drained well within 48 cycles.
+  localparam int HOLD_REACH = 16;
+  localparam int DRAIN_CYCLES = 48;
+  localparam int CHANGE_SCAN = 64;
+
+  // reasons for leaving a change out
+  localparam int LEFT_HOLD = 0;
+  localparam int LEFT_QUEUE = 1;
+  localparam int LEFT_DRAIN = 2;
+  localparam int LEFT_UNSEEN = 3;
+  localparam int LEFT_REASONS = 4;
+
+  logic [CHANNELS-1:0] stop_written;
+  int change_taken [CHANNELS];
+  bit change_stops [CHANNELS];
+  bit change_old_seen [CHANNELS];
+  int changes_timed;
+  int changes_left [LEFT_REASONS];
+  int change_after_min;
+  int change_after_max;
+
+  int inbound_left;
+  logic [31:0] inbound_header;
+  int reads_taken;
+  int outbound_words;
+  int queue_full_cycle;
+  int held_off_cycle;
+  int cycle_start_cycle;
+
+  function automatic void start_change_watch();
+    stop_written = '1;
+    changes_timed = 0;
+    changes_left = '{default: 0};
+    change_after_min = 1 << 30;
+    change_after_max = -1;
+    inbound_left = 0;
+    reads_taken = 0;
+    outbound_words = 0;
+    queue_full_cycle = NEVER;
+    held_off_cycle = NEVER;
+    cycle_start_cycle = NEVER;
+    for (int channel = 0; channel < CHANNELS; channel++)
+      change_taken[channel] = NEVER;
+  endfunction
+
+  function automatic bit change_open(int channel);
+    return change_taken[channel] > NEVER;
+  endfunction
+
+  function automatic void settle_change(int channel, int port);
+    automatic int taken = change_taken[channel];
+    automatic string what = change_stops[channel] ? "stop" : "start";
+    change_taken[channel] = NEVER;
+    if (port < 0) begin
+      if (change_old_seen[channel])
+        fail($sformatf("channel %0d never shows the %s taken by the link after core cycle %0d", channel, what,
+                       taken));
+      else
+        changes_left[LEFT_UNSEEN]++;
+      return;
+    end
+    changes_timed++;
+    if (port - taken < change_after_min)
+      change_after_min = port - taken;
+    if (port - taken > change_after_max)
+      change_after_max = port - taken;
+    if (port <= taken + EARLIEST_EFFECT)
+      fail($sformatf("channel %0d shows the %s taken by the link after core cycle %0d in cycle %0d, before its effect time",
+                     channel, what, taken, port));
+    else if (port > taken + LATEST_EFFECT + stop_start_bound)
+      fail($sformatf("channel %0d shows the %s taken by the link after core cycle %0d in cycle %0d, %0d after the latest effect edge, bound %0d",
+                     channel, what, taken, port, port - taken - LATEST_EFFECT, stop_start_bound));
+  endfunction
+
+  function automatic void stop_write(logic [CHANNELS-1:0] value);
+    automatic int reason = -1;
+    if (reads_taken - outbound_words / 2 > READ_QUEUE)
+      reason = LEFT_QUEUE;
+    else if (cycle - queue_full_cycle <= DRAIN_CYCLES || cycle - held_off_cycle <= DRAIN_CYCLES)
+      reason = LEFT_DRAIN;
+    else if (cycle - cycle_start_cycle <= HOLD_REACH)
+      reason = LEFT_HOLD;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (value[channel] == stop_written[channel])
+        continue;
+      if (change_open(channel))
+        settle_change(channel, -1);
+      if (reason >= 0)
+        changes_left[reason]++;
+      else begin
+        change_taken[channel] = cycle;
+        change_stops[channel] = value[channel];
+        change_old_seen[channel] = 1'b0;
+      end
+    end
+    stop_written = value;
+  endfunction
+
+  // The model gives the early and the late outcome of each sample in the window, the new state and the
+  // old one. Only samples where they differ, with 0 on the stopped side, can tell the change apart from a
+  // running channel that happens to drive 0.
+  function automatic void watch_change(int channel, int observed, logic [15:0] actual, logic [31:0] pair);
+    automatic logic [15:0] early = pair[31:16];
+    automatic logic [15:0] late = pair[15:0];
+    if (!change_open(channel) || observed <= change_taken[channel] || early == late)
+      return;
+    if (change_stops[channel] ? early != 16'h0 : late != 16'h0)
+      return;
+    if (actual === late)
+      change_old_seen[channel] = 1'b1;
+    else if (actual === early)
+      settle_change(channel, observed);
+  endfunction
+
+  // inbound packets and unanswered reads, as the host sees them
+  always @(posedge link_clk) begin
+    if (player && link_rst_n) begin
+      if (link_out_valid === 1'b1 && link_out_ready)
+        outbound_words++;
+      if (reads_taken - outbound_words / 2 > READ_QUEUE)
+        queue_full_cycle = cycle;
+      if (link_in_valid && link_in_ready !== 1'b1)
+        held_off_cycle = cycle;
+      if (link_in_valid && link_in_ready === 1'b1) begin
+        if (inbound_left == 0) begin
+          inbound_header = link_in_data;
+          case (link_in_data[31:28])
+            TYPE_WRITE, TYPE_BTRAIN, TYPE_EVENT: inbound_left = 2;
+            TYPE_LOAD: inbound_left = 2 + int'(link_in_data[8:0]);
+            default: inbound_left = 1;
+          endcase
+          if (link_in_data[31:28] == TYPE_READ)
+            reads_taken++;
+        end
+        inbound_left--;
+        if (inbound_left == 0 && inbound_header[31:28] == TYPE_EVENT && inbound_header[7:0] == 8'h01)
+          cycle_start_cycle = cycle;
+        if (inbound_left == 0 && inbound_header[31:28] == TYPE_WRITE && inbound_header[15:0] == REG_CHANNEL_STOP)
+          stop_write(link_in_data[CHANNELS-1:0]);
+      end
+    end
+  end
+
+  task automatic report_changes(string name);
+    automatic int left = 0;
+    automatic string reasons = "";
+    automatic string names [LEFT_REASONS] = '{"behind a machine-cycle-start event", "more than 4 reads unanswered",
+                                               "inbound backlog draining", "old and new drive agree"};
+    for (int channel = 0; channel < CHANNELS; channel++)
+      if (change_open(channel))
+        settle_change(channel, -1);
+    for (int reason = 0; reason < LEFT_REASONS; reason++) begin
+      left += changes_left[reason];
+      if (changes_left[reason] > 0)
+        reasons = {reasons, $sformatf(", %0d %s", changes_left[reason], names[reason])};
+    end
+    $display("%s: channel stops and starts %0d timed, %0d left out%s", name, changes_timed, left, reasons);
+    if (changes_timed > 0)
+      $display("%s: first changed sample at the port %0d to %0d core cycles after the link edge, %0d to %0d after the effect edge (bound %0d)",
+               name, change_after_min, change_after_max, change_after_min - LATEST_EFFECT,
+               change_after_max - EARLIEST_EFFECT, stop_start_bound);
+    else if (left > 0)
+      fail("no stop or start of the case is timed at the ports");
+  endtask
+
   // Drive check against the model. Tolerances, all from the case files:
   //   frames where every latency profile of the model agrees: exact, by a hash of all 128 samples
-  //   samples around a stop or start: the running or the stopped value, changing once
+  //   samples around a stop or start: the running or the stopped value, changing once, and within
+  //   stop_start_bound cycles of the write's effect time where that is known
   //   frames after a B-train sample whose low bits show in the drive: exact for one landing cycle,
   //   the same one in every channel and frame
   //   switch strobe: every channel that changes shows it on the same drive cycle, 11 after its sample,
@@ -252,6 +432,9 @@
     automatic logic [31:0] mask;
     automatic logic [15:0] actual;
     if (player && core_rst_n && observed >= 0 && observed < case_end) begin
+      for (int channel = 0; channel < CHANNELS; channel++)
+        if (change_open(channel) && observed > change_taken[channel] + LATEST_EFFECT + stop_start_bound + CHANGE_SCAN)
+          settle_change(channel, -1);
       if (observed >= measure_start && measure_start > 0) begin
         measured_cycles++;
         if (drv_valid === 1'b1)
@@ -294,6 +477,7 @@
               else if (last_alternative[channel] == 1)
                 fail($sformatf("channel %0d returns to its old state at sample %0d", channel, sample));
             end
+            watch_change(channel, observed, actual, pair);
           end else begin
             frame_hash[channel] = fnv(frame_hash[channel], actual);
             if (index == FRAME - 1 && !aligned && frame_hash[channel] !== case_words[frames_at + frame * (CHANNELS + 1) + 1 + channel])
@@ -609,6 +793,7 @@
       reply.second = case_words[replies_at + 3 * i + 2];
       expected.push_back(reply);
     end
+    start_change_watch();
     reset_both_start();
     player = 1'b1;
     begin
@@ -660,6 +845,7 @@
     end
     $display("%s: %0d frames, %0d switches, %0d replies checked", name, drive_frames_checked,
              switches_checked, replies_seen);
+    report_changes(name);
   endtask
 
   // workload figures
@@ -1840,6 +2026,7 @@
   initial begin
     split_tests();
     void'($value$plusargs("dump_frame=%d", dump_frame));
+    void'($value$plusargs("stop_start_bound=%d", stop_start_bound));
     trace_traffic = $test$plusargs("trace_traffic");
     foreach (run_tests[index]) begin
       test_name = run_tests[index];
