@@ -128,12 +128,14 @@ notes, Release 1.2).
   `density was not checked`); the block draws filler cells only and leaves
   density and fill to the chip (integration notes).
 - The SRAMs are the kit's and are not checked inside by DRC or LVS.
-- The bench does not pin the stop and start bound (Interface, Harmonic
-  channel: 16 core cycles after the effect time). Its window around a stop or
-  start is the model's effect-time spread plus that bound, and the spread
-  dominates: with the model's bound set to 2 core cycles, below the design's
-  3, the regenerated cases still pass all 16 bench runs (a probe on 43784d5,
-  not committed).
+- The bench times a channel stop or start at the ports only where the link
+  fixes its effect time, and judges it from the fifth core edge after the
+  `link_clk` edge that takes the write's last word, since the ports do not
+  show whether the fourth or the fifth acts. Writes behind a
+  machine-cycle-start event, a full read queue or a draining backlog, and
+  changes that no drive sample shows, are counted and left out: in the case
+  runs of 51309a3, 16 changes timed and 19 left out at 3 channels, 20 and 24
+  at 4. With the bound lowered to 1 the bench fails, at 2 it passes.
 - A 5-channel build was simulated with a bench top outside the tree for the
   two new bench runs only; no 5-channel level is built.
 - The four-channel derivative is not signed off (section below).
