@@ -1907,7 +1907,7 @@ The layout of the mended RTL, run 40, went through the derivative's clock
 trunk ECO and ``make DESIGN=miastko_llrf_4ch signoff``. Setup is met by
 +0.7084 ns at the slow corner with aging and hold by +0.0704 ns at the fast
 corner. The workload draws 61.45 mW at typical, and the worst rail drops
-1.26 mV (0.11%). No net breaks the antenna rule. The DRC of the ECO's stream
-did not conclude, because the machine ran out of memory during its two
-longest decks, and stands in the sign-off's pending list (``runs/runs.rst``,
-Runs 40 and 42).
+1.26 mV (0.11%). No net breaks the antenna rule. The ECO's stream as the tree
+builds it (run 42's database) passes the sign-off with DRC, main and extra
+rules, in run 43: SIGNOFF PASS with 30 checks and none pending
+(``runs/runs.rst``, Runs 40, 42 and 43).

@@ -18,16 +18,16 @@ miastko_llrf,wire_length_um,3.3386e+06
 miastko_llrf_4ch,bench_channel_samples_per_cycle,1
 miastko_llrf_4ch,bench_loop_update_cycles,128
 miastko_llrf_4ch,bench_phase_to_drive_cycles,11
-miastko_llrf_4ch,cell_area_um2,1.16167e+06
-miastko_llrf_4ch,core_area_um2,2.7422e+06
-miastko_llrf_4ch,die_area_um2,2.80036e+06
+miastko_llrf_4ch,cell_area_um2,1.16476e+06
+miastko_llrf_4ch,core_area_um2,2.74256e+06
+miastko_llrf_4ch,die_area_um2,2.80072e+06
 miastko_llrf_4ch,excepted_endpoints,704
 miastko_llrf_4ch,exceptions,11
-miastko_llrf_4ch,hold_slack_ns,0.069787
+miastko_llrf_4ch,hold_slack_ns,0.070446
 miastko_llrf_4ch,max_delays_ns,8.695
 miastko_llrf_4ch,period_ns,8.695
-miastko_llrf_4ch,power_mw,61.218
-miastko_llrf_4ch,setup_slack_ns,0.754952
-miastko_llrf_4ch,synth_cells,64389
-miastko_llrf_4ch,timed_endpoints,74286
-miastko_llrf_4ch,wire_length_um,3.97204e+06
+miastko_llrf_4ch,power_mw,61.4475
+miastko_llrf_4ch,setup_slack_ns,0.708442
+miastko_llrf_4ch,synth_cells,64131
+miastko_llrf_4ch,timed_endpoints,74634
+miastko_llrf_4ch,wire_length_um,3.99435e+06

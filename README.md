@@ -138,7 +138,9 @@ notes, Release 1.2).
   at 4. With the bound lowered to 1 the bench fails, at 2 it passes.
 - A 5-channel build was simulated with a bench top outside the tree for the
   two new bench runs only; no 5-channel level is built.
-- The four-channel derivative is not signed off (section below).
+- The four-channel derivative is signed off from builds of three commits with
+  the same RTL, flow and constraints, not from one clean checkout, and its
+  outline is not frozen (section below).
 
 ## Four-channel derivative
 
@@ -154,20 +156,25 @@ review findings D1 to D4 in `doc/design_review.rst`.
 
 Its layout of the mended RTL is run 40 (`runs/runs.rst`, Run 40): a clean
 checkout of da2e146 to the released database and the clock trunk ECO at
-35a1deb, then `make DESIGN=miastko_llrf_4ch signoff`. e48ed04 changed the
-ECO, which then routes one net of run 40's 38 differently (run 42), so run
-40's ECO database is not what the tree builds now. It is not signed off.
+35a1deb. e48ed04 changed the ECO, which then routes one net of run 40's 38
+differently (run 42). Run 43 ran `make DESIGN=miastko_llrf_4ch signoff` on
+a3444ff in run 42's clone, whose flow and ECO builds make reran no stage of:
+SIGNOFF PASS miastko_llrf_4ch, 30 passed (DRC main and extra rules in 11,219
+s), own checks 5 passed, and make exited 0. The flow build is run 40's (made
+at da2e146 and 35a1deb) and the ECO build run 42's (e48ed04), with the same
+RTL, flow and constraints as a3444ff; no single clean checkout has built the
+derivative from the top, and its outline is not frozen.
 
-| item | derivative, run 40 | status |
+| item | derivative, runs 40, 42 and 43 | status |
 |---|---|---|
 | size | 59,690 logic cells, 7,407 flip-flops; 8 SRAMs; 64 drive bits | done |
 | outline at 52% from its netlist, 5:1 | core 3,701.76 x 740.88 um; die 3,742.08 x 748.44 um, 2,800,722 um2 (2.8007 mm2) | derived; joins the limits at the derivative's freeze |
 | floorplan | slices 308.64, 3 x 546.24 and 546.72, 1,207.68 um at 48.4%; phase-bus root fenced in the centre slice's middle; floorplan check passes | done |
 | timing at placement | worst -0.061 ns (within 5% of the period) | done |
-| sign-off, every mode (ECO database) | every check that ended passes but `antenna`, which fails only on run 38's stale pending row (removed since); `drc` ended by the out-of-memory killer (exit 137), so `make` exited 2 after the own checks (5 passed). Run 42's ECO database (what e48ed04 builds): the same, with `drc` not run | open |
+| sign-off, every mode (ECO database) | run 43 on run 42's ECO database: SIGNOFF PASS miastko_llrf_4ch, 30 passed, none pending; own checks 5 passed; `make DESIGN=miastko_llrf_4ch signoff` exited 0 | met |
 | setup / hold | +0.7084 ns slow aged (+1.1162 fresh) / +0.0704 ns fast aged (+0.0921 fresh) | met |
 | antenna | no net over the ratio; all 7 lift diodes set touching their loads | met |
-| DRC | not concluded: the machine's out-of-memory killer ended run 40's sign-off at 23:21 during the two longest extra decks; the seven decks that had ended found no marker | open, pending |
+| DRC | main and extra rules pass in run 43 (11,219 s), every deck without a marker; the kit's SRAMs are not checked inside, density is left to the chip | met |
 | LVS, equivalence, netlist simulation, crossings, IR, electrical, clocks, routing | pass; IR 1.05 mV (0.09%) on VDD, 1.26 mV (0.11%) on VSS | met |
 | workload power | 61.45 mW at typical (no goal) | recorded |
 | clock trunk ECO | 43 pieces on 32 of 1,314 trunk nets before, none after; 38 nets rerouted (goal 41) | done |
