@@ -9,11 +9,11 @@ tables give release 1.2's layout, from run 35, a clean checkout of f8d5d60
 built to the clock trunk ECO and signed off, unless they name another run.
 Run 36, release 1.2's release run from 75d9a8f, rebuilt run 35's released
 and ECO databases byte for byte with every sign-off figure equal, so run
-35's tables hold for the release. The candidate that mends two register
-reads (run 41, not yet released) keeps the outline, ports, layers and
-budgets; its pins stand where the floorplan of run 39, a clean checkout of
-35a1deb, puts them (the pin table below), its core chains hold 860
-flip-flops each, and its sign-off figures are in ``runs/runs.rst``, Run 41.
+35's tables hold for the release. Release 1.3, which mends two register
+reads (run 44, a clean checkout of a3444ff), keeps the outline, ports, layers
+and budgets; its pins stand where the floorplan of run 39, which run 44
+rebuilt byte for byte, puts them (the pin table below), its core chains hold
+860 flip-flops each, and its sign-off figures are in ``runs/runs.rst``, Run 44.
 
 .. list-table:: Outline (run 35)
    :header-rows: 1

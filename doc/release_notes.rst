@@ -5,24 +5,40 @@ What changed in each release of ``miastko_llrf`` and why. The figures of each
 release come from its release run, whose record in ``runs/runs.rst`` gives the
 sign-off's lines; trials are recorded there as numbered runs.
 
-Candidate after release 1.2: register reads
--------------------------------------------
+After release 1.3
+-----------------
+
+These changes are in the tree and in no release. None touches the RTL, the
+flow or the constraints.
+
+* *Interface and programming model*, section Harmonic channel, states the stop
+  and start bound at the port: the first drive sample that shows the change
+  leaves within 16 core cycles after the write's effect time, and may have
+  been made before it.
+* The bench times every stop and start whose effect time the link fixes, from
+  the ``link_clk`` edge that takes the write's last word to the first drive
+  sample that shows it (7 core cycles at both channel counts), against that
+  bound. The model's stop window is 16 core cycles (27 before), and the
+  ``loops`` case stops and starts channel 0.
+* The four-channel derivative passes its sign-off with DRC (run 43).
+
+Release 1.3: register reads
+---------------------------
 
 Two register reads of release 1.2 return values that the block never holds,
 at every channel count. A ``STATUS`` read decoded one core cycle behind a
 machine-cycle-start event shows the swapped banks with the committed and kept
 bits from before the event, because the banks turn one edge before the flags
 follow. A ``CHANNEL_STATE`` read in the three cycles after a switch pairs the
-new harmonic number, which multiply 1 takes first, with the old offset. The
-candidate changes no port, outline, clock or target.
+new harmonic number, which multiply 1 takes first, with the old offset.
+Release 1.3 changes no port, outline, clock or target.
 
-The candidate is run 41: run 39's checkout of 5ac952b to the released
-database and the clock trunk ECO of e48ed04 on it, signed off with ``make
-signoff`` on e48ed04, which gave SIGNOFF PASS with every check run and none
-pending for this level, and the own checks, the views and the view checks
-pass. It has no tag: its flow build was made at da2e146 and 35a1deb (the
-same RTL, flow and constraints) and its ECO at e48ed04, not in one clean
-checkout (``runs/runs.rst``, Runs 39 and 41).
+Release 1.3 was built by run 44, a clean checkout of a3444ff taken through
+``make signoff``, and is tagged ``v1.3`` on a3444ff. The sign-off gave
+SIGNOFF PASS with every check run and none pending, and the own checks, the
+views and the view checks pass (``runs/runs.rst``, Run 44). Its released and
+ECO databases are byte for byte those of runs 39 and 41, the trials that
+first laid out the mended RTL and signed it off from two builds.
 
 RTL (*Interface and programming model*, section Registers):
 
@@ -33,7 +49,7 @@ RTL (*Interface and programming model*, section Registers):
   ``harmonic_now`` loads with ``offset_now``. Eight flip-flops a channel.
 
 Bench: ``status_event`` and ``state_switch`` fail on release 1.2's RTL and
-pass on the candidate's. A bench run can name several tests; the derivative
+pass on release 1.3's. A bench run can name several tests; the derivative
 runs ``commit_hold``, ``status_event`` and ``state_switch`` in one, which
 keeps it at the sign-off's 12 runs.
 

@@ -12,33 +12,32 @@ the four-channel derivative `miastko_llrf_4ch` (4 channels, eight SRAMs, four
 drive samples), wraps the same RTL and is built and signed off on its own
 configuration; it is not released (section Four-channel derivative below).
 
-![layout of run 41, the mended register reads at release 1.2's level, metal layers](runs/layout.png)
+![layout of release 1.3 (run 44), metal layers](runs/layout.png)
 
 ## Releases
 
 | release | what it brought | built by | built from | tag | sign-off |
 |---|---|---|---|---|---|
-| candidate | mended `STATUS` and `CHANNEL_STATE` reads; `make signoff` fails when the sign-off or the own checks fail | run 41 (flow of run 39) | e48ed04 | none | SIGNOFF PASS, 30 checks, none pending for this level; own checks pass; views and view checks pass |
+| 1.3 | mended `STATUS` and `CHANNEL_STATE` reads; `make signoff` fails when the sign-off or the own checks fail | run 44 | a3444ff | `v1.3` on a3444ff | SIGNOFF PASS, 30 checks, none pending; own checks pass; views and view checks pass |
 | 1.2 | workload power 49.90 mW (70.04 in 1.1): gated register clocks, lighter clock trees | run 36 | 75d9a8f | `v1.2` on 94f72f6 | SIGNOFF PASS, none pending; views and view checks pass |
 | 1.1 | clock trunk ECO: every trunk net on Metal4 and Metal5 | run 22 | aaecb24 | `v1.1` on 7958d0b | SIGNOFF PASS, none pending |
 | 1.0 | first release | run 20 | 39de0ee | `v1.0` on 372c90d | SIGNOFF PASS; the own clock trunk check failed (27 misses on 25 of 1,031 trunk nets, listed as pending) |
 
-Release 1.2's RTL returns two torn register reads (a `STATUS` read right
-behind a machine-cycle-start event, and a `CHANNEL_STATE` read at a switch).
-The candidate mends them; its layout is new from synthesis on, with the same
-outline, clocks and targets. What changed in each release and why: release
-notes (`doc/release_notes.rst`). Each run's record, trials included:
+Release 1.3 mends two torn register reads of release 1.2 (a `STATUS` read
+right behind a machine-cycle-start event, and a `CHANNEL_STATE` read at a
+switch); its layout is new from synthesis on, with the same outline, clocks
+and targets. What changed in each release and why: release notes
+(`doc/release_notes.rst`). Each run's record, trials included:
 `runs/runs.rst`.
 
 ## Targets
 
-Every figure is from run 41 (`runs/runs.rst`, Runs 39 and 41): run 39's
-checkout of the RTL, flow and constraints of 5ac952b to the released database,
-and the clock trunk ECO of e48ed04 on it, with `make signoff` on e48ed04.
-Release 1.2's figures (run 36) stand in brackets. The last column names the
-check that gives it.
+Every figure is from run 44, release 1.3's release run from a clean checkout
+of a3444ff (`runs/runs.rst`, Run 44), whose released and ECO databases are
+run 39's and run 41's byte for byte. Release 1.2's figures (run 36) stand in
+brackets. The last column names the check that gives it.
 
-| target | specification | run 41 [release 1.2, run 36] | source |
+| target | specification | release 1.3, run 44 [release 1.2, run 36] | source |
 |---|---|---|---|
 | core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV and aging | setup WNS +0.3468 ns [+0.7455] | sign-off `slack` |
 | core clock, fresh | as above without aging | setup WNS +0.8362 ns [+1.199] | sign-off `slack` |
@@ -52,7 +51,7 @@ check that gives it.
 | layers | Metal1 to TopMetal1; TopMetal2 to the chip | signal wire on Metal2 to TopMetal1, none on TopMetal2 | sign-off `routing` |
 | clock trunks | Metal4 and Metal5 only, double width and spacing | met on all 1,262 trunk nets [1,156], by the clock trunk ECO (41 pieces on 33 nets before it) | own check `scripts/check_clock_trunks.py` |
 | routing, antennas, LVS, equivalence, netlist simulation, crossings | kit decks, no waiver | each passes | sign-off |
-| DRC | kit decks, no waiver | passes, main and extra rules (9,246 s); density not run [the same] | sign-off `drc` |
+| DRC | kit decks, no waiver | passes, main and extra rules (8,168 s); density not run [the same] | sign-off `drc` |
 | static IR drop | 2% per rail; block's share 0.5% | 0.99 mV (0.08%) on VDD [1.10], 1.55 mV (0.13%) on VSS [1.28] | sign-off `ir`, `goals` |
 | power | workload activity; goal at most 59.5 mW | 50.02 mW at typical [49.90] | sign-off `power`, `goals` |
 | clock tree | clock slew 150 ps at typical; port skew 0.5 ns | clock slew 99.9 ps [98.1], latency 1.929 ns mean at slow [1.874], port skew 0.150 ns [0.109], skew 0.572 ns [0.610] | sign-off `clocks` |
@@ -72,9 +71,10 @@ apart (`runs/runs.rst`, Run 39).
 
 The sign-off's workload power at typical, by group (`make power-breakdown`):
 release 1.2 (run 35's database, which run 36 rebuilt byte for byte,
-`runs/power_run35.txt`) against run 41 (`runs/power_run41.txt`).
+`runs/power_run35.txt`) against release 1.3 (run 41's database, which run 44
+rebuilt byte for byte, `runs/power_run41.txt`).
 
-| group | release 1.2 (run 35, as run 36), mW | run 41, mW |
+| group | release 1.2 (run 35, as run 36), mW | release 1.3 (run 41, as run 44), mW |
 |---|---|---|
 | clock trunk (root, spine, ribs, taps) | 1.78 | 1.69 |
 | clock gates | 0.40 | 0.37 |
@@ -97,12 +97,6 @@ notes, Release 1.2).
 
 ## What is open
 
-- The candidate (run 41) is signed off but not released: it was not built in
-  one clean checkout of one commit. Run 41 took run 39's flow build, made
-  from da2e146 and 35a1deb with the RTL, flow and constraints of e48ed04
-  (make reran no flow stage), and ran the ECO of e48ed04 on it. Run 39's
-  own ECO stream failed `M4.b` and `routing` at one Metal4 corner, which run
-  41's ECO no longer draws.
 - Two mutants survive the mutation check and change no port in functional
   use. The lost reset of `x_shift_count` in the vector unit is argued in the
   specification, section Verification. Draw 19, `A_REN` of frequency-program
