@@ -4,18 +4,17 @@ Integration notes
 ``miastko_llrf`` is placed as one hard block in the strip between the
 converter front end, to its north, and the cavity-loop controller, to its
 south, with the link to the host at its west end. It is built with 3 harmonic
-channels and seven SRAMs. The outline has not changed since run 12. The
-tables give release 1.2's layout, from run 35, a clean checkout of f8d5d60
-built to the clock trunk ECO and signed off, unless they name another run.
-Run 36, release 1.2's release run from 75d9a8f, rebuilt run 35's released
-and ECO databases byte for byte with every sign-off figure equal, so run
-35's tables hold for the release. Release 1.3, which mends two register
-reads (run 44, a clean checkout of a3444ff), keeps the outline, ports, layers
-and budgets; its pins stand where the floorplan of run 39, which run 44
-rebuilt byte for byte, puts them (the pin table below), its core chains hold
-860 flip-flops each, and its sign-off figures are in ``runs/runs.rst``, Run 44.
+channels and seven SRAMs. These notes describe release 1.3, whose layout is
+run 44's, a clean checkout of a3444ff built through the clock trunk ECO and
+signed off. The measured figures (clock insertion delay, IR drop, scan chains,
+antenna diodes, fill and TopMetal1 wire) come from run 44's ECO database and
+sign-off. The outline is run 12's, and run 44's layout matches it. The signal
+pins stand where the floorplan of run 39 puts them. Run 44's floorplan is run
+39's byte for byte, and its routed pins match the pin table. The pins of the
+four-channel derivative come from run 40. The sign-off figures of release 1.3
+are given in *Runs*, section Run 44.
 
-.. list-table:: Outline (run 35)
+.. list-table:: Outline (run 44)
    :header-rows: 1
 
    * - item
@@ -196,13 +195,13 @@ Clocks and resets
 Metal4 to the block's Metal5 spine at y = 384.04 um. ``link_clk`` enters on the
 west edge at y = 346.50 um into a short Metal5 trunk in the link slice. The
 insertion delay below runs from the clock pin, driven by a ``sg13g2_buf_2``,
-to the clock pins of the registers (5,996 on ``core_clk`` and 341 on
-``link_clk`` in run 35), on the extracted parasitics of each corner. A
+to the clock pins of the registers (6,020 on ``core_clk`` and 341 on
+``link_clk`` in run 44), on the extracted parasitics of each corner. A
 register's delay is taken midway between its early and late arrival
 (``scripts/clock_sink_spread.py`` reads the least and most from the
 sign-off's timing tables).
 
-.. list-table:: Clock insertion delay, sign-off of run 35 (ns)
+.. list-table:: Clock insertion delay, sign-off of run 44 (ns)
    :header-rows: 1
 
    * - clock
@@ -214,59 +213,60 @@ sign-off's timing tables).
    * - ``core_clk``
      - slow, 1.08 V, 125 C
      - ``func``
-     - 1.714
-     - 1.874
-     - 2.324
+     - 1.748
+     - 1.929
+     - 2.321
    * - ``core_clk``
      - slow
      - ``func_fresh``
-     - 1.670
-     - 1.827
-     - 2.263
+     - 1.703
+     - 1.880
+     - 2.260
    * - ``core_clk``
      - typical, 1.20 V, 25 C
      - ``func``
-     - 1.083
-     - 1.202
-     - 1.472
+     - 1.106
+     - 1.233
+     - 1.474
    * - ``core_clk``
      - fast, 1.32 V, -40 C
      - ``func``
-     - 0.728
-     - 0.819
-     - 0.986
+     - 0.743
+     - 0.839
+     - 0.989
    * - ``link_clk``
      - slow
      - ``func``
-     - 1.049
-     - 1.093
-     - 1.174
+     - 0.925
+     - 0.966
+     - 1.019
    * - ``link_clk``
      - slow
      - ``func_fresh``
-     - 1.020
-     - 1.064
-     - 1.142
+     - 0.900
+     - 0.940
+     - 0.991
    * - ``link_clk``
      - typical
      - ``func``
-     - 0.661
-     - 0.689
-     - 0.737
+     - 0.586
+     - 0.610
+     - 0.638
    * - ``link_clk``
      - fast
      - ``func``
-     - 0.444
-     - 0.463
-     - 0.493
+     - 0.396
+     - 0.411
+     - 0.427
 
-The port registers lie within 0.109 ns (``core_clk``, 91 registers) and
-0.081 ns (``link_clk``, 311 registers) of their clock's mean at the slow
+The port registers lie within 0.150 ns (``core_clk``, 91 registers) and
+0.052 ns (``link_clk``, 311 registers) of their clock's mean at the slow
 corner in ``func``. The SRAM clock pins hang on taps of their own, each behind
-a delay cell, and are not counted above. Release 1.1's mean at slow was
-1.620 ns on ``core_clk`` (run 22); release 1.2, with its clock gates and local
-trees of ``sg13g2_buf_4``, arrives 0.254 ns later, and the chip balances its
-neighbours against the figures above.
+a delay cell, and are not counted above. On ``core_clk`` the mean at slow is
+0.309 ns later than in release 1.1 (1.620 ns, run 22), mostly because of the
+clock gates and the local trees of ``sg13g2_buf_4``, and 0.055 ns later than
+in release 1.2 (1.874 ns, run 35). The chip balances its neighbours against
+the figures above.
 
 The two resets can be asserted and released in any order, alone or together,
 provided each is held for at least 256 ns with both clocks running. After
@@ -294,10 +294,10 @@ net, with a feed point at every crossing. The chip's ``VDD`` straps are taken
 at 18.75 um plus a multiple of 75 um from the block's south edge and its
 ``VSS`` straps 37.5 um above them. That gives 9 rows of crossings, 405
 feed points on ``VDD`` and 414 on ``VSS``, which are generated from the
-floorplan (``make power-sources``). The sign-off of run 35 fed its IR
+floorplan (``make power-sources``). The sign-off of run 44 fed its IR
 analysis at exactly these points.
 
-.. list-table:: Static IR drop, sign-off of run 35, workload power at the typical corner (49.90 mW)
+.. list-table:: Static IR drop, sign-off of run 44, workload power at the typical corner (50.02 mW)
    :header-rows: 1
 
    * - rail
@@ -307,13 +307,14 @@ analysis at exactly these points.
      - block's share of 2%
    * - ``VDD``
      - 405, on the 45 straps at y = 18.75 to 618.75 um
-     - 1.10 mV (0.091%)
-     - (1,159.9, 385.6), a clock trunk antenna diode
+     - 0.99 mV (0.083%)
+     - (1,198.3, 385.6), a clock trunk antenna diode
      - 0.5% (6 mV)
    * - ``VSS``
      - 414, on the 46 straps at y = 56.25 to 656.25 um
-     - 1.28 mV (0.106%)
-     - (1,210.3, 389.3), a clock trunk antenna diode
+     - 1.55 mV (0.129%)
+     - (999.2, 570.4), a local clock tree buffer (``sg13g2_buf_4``) behind
+       the vector unit's clock gate
      - 0.5% (6 mV)
 
 Timing
@@ -431,7 +432,7 @@ pass the pin resets straight through, so a reset pulse during shift would clear
 the chains. Clock gates pass the clock while ``test_mode`` is high. Chain k
 runs from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains (run 35)
+.. list-table:: Scan chains (run 44)
    :header-rows: 1
 
    * - chain
@@ -480,26 +481,26 @@ runs from ``scan_in[k]`` to ``scan_out[k]``.
      - 647.64
      - 650.16
 
-The chains hold all 6,337 flip-flops. The scan shift simulation of the final
-netlist passed through all eight chains in run 35.
+The chains hold all 6,361 flip-flops. The scan shift simulation of the final
+netlist passes through all eight chains in run 44.
 
 Antennas, fill and density
 --------------------------
 
-The block meets the kit's antenna rules on its own routing, with 1,583
-``sg13g2_antennanp`` diodes (run 35 sign-off, no net or pin over a rule). The
+The block meets the kit's antenna rules on its own routing, with 1,562
+``sg13g2_antennanp`` diodes (run 44 sign-off, no net or pin over a rule). The
 LEF gives, for every signal pin, the gate area and the diffusion area that its
 net reaches inside the block, so the chip's antenna check covers the wires that
 the chip adds to each net crossing the block's edge. No diode of the block is
-on the net of a signal pin in run 35, so an input pin presents gate area alone
+on the net of a signal pin in run 44, so an input pin presents gate area alone
 (0.109 to 1.451 um2, the most on the two clock pins) and an output pin the
 0.709 um2 diffusion area of its driver. A diode that the chip's check asks for goes
 on the chip's side of the pin.
 
 The only fill that the block draws is filler cells, ``sg13g2_fill_1`` and
-``sg13g2_fill_2`` (16,874 and 198,996 in run 35), in the rows that logic leaves
+``sg13g2_fill_2`` (16,762 and 199,856 in run 44), in the rows that logic leaves
 free. It draws no decap cells and no metal, active or poly fill. The kit's
-density rules are not part of the block's DRC run, which in run 35 passes the
+density rules are not part of the block's DRC run, which in run 44 passes the
 kit's main and extra rules with density left out and with the SRAMs, the kit's
 own macros, not checked inside.
 
@@ -517,7 +518,7 @@ The chip must meet the following over the block's outline.
 * The specification's IR limit of 2% per rail (24 mV at 1.20 V) covers the
   drops of both levels, which add. The block's share is 0.5% (6 mV) per rail,
   its drop from the feed points to its cells, which the block's sign-off holds
-  as a goal. In run 35 it is 1.10 mV (0.09%) on ``VDD`` and 1.28 mV (0.11%) on
+  as a goal. In run 44 it is 0.99 mV (0.08%) on ``VDD`` and 1.55 mV (0.13%) on
   ``VSS``. The chip's share is the other 1.5% (18 mV) per rail, and the
   chip's own drop from its supply to the feed points must stay within it.
 * The block's figures assume a chip strap on TopMetal2 at every feed point of
@@ -525,7 +526,7 @@ The chip must meet the following over the block's outline.
   crossing. With fewer or sparser chip straps the block's IR analysis must be
   run again at the chip's pitch.
 * The block draws Metal1 to TopMetal1 and nothing above. TopMetal1 carries its
-  supply straps and 1,544 um of signal wire (run 35), and the LEF blocks TopMetal1
+  supply straps and 1,188 um of signal wire (run 44), and the LEF blocks TopMetal1
   over the whole outline except at the straps. The GDS and the LEF hold no
   shape on TopVia2 or TopMetal2, so TopMetal2 over the block is free to the
   chip for its grid and its own routing.
