@@ -203,10 +203,10 @@ global placement (`make stitched`); then the floorplan check on that database
 (`make check-floorplan-global`, which names the halo and fence-outline items
 that only the legalized placement settles as LATER; `make check-floorplan`
 judges them) and `signoff run --early` on it (`make early-global`). It ends
-with a `N passed, N failed` line. On 012a859, in a clean clone with an empty
-HOME, it ended `11 passed, 0 failed` in 1,086 s (18.1 minutes), with only
-run 41's two single-threaded DRC decks beside it (on e48ed04, beside run 41's
-sign-off, run 40's DRC, run 42's ECO and the views: 1,421 s).
+with a `N passed, N failed` line. On eadd274, in a clean clone with an empty
+HOME and only single-thread scripts beside it, it ended `11 passed, 0 failed` in 1,066 s
+(17.8 minutes); on 165734f, beside the sign-offs of runs 43 and 44, in
+1,382 s.
 
 | target | what it does |
 |---|---|
