@@ -222,7 +222,9 @@ output register of ``link_port``, header or payload, is sent as it is once the
 core reset has ended. A status packet whose header had left the outbound FIFO
 and whose payload had not is then completed with a ``0x00000000`` payload
 word, ahead of any new packet. After a link reset the host starts with a
-header.
+header, and the link sends whole status packets only, each from its header: a
+status packet cut by a link reset is not completed, not even by a core reset
+that follows.
 
 The link carries no sign of a core reset, so the system must tell the host of
 one. Of the reads sent before the reset, at most one status packet, or the rest

@@ -1470,6 +1470,9 @@ against the model. Its runs cover:
 * each reset alone in mid-traffic, an access in the first cycle after each reset
   ends, and both resets at the minimum length of 256 ns, alone and together,
   from a random start state and in every cycle of a FIFO transfer;
+* a link reset in every half core cycle of a status packet's crossing to the
+  link, each followed by a core reset alone, after which only whole status
+  packets may leave (``+test=reset_link``);
 * the cases of *Design review*;
 * a held ``COMMIT`` write behind a backlog in the inbound FIFO
   (``+test=commit_hold``), where the decoder's hold until both table pairs

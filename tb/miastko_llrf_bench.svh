@@ -1256,6 +1256,30 @@
     end
     traffic_writes = 1'b1;
     drive_kept = 1'b0;
+
+    // link reset in each cycle of a status packet crossing to the link, then a core reset alone: the
+    // link reset restarted the outbound framing, so the core reset pads nothing and the host sees whole
+    // packets only, each starting with its header
+    raw_mode = 1'b1;
+    // packet in progress only for about one link cycle, so the link reset steps by half a core cycle
+    for (int step = 0; step < 48; step++) begin
+      logic [31:0] words [$];
+      words = {read_header(REG_ID)};
+      send_packet(words, unused);
+      repeat (step / 2)
+        @(posedge core_clk);
+      #(1.3 + core_period / 2.0 * (step % 2) + 0.31 * step);
+      link_rst_n = 1'b0;
+      #(RESET_NS);
+      link_rst_n = 1'b1;
+      repeat (step % 3 * 8)
+        @(posedge link_clk);
+      pulse_core_reset();
+      raw_read(REG_CHANNELS, CHANNELS, 1'b0,
+               $sformatf("core reset after a link reset %0d half core cycles after a read", step));
+    end
+    raw_mode = 1'b0;
+    read_sent_cycle = {};
   endtask
 
   // both resets: random start state, mid-traffic, together, and in each cycle of a transfer

@@ -130,6 +130,15 @@ notes, Release 1.2).
   changes that no drive sample shows, are counted and left out: in the case
   runs of 51309a3, 16 changes timed and 19 left out at 3 channels, 20 and 24
   at 4. With the bound lowered to 1 the bench fails, at 2 it passes.
+- The `reset_link` run's check that a status packet cut by a link reset is
+  never completed steps the link reset through a status packet's crossing in
+  48 half core cycles, each followed by a core reset alone. The packet is in
+  progress at the link reset's synchronized edge for about one link cycle, so
+  3 of the 48 steps (15, 16 and 18) reach that state, at both levels. With the
+  link reset of `out_remaining` taken out of `rtl/link_port.sv` (a probe, not
+  committed), those three steps fail and every other bench run passes, at
+  both levels. Another pipeline latency could move the window; no port shows
+  which steps reach it.
 - A 5-channel build was simulated with a bench top outside the tree for the
   two new bench runs only; no 5-channel level is built.
 - The four-channel derivative is signed off from builds of three commits with
