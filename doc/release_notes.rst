@@ -21,6 +21,13 @@ flow or the constraints.
   bound. The model's stop window is 16 core cycles (27 before), and the
   ``loops`` case stops and starts channel 0.
 * The four-channel derivative passes its sign-off with DRC (run 43).
+* The bench's ``reset_link`` run steps a link reset through every half core
+  cycle of a status packet's crossing, each followed by a core reset alone,
+  after which only whole status packets may leave; *Interface and
+  programming model*, section Clocks and resets, states that a status packet
+  cut by a link reset is not completed. Run 45 signed off that tree at
+  release 1.3's level (SIGNOFF PASS, every recorded figure as run 44's); run
+  46 passed the derivative's bench and gate simulation with it.
 
 Release 1.3: register reads
 ---------------------------

@@ -30,6 +30,13 @@ and targets. What changed in each release and why: release notes
 (`doc/release_notes.rst`). Each run's record, trials included:
 `runs/runs.rst`.
 
+The tree after release 1.3 changes the bench and documents only. Run 45, a
+clean checkout of e35df6b through `make signoff`, gave SIGNOFF PASS
+miastko_llrf, 30 passed, none pending, own checks 6 passed, with every
+recorded figure equal to run 44's (`runs/signoff_run45.txt`). Run 46 built
+the derivative at e35df6b through its ECO, and its bench and gate simulation
+pass; no other derivative check was rerun.
+
 ## Targets
 
 Every figure is from run 44, release 1.3's release run from a clean checkout
@@ -212,10 +219,9 @@ global placement (`make stitched`); then the floorplan check on that database
 (`make check-floorplan-global`, which names the halo and fence-outline items
 that only the legalized placement settles as LATER; `make check-floorplan`
 judges them) and `signoff run --early` on it (`make early-global`). It ends
-with a `N passed, N failed` line. On eadd274, in a clean clone with an empty
-HOME and only single-thread scripts beside it, it ended `11 passed, 0 failed` in 1,066 s
-(17.8 minutes); on 165734f, beside the sign-offs of runs 43 and 44, in
-1,382 s.
+with a `N passed, N failed` line. On e35df6b, in a clean clone with an empty
+HOME, beside the flow runs 45 and 46, it ended `11 passed, 0 failed` in 648 s
+(10.8 minutes).
 
 | target | what it does |
 |---|---|
